@@ -1,0 +1,564 @@
+Interface of Downstream-CGRA
+============================
+
+This note gives what is seen at the ports and programmer-visible registers of both levels, ``cgra_top`` and
+``cgra_tile``. It is written so that a testbench and a reference model can be built from it alone. Rates,
+floorplan and the derivation of the sizes are in the specification.
+
+Conventions
+-----------
+
+- Every handshake is valid/ready. A word transfers in a cycle in which both are high at the rising edge of
+  ``clk``. A valid, once raised, stays high with stable data until the transfer. Ready may change freely.
+- Values are INT8 two's complement, accumulators INT32 with wraparound (modulo 2\ :sup:`32`).
+- Byte ``k`` of a word or beat is bits ``[8k+7:8k]``. Word 0 of a line is bits ``[31:0]``.
+- Tile rows count from 0 at the south (next to the control strip) to 3 at the north. Tile columns count from 0
+  at the west. North is increasing row.
+- Bitmap bit ``i`` set means position ``i`` holds a nonzero. Nonzeros are packed in ascending position, so a
+  value's index is the count of set bits below its position.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, synchronized inside
+   * - ``ev_clk``
+     - in
+     - 1
+     -
+     - Event clock, 200 MHz, asynchronous to ``clk``
+   * - ``ev_rst_n``
+     - in
+     - 1
+     - async
+     - Event-domain reset, active low, synchronized inside
+   * - ``event_start``
+     - in
+     - 1
+     - ``ev_clk``
+     - Job start request, one ``ev_clk`` cycle wide
+   * - ``event_done``
+     - out
+     - 1
+     - ``ev_clk``
+     - Job end, one ``ev_clk`` cycle wide
+   * - ``event_error``
+     - out
+     - 1
+     - ``ev_clk``
+     - Error report, one ``ev_clk`` cycle wide
+   * - ``sp_rd_req_valid[3:0]``, ``sp_rd_req_ready[3:0]``
+     - out, in
+     - 4
+     - ``clk``
+     - Read request handshake, one bit per stream
+   * - ``sp_rd_req_addr[63:0]``
+     - out
+     - 4 x 16
+     - ``clk``
+     - Read address of stream k in bits ``[16k+15:16k]``, in 64-bit words
+   * - ``sp_rd_valid[3:0]``, ``sp_rd_ready[3:0]``
+     - in, out
+     - 4
+     - ``clk``
+     - Read data handshake, one bit per stream
+   * - ``sp_rd_data[255:0]``
+     - in
+     - 4 x 64
+     - ``clk``
+     - Read data of stream k in bits ``[64k+63:64k]``
+   * - ``sp_wr_valid``, ``sp_wr_ready``
+     - out, in
+     - 1
+     - ``clk``
+     - Partial-sum write handshake
+   * - ``sp_wr_addr[15:0]``
+     - out
+     - 16
+     - ``clk``
+     - Write address, in 128-bit lines
+   * - ``sp_wr_data[127:0]``
+     - out
+     - 128
+     - ``clk``
+     - Four INT32 partial sums, word 0 in bits ``[31:0]``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static
+     - Scan shift enable and test mode
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - in, out
+     - 32
+     - ``clk``
+     - Scan chains (shift mode only)
+
+The read response channel of each stream returns data in request order. It has no tag. The block keeps the
+count of outstanding reads on each stream and never has more than eight outstanding.
+
+Jobs
+----
+
+A job is started by ``event_start``. The control strip first fetches the job descriptor on stream 0 from
+address ``DESC_ADDR`` (0 after a core reset). The descriptor is a packet of kind top configuration. Its payload
+writes the top registers below. When the last descriptor beat has been applied, all four streams start at
+once, each reading ``COUNT_INNER x COUNT_OUTER`` beats from its address generator. A stream whose count is zero
+stays idle.
+
+Stream k feeds column k. The beats of a stream form packets, each a header beat followed by payload beats. The
+payload beats of a tile packet go up column k's bus with the header's kind and row mask.
+
+The job ends when every stream has received all its beats, every column bus and tile is idle, every tile has
+ended its schedule, and the partial-sum writer has written every word, partial lines included. ``event_done``
+then pulses once. A job that meets an error is aborted (see Errors) and ends the same way, with
+``event_error`` pulsing in the same ``ev_clk`` cycle as ``event_done``.
+
+An ``event_start`` while a job runs is ignored. An ``event_start`` while the core domain is in reset, or within
+the reset recovery time below, is dropped.
+
+Address generators
+~~~~~~~~~~~~~~~~~~
+
+Stream k issues ``COUNT_OUTER[k] x COUNT_INNER[k]`` reads. Read number ``(j1, j0)``, with ``j0`` the inner
+index, has the address ``BASE[k] + j1 * STRIDE[k] + j0``, modulo 2\ :sup:`16`. Reads are issued in order of
+increasing ``j1``, then ``j0``. The descriptor fetch reads ``DESC_ADDR`` and then, once the header has arrived,
+the number of payload beats that it gives, at consecutive addresses.
+
+Packets
+~~~~~~~
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[2:0]``
+     - kind
+     - 0 values, 1 bitmap A, 2 bitmap B, 3 dense operands, 4 tile configuration, 5 top configuration
+   * - ``[6:3]``
+     - rows
+     - Destination rows of the stream's column, bit r for row r (tile kinds only)
+   * - ``[15:7]``
+     - reserved
+     - Zero
+   * - ``[31:16]``
+     - beats
+     - Number of payload beats that follow, 0 to 65535
+   * - ``[63:32]``
+     - reserved
+     - Zero
+
+A header with kind 6 or 7, or a top configuration packet anywhere but in the descriptor fetch, is an error. A
+header with zero beats is accepted and has no effect. Top configuration payload beats carry a register
+address in bits ``[39:32]`` and a value in bits ``[31:0]``.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - ``0x00 + 4k``
+     - ``BASE[k]``
+     - 15:0
+     - 0
+     - First read address of stream k
+   * - ``0x01 + 4k``
+     - ``STRIDE[k]``
+     - 15:0
+     - 0
+     - Address step of the outer count
+   * - ``0x02 + 4k``
+     - ``COUNT_INNER[k]``
+     - 15:0
+     - 0
+     - Reads in the inner count
+   * - ``0x03 + 4k``
+     - ``COUNT_OUTER[k]``
+     - 15:0
+     - 0
+     - Repeats of the inner count
+   * - ``0x10 + k``
+     - ``PSUM_BASE[k]``
+     - 15:0
+     - 0
+     - First line address of column k's output region
+   * - ``0x14``
+     - ``DESC_ADDR``
+     - 15:0
+     - 0
+     - Descriptor address of the next job
+
+A write to any other address is an error. The registers keep their values from job to job.
+
+Stale read data
+~~~~~~~~~~~~~~~
+
+A beat that arrives on a stream with no read outstanding is discarded and raises ``event_error`` once. It has
+no other effect, in or out of a job. The SoC must also reset its port logic for the four streams with
+``rst_n``, because read data that was outstanding when ``rst_n`` was asserted cannot be told from new data by
+the block alone.
+
+Partial-sum writer
+~~~~~~~~~~~~~~~~~~
+
+Each bottom-row tile's ``south_out`` feeds a queue of its column. The writer takes a word on the link
+handshake, once. It packs four consecutive words of one column into a line, first word in word 0, and writes
+the line to that column's next line address, starting at ``PSUM_BASE[k]`` for each job and increasing by one
+for each line. Full lines are written round-robin over the columns. When the job's other end conditions hold,
+every partial line is written with its unused words set to zero. ``event_done`` follows the handshake of the
+last line. Output regions are counted in whole lines.
+
+Event port
+~~~~~~~~~~
+
+``event_start``, ``event_done`` and ``event_error`` are single-cycle pulses on ``ev_clk``. Each crosses
+between the clocks by a four-phase handshake through two-flop synchronizers, so a second pulse of the same
+kind before the first has completed its handshake is merged with it. Pulses of ``event_start`` are at least
+12 ``ev_clk`` cycles apart in normal use.
+
+Column bus and tile ports
+-------------------------
+
+.. list-table:: Tile ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Core clock, synchronous reset from the top's reset tree
+   * - ``tile_row[1:0]``, ``tile_col[1:0]``
+     - in
+     - 2
+     - Position straps, constant
+   * - ``{north,east,south,west}_in[31:0]``, ``_in_valid``, ``_in_ready``
+     - in, in, out
+     - 32+1+1
+     - Link inputs
+   * - ``{north,east,south,west}_out[31:0]``, ``_out_valid``, ``_out_ready``
+     - out, out, in
+     - 32+1+1
+     - Link outputs
+   * - ``col_in_valid``, ``col_in_kind[2:0]``, ``col_in_rows[3:0]``, ``col_in_data[63:0]``, ``col_in_ready``
+     - in (ready out)
+     - 72+1
+     - Column bus from the south
+   * - ``col_out_valid``, ``col_out_kind[2:0]``, ``col_out_rows[3:0]``, ``col_out_data[63:0]``, ``col_out_ready``
+     - out (ready in)
+     - 72+1
+     - Column bus to the north
+   * - ``ctrl_start``
+     - in
+     - 1
+     - Job active, level
+   * - ``ctrl_stop``
+     - in
+     - 1
+     - Abort, one cycle or more
+   * - ``stat_busy``
+     - out
+     - 1
+     - Tile armed, running, draining or holding a column beat
+   * - ``stat_error``
+     - out
+     - 1
+     - Sticky error, cleared by reset and by the start of a job
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, in, out
+     -
+     - Scan
+
+Every link output and ``col_out`` comes from a register, and every ``_in_ready`` and ``col_in_ready`` from a
+flop. A receiver has a two-word buffer, so words flow at one a cycle, and a word is never lost or repeated.
+Inside the array, tile (r, c) ``north_out`` drives tile (r+1, c) ``south_in``, and ``east_out`` drives tile (r,
+c+1) ``west_in``, with the matching valids and readies. At the array's edges, inputs are never valid and
+outputs other than the bottom row's ``south_out`` are always ready, so a word sent off the array is dropped.
+
+Column beats
+~~~~~~~~~~~~
+
+A tile keeps a copy of a beat whose row bit (bit ``tile_row``) is set, and passes the beat north with its own
+bit cleared while a higher bit remains set. A beat with neither is dropped. A beat that must be both kept and
+passed leaves the receive buffer only when both can take it. Beats of one column are delivered in stream order.
+
+.. list-table:: Beat kinds at a tile
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Taken by
+   * - 0
+     - values
+     - Sparse intake (see Sparse operands)
+   * - 1, 2
+     - bitmap A, bitmap B
+     - Pair queue. Bitmap A is always followed by bitmap B
+   * - 3
+     - dense operands
+     - The column operand register, eight INT8 values
+   * - 4
+     - configuration
+     - Tile registers. Held in the receive buffer while the tile is busy running a job
+   * - 5, 6, 7
+     - none
+     - Dropped, error
+
+A configuration beat carries the register address in bits ``[39:32]``, the target column in bits ``[41:40]``
+and the value in bits ``[31:0]``. A beat whose column differs from ``tile_col`` is dropped with an error.
+
+.. list-table:: Tile registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Function
+   * - ``0x00`` to ``0x1F``
+     - ``CTX``
+     - Context slot ``addr[4:1]``, low half (``addr[0]`` = 0) or high half of its 64-bit instruction
+   * - ``0x20`` to ``0x2F``
+     - ``RF``
+     - Register-file entry ``addr[3:0]``, through write port 1
+   * - ``0x30``
+     - ``II``
+     - Initiation interval minus one, bits ``[3:0]``, so 1 to 16 slots
+   * - ``0x31``
+     - ``ITER``
+     - Iterations of the schedule, bits ``[15:0]``
+   * - ``0x32``
+     - ``MODE``
+     - Bit 0 wide value intake (links carry value rounds)
+   * - ``0x33``
+     - ``ARM``
+     - Any write arms the tile for one job
+   * - others
+     -
+     - Dropped, error
+
+A write to ``RF`` with ``RF_ENTRIES`` below 16 and an entry at or above it is dropped with an error, and an
+instruction field that names such an entry reads zero and writes nothing. The
+register file, context store and registers keep their values across jobs and are cleared by reset.
+
+Start, stop and status
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tile starts a job in the cycle after it is armed while ``ctrl_start`` is high, or in the cycle after
+``ctrl_start`` rises while it is armed. Starting clears ``ARM`` and ``stat_error``. A job issues slots 0, 1,
+... ``II`` - 1, then again, for ``ITER`` iterations, and ends when the last issue has left the pipeline. A job
+with ``ITER`` = 0 ends at once. At the end of a job the column operand register and all sparse state are
+cleared.
+
+``ctrl_stop`` aborts: no slot issues after the cycle in which it is seen, ``ARM`` and the sparse state are
+cleared, and the issues in flight complete. ``stat_busy`` is high while the tile is armed, running or draining,
+while its column receive buffer holds a beat, and while ``col_out_valid`` is high.
+
+Instructions
+------------
+
+Each slot holds a 64-bit instruction. Every field acts in the same issue.
+
+.. list-table:: Instruction fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[3:0]``
+     - ``alu_op``
+     - 0 none, 1 add, 2 sub (a - b), 3 and, 4 or, 5 xor, 6 shift left, 7 shift right logical, 8 shift right
+       arithmetic (by ``b[4:0]``), 9 minimum, 10 maximum (signed), 11 move b, 12 to 15 none
+   * - ``[7:4]``
+     - ``alu_dst``
+     - Entry written through write port 0
+   * - ``[11:8]``
+     - ``alu_a``
+     - Entry read on read port 0
+   * - ``[15:12]``
+     - ``alu_b``
+     - Entry read on read port 1
+   * - ``[17:16]``
+     - ``alu_bsel``
+     - b operand: 0 read port 1, 1 immediate, 2 input word, 3 reserved (read port 1)
+   * - ``[25:18]``
+     - ``imm``
+     - Immediate, sign-extended
+   * - ``[27:26]``
+     - ``mac_op``
+     - 0 none, 1 dense, 2 sparse, 3 none
+   * - ``[28]``
+     - ``mac_clear``
+     - In iteration 0, the slot's first issue accumulates from zero instead of the entry
+   * - ``[32:29]``
+     - ``mac_acc``
+     - Accumulator entry, read port 3 and write port 1
+   * - ``[36:33]``
+     - ``mac_w``
+     - Entry read on read port 2 (weights, or a link output)
+   * - ``[39:37]``
+     - ``in_src``
+     - Input word: 0 column operand low half (bytes 0 to 3), 1 high half (bytes 4 to 7), 2 north, 3 east, 4
+       south, 5 west, 6 and 7 none
+   * - ``[44:40]``
+     - ``take``
+     - Consume: bit 0 column operand, bits 1 to 4 north, east, south, west input
+   * - ``[52:45]``
+     - ``out_sel``
+     - Two bits each for north ``[46:45]``, east, south, west ``[52:51]``: 0 none, 1 accumulate result, 2 the
+       opposite input (north output takes ``south_in``), 3 read port 2
+   * - ``[53]``
+     - ``out_last``
+     - Outputs act only in the last iteration
+   * - ``[63:54]``
+     - reserved
+     - Zero
+
+An issue reads an input when its ``in_src`` word is used (``mac_op`` dense, or ``alu_bsel`` 2), when an output
+passes it, or when its ``take`` bit is set. The issue waits until every input that it reads is valid, and until
+every output that it writes has room. While an issue waits, the whole datapath stalls and no state in it
+changes. An input whose ``take`` bit is clear is left in place for a later issue. A link input in wide value
+mode must not be read by instructions.
+
+Dense MAC: lane ``i`` (0 to 3) multiplies byte ``i`` of the read port 2 word by byte ``i`` of the input word.
+The accumulate result is the entry's value (or zero, with ``mac_clear`` in iteration 0) plus the sum of the
+four products, modulo 2\ :sup:`32`. It is written back to ``mac_acc``. With ``mac_op`` 1 and ``mac_acc`` equal
+in consecutive issues, the accumulation closes every cycle.
+
+An output with ``out_sel`` 1 takes the issue's accumulate result (zero when ``mac_op`` is 0).
+
+Register-file timing
+~~~~~~~~~~~~~~~~~~~~
+
+An issue passes through four stages, one cycle each in the absence of stalls: I (instruction register), R
+(read ports 0 to 2 and inputs), X (ALU, multiplies) and A (read port 3, sum and accumulate, outputs loaded). A
+write is readable in the cycle after it. In slots, counting issue ``n`` and the later issue ``n + k``:
+
+.. list-table:: Result latencies
+   :header-rows: 1
+
+   * - Result of issue ``n``
+     - Seen by issue ``n + k``
+     - Path
+   * - ALU result
+     - ALU operands a and b from ``k`` = 1
+     - Bypass at ``k`` = 1, register file after
+   * - ALU result
+     - read port 2 from ``k`` = 2, read port 3 from ``k`` = 0
+     - Register file (read port 3 is read in stage A, after the write)
+   * - Accumulate result
+     - read port 3 from ``k`` = 1
+     - Register file, so the accumulate loop closes in one slot
+   * - Accumulate result
+     - read ports 0 to 2 from ``k`` = 3
+     - Register file
+   * - Accumulate result
+     - a link output of the same issue
+     - Direct, ``out_sel`` 1
+
+Write port 0 (ALU of issue ``n + 1``) and write port 1 (accumulate of issue ``n``) reach the register file in
+the same cycle. When both hit one entry, the ALU result is written and the accumulate result is lost. The
+accumulate result still goes to any output of issue ``n`` that selects it. A configuration write to ``RF``
+happens only while the tile is idle.
+
+Sparse operands
+---------------
+
+A sparse job multiplies pairs of 64-position vectors held as a bitmap and packed values. For each pair the
+column delivers bitmap A, then bitmap B, then the pair's values. The values of a pair form one merged stream:
+for every position ``p`` from 0 to 63 where either bitmap is set, A's value if bitmap A has ``p``, then B's
+value if bitmap B has ``p``. The stream holds ``L = popcount(A) + popcount(B)`` bytes, and a match (a position
+set in both) gives two adjacent bytes.
+
+.. list-table:: Value delivery
+   :header-rows: 1
+
+   * - ``MODE[0]``
+     - Column beats of kind values
+     - Link rounds
+   * - 0 (column only)
+     - ``max(2, ceil(L / 8))`` beats carry the stream, zero padded
+     - None
+   * - 1 (wide)
+     - Exactly 2 beats carry bytes 0 to 15, zero padded
+     - ``ceil((L - 16) / 16)`` rounds, when ``L`` > 16, carry bytes 16 onwards
+
+A link round is one word on each of ``north_in``, ``east_in``, ``south_in`` and ``west_in`` (stream bytes 0 to
+3, 4 to 7, 8 to 11 and 12 to 15 of the round). The tile takes the four words of a round in one cycle, when all
+four are valid. The last beat and the last round of a pair are zero padded. Beats and rounds of a pair follow
+its bitmaps, and the next pair's bitmaps follow the pair's last value beat on the column.
+
+A sparse MAC issue (``mac_op`` 2) takes the next ``min(4, r)`` matches of the pair at the head of the queue,
+where ``r`` is the count of its matches not yet taken, and multiplies A's value by B's value in each. Lanes
+without a match give zero. The issue waits until those matches have been filtered in. While the pair has
+matches left after the issue, the slot issues again, in the same iteration, and only the MAC acts on these
+repeated issues. The issue that takes the pair's last matches, or the only issue of a pair with no match,
+retires the pair and carries all the instruction's other fields. So one iteration of a schedule with one
+sparse slot is one pair.
+
+The tile accepts one pair every ``max(4, ceil(m / 4))`` cycles for a pair with ``m`` matches, with its inputs
+at full rate in wide mode. Bitmap B in the tile's column receive register in cycle 0, and the value beats
+right behind it, give the first gathered operands at the multipliers in cycle 4. Seen at the ports, for a pair
+with at most four matches in a one-slot sparse loop whose output takes the accumulate result, the output's
+valid rises at most seven cycles after the cycle of bitmap B's ``col_in`` handshake.
+
+A value beat with no pair waiting for values, or a bitmap B without a bitmap A before it, is dropped with an
+error. In wide mode a link round that arrives before its pair is ready waits in the link receive buffers.
+
+Errors
+------
+
+A tile's errors set ``stat_error``, which holds until reset or the start of the next job. At the top, a tile's
+``stat_error``, a bad header kind, a bad top configuration address and a stale read beat raise an error. An
+error during a job aborts it: the tiles get ``ctrl_stop``, the streams issue no more reads, the outstanding
+reads are received and discarded, the column buses are drained, and the job ends with ``event_done`` and
+``event_error`` together. An error outside a job pulses ``event_error`` alone.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - Every core-domain register, every tile, the core end of each event handshake, and the event end through
+       its synchronized copy
+     - 16 ``ev_clk`` cycles (80 ns)
+   * - ``ev_rst_n``
+     - Every event-domain register, and the core end of each event handshake through its synchronized copy
+     - 16 ``ev_clk`` cycles (80 ns)
+
+Both resets are asynchronous at their pins, asserted at once and released through a two-flop synchronizer in
+their own domain. Each is also synchronized into the other domain. The minimum length covers the two
+synchronizers in series (four cycles of the slower clock), the three-stage reset tree to the tiles, and the
+clock-gate latches, which open while their domain is in reset, with margin. After either reset has been
+released, the block accepts ``event_start`` again after 8 ``ev_clk`` cycles, and the scratchpad ports accept
+their first transfer in the cycle after the core's synchronized reset ends: ``sp_rd_ready`` and
+``sp_wr_valid`` are low while the core is in reset, and ``sp_rd_req_valid`` is low until a job starts.
+
+A core reset alone aborts a job without ``event_done``. A pending ``event_start`` crossing is cleared, so no job
+starts after the reset that was not asked for after it. An event reset alone clears the event side. A job
+that runs on goes on, and its ``event_done`` is dropped if the event side was in reset when it completed.

@@ -1,0 +1,312 @@
+Downstream-CGRA specification
+=============================
+
+Downstream-CGRA is the sparse-capable INT8 coarse-grained array of an edge-inference and sensor-hub SoC. It
+is a 4x4 array of identical compute tiles with a control strip along its south edge, hardened on ASAP7 at
+900 MHz at the SS corner (0.63 V, 100 C). Each tile runs a modulo schedule of up to 16 slots from its own
+context store, on a flop-based register file, a 32-bit ALU and four INT8 multiply-accumulate lanes. A bitmap
+intersection and gather pipeline feeds the lanes from sparse operands. The strip fetches data and
+configuration from the SoC's shared SRAM over four read streams, writes partial sums back over one 128-bit
+port, and exchanges start, done and error with the SoC on a 200 MHz event clock.
+
+The ports, registers, instruction format and every observable rule are in the interface note. This note
+gives the structure, the rates, the clocking, the floorplan and the derivation of the main sizes.
+
+Structure
+---------
+
+We harden two levels. ``cgra_tile`` is a hardened block placed 16 times, every copy in orientation R0.
+``cgra_top`` holds the 16 copies and the strip logic. There are no memory macros, so every store is built
+from flops.
+
+.. list-table:: Tile units
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - ``tile_context``
+     - 16-slot context store with a clock gate per slot, slot and iteration counters, instruction register,
+       issue and stall
+   * - ``tile_regfile``
+     - ``RF_ENTRIES`` x 32 bits, four read and two write ports, a clock gate per entry
+   * - ``tile_alu``
+     - 32-bit ALU with its bypass into the next issue's operands
+   * - ``tile_mac``
+     - Four INT8 lanes, signed 8x8 products, sum of four, INT32 accumulate with wraparound
+   * - ``tile_sparse``
+     - Two-deep bitmap-pair queue, block popcounts, prefix offsets and match masks over two cycles
+   * - ``tile_gather``
+     - Byte assembly of the merged value stream, intake filter, couple buffers, lane operand registers
+   * - ``tile_links``
+     - Four 32-bit links with registered ready, two-word receive buffers and registered outputs
+   * - ``tile_column``
+     - Column receive buffer, row match, pass north, beat steering and configuration writes
+   * - ``tile_ctrl``
+     - Arm, start and stop, the datapath clock gate, busy and error status
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - ``stream_ingress`` (x4)
+     - Two-entry skid buffer at the pins, outstanding-read count, header decode, payload steering
+   * - ``stream_addr_gen`` (x4)
+     - 16-bit address generator with base, stride and two nested counts, descriptor fetch on stream 0
+   * - ``config_decoder``
+     - Top configuration packets to the top registers
+   * - ``column_dist`` (x4)
+     - Column bus into the bottom tile of each column
+   * - ``loop_sequencer``
+     - Job start, descriptor, stream start, completion and error collection
+   * - ``psum_writer``
+     - A queue per column on the bottom row's south links, line packing, address generation
+   * - ``event_sync``
+     - Event-clock logic and the handshakes to the core clock
+   * - ``reset_sync`` (x2)
+     - One reset synchronizer for each clock
+
+Tile pipeline
+-------------
+
+An issue passes the stages I (context read into the instruction register), R (register-file and input reads
+into operand registers), X (ALU and lane multiplies) and A (sum of the four products and the accumulate).
+Write port 0 belongs to the ALU and write port 1 to the MAC lanes and to configuration writes. Read ports 0
+and 1 serve the ALU, read port 2 the MAC weights or a link output, and read port 3 the accumulator in stage A.
+Activations reach the lanes from a link input or the column operand register, never through a register-file
+port.
+
+One stall signal freezes the whole datapath through its clock gate. An issue waits in stage R for the inputs
+that it reads, and in stage A for room at the outputs that it writes. Because the whole pipeline stops
+together, the result latencies counted in issues never change with stalls. Tiles therefore step in lockstep
+while data flows, and fall out of step without loss when one waits.
+
+The accumulate loop (read port 3, adder, write port 1, entry flops) and the ALU bypass each close in one cycle.
+The review's budget for them was about 870 to 960 ps and 770 ps against the 1,111 ps period. These are the
+paths that the register file's read muxes sit on, so the register file keeps its own hierarchy through
+synthesis, and every run record gives its cell area and worst read and write slacks.
+
+Rates
+-----
+
+Dense
+~~~~~
+
+A tile multiplies four INT8 pairs a cycle, so the array peaks at 16 x 4 = 64 MACs a cycle. In a dense loop the
+weights stay in the register file and are read on port 2 in every issue, the accumulator is read on port 3
+and written on port 1, and activations come from the column operand register. A 64-bit dense-operand beat
+holds eight activations, so it serves two issues, and the column broadcasts it to its four rows (mask 1111).
+A column bus therefore needs one beat every two cycles, and each stream delivers up to one beat a cycle.
+
+The rate does not depend on ``RF_ENTRIES``. A dense loop uses two weight entries and one accumulator entry per
+output, so with two outputs per tile it needs six entries, which fits 8, 16 and 24 alike. ``RF_ENTRIES``
+changes only how many outputs and constants a schedule can keep.
+
+.. list-table:: Dense rate against the register-file depth
+   :header-rows: 1
+
+   * - ``RF_ENTRIES``
+     - Entries used by the workload loop
+     - MACs a cycle per tile
+     - Array
+   * - 8
+     - 3 (two weights, one accumulator)
+     - 4
+     - 64
+   * - 16
+     - 3
+     - 4
+     - 64
+   * - 24
+     - 3
+     - 4
+     - 64
+
+Sparse
+~~~~~~
+
+For a pair with ``m`` matches the tile needs ``max(4, ceil(m / 4))`` cycles: four lanes take four matches a
+cycle, and the pair queue, filter and bitmap delivery are built for one pair every four cycles. Every nonzero
+of both operands must enter the tile, matched or not. With ``m`` at most 16, a pair has at most ``64 + m`` =
+80 values (the union covers at most 64 positions), plus 16 bytes of bitmaps, so 96 bytes in four cycles. The
+column bus delivers 8 bytes a cycle and the four links 16, so 24 bytes a cycle, which is exactly enough. With
+``m`` above 16 the bound ``(64 + m + 16) / 24 <= m / 4`` holds for every ``m`` of 16 or more. In wide mode the
+column carries the bitmaps and the first 16 value bytes of each pair, and the links carry the rest.
+
+The filter writes only matched values into the buffers, as couples in match order, and the lanes take up to
+four couples a cycle from the heads, wherever the matches lie in the 64 positions. The buffers hold 32
+couples, 16 more than one pair can need, because two pairs in a row can deliver their matches at once. With A
+full in both and B at positions 48 to 63 in the first and 0 to 15 in the second, the first pair's 16 matches
+arrive in its last cycles and the second pair's in its first, so up to 28 couples wait together.
+
+Because the value stream merges both operands in position order, a match's two values are adjacent, and a
+buffer never fills with one operand while the other's partners wait behind it on the same column. This is
+what keeps a column-only pair with more than 16 matches from blocking its column.
+
+From bitmap B in the tile's column receive register (cycle 0), the pipeline is: block popcounts as the bitmap
+enters the pair queue (cycle 0), prefix offsets and match masks (cycle 1), intake filter (cycle 2), buffer
+read into the lane operand registers (cycle 3), so the first gathered operands are at the multipliers in cycle
+4. The popcount of 64 positions with its prefix is split over two cycles, because in one cycle with the AND it
+needs about 1,120 ps at SS in LVT.
+
+The array's sparse rate is bound by the scratchpad, not by the tiles. The SoC delivers 256 bits a cycle, one
+64-bit beat a cycle on each column. In column-only mode a pair takes ``2 + max(2, ceil(L / 8))`` beats of its
+column, where ``L`` is its count of nonzeros in both operands, and the four tiles of a column share those
+beats. At half density (``L`` = 64) a column completes one pair every 10 cycles, so a tile gets a pair every 40
+cycles, against the 4 to 16 that it can take. Dense jobs are not bound this way, because their operand beats
+are broadcast.
+
+Measured rates
+~~~~~~~~~~~~~~
+
+The top testbench's workload run prints ``FIGURE dense_macs_per_cycle`` over a steady-state window of at least
+1,000 cycles. The tile testbench prints ``FIGURE sparse_cycle_ratio``: the cycles between the first and the
+last accepted bitmap pair divided by the sum of ``max(4, ceil(m / 4))`` over those pairs, with full, disjoint,
+random, widely spread and alternating bitmaps at full input rate. The goals are at least 64 and at most 1.0.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - capture
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns
+     - 1.111 ns
+     - 10 ns
+   * - ``ev_clk``
+     - ``ev_clk``
+     - 5 ns
+     - 5 ns
+     - 10 ns
+
+The two clocks are asynchronous. Setup uncertainty is 35 ps and hold uncertainty 10 ps in every mode, with 5%
+derates early and late. Setup is signed off at SS and hold at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+   * - func
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+   * - capture
+     - 0
+     - 1
+
+``rst_n`` resets the core domain and ``ev_rst_n`` the event domain. Each is synchronized in the top, and each
+is also synchronized into the other domain, so that both ends of every handshake clear when either reset is
+asserted. ASAP7 has no scan flop with an asynchronous reset, so every functional flop has a synchronous reset
+or none, and each tile receives a synchronous reset from a three-stage registered tree. Every clock gate's
+enable is ORed with its domain's reset, so gated flops see clock edges during reset. In test mode the
+synchronized resets are replaced by their pins, so that scan controls them.
+
+The minimum reset length of 16 ``ev_clk`` cycles (80 ns, 72 core cycles) covers the reset's own synchronizer
+and its copy in the other domain in series (four cycles of the slower clock, 20 ns), the three reset-tree
+stages and the clock-gate latches (under 5 ns), and the four-phase handshakes' return path, with twice that
+as margin. The interface note states what each reset alone does.
+
+The scratchpad response channel has no tag, so a core reset cannot tell stale read data from new. The
+integration notes require that ``rst_n`` also resets the SoC's port logic for the four streams, and the ingress
+discards and flags a beat that arrives with no read outstanding.
+
+Start, done and error cross between the clocks by four-phase handshakes through two-flop synchronizers in
+``event_sync``. Synchronizers and clock gates sit behind the wrappers ``cgra_sync`` and ``cgra_clock_gate``,
+which wraps ``ICGx1_ASAP7_75t_R`` with its SE pin on ``scan_en``.
+
+Scan and clock gating
+---------------------
+
+After synthesis the flow swaps every flop for ``SDFHx1_ASAP7_75t_R`` on the database, because OpenROAD's
+``scan_replace`` fails on ASAP7. That cell has only QN, so chains invert. Each tile has eight chains of under
+600 flops, stitched by location after global placement, with ``scan_in`` on the west edge and ``scan_out`` on
+the east edge. The top joins them into 32 chains: chain ``8r + j`` runs from a west pin through chain ``j`` of
+tiles (r, 0) to (r, 3) and back to a west pin, and the strip's own flops are spread over the 32 chains.
+Event-clock flops sit at the end of one chain behind a lockup latch. No chain ends on a synchronizer's first
+stage.
+
+Clock gates stand on every register-file entry (write hits), on every context slot (configuration writes) and
+on each tile's datapath (idle or stalled). The link and column receive buffers, the sparse intake,
+configuration and status stay on the free clock.
+
+Floorplan
+---------
+
+The tile's link pins sit on their own edges, and each input pin is level with its opposite output pin
+(``east_out[i]`` with ``west_in[i]``, ``north_out[i]`` with ``south_in[i]`` and so on), so that a link between
+neighbours routes straight across the channel. The column bus enters on the south edge and leaves on the north
+edge at the same x. Clock, reset, control, status, scan enable and the straps are on the south edge near its
+centre. Scan inputs are on the west edge and scan outputs on the east edge. The register file and ALU sit in
+the centre with the MAC lanes beside them, the sparse and gather units between the column input and the lanes,
+the context store in the north-west quadrant, and the link registers at their edges. Tile signals route on M1
+to M6.
+
+The top places the tiles on a 4x4 grid with channels of 12 um at most, and a control strip about 20 um tall
+along the south edge. Stream k's pins, ingress, address generator and column distributor lie under column k,
+with the configuration decoder, sequencer and partial-sum writer in the middle of the strip. The write port's
+pins are in the middle of the south edge, and the core clock pin at its centre. Resets, event, scan and test
+pins are on the west edge, with the event and reset synchronizers at the west end of the strip. Top signals
+route to M7, and M8 and M9 carry power.
+
+Sizes
+~~~~~
+
+The tile's starting utilization of 52% is counted on the netlist after the scan-flop swap, because the swap
+alone adds area to every flop. The outline follows from the first synthesis and is fixed at RTL freeze. The
+figures below are filled in from the runs that measured them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Tile cells, ``RF_ENTRIES`` = 16
+     - see runs
+     - First synthesis run record
+   * - Tile outline
+     - see runs
+     - 52% of the scan-swapped cell area, near square
+   * - Top outline
+     - see runs
+     - Four tile pitches of tile width plus 12 um channels, plus the strip
+
+Power
+-----
+
+The tile has M1 and M2 follow-pin rails, M5 vertical and M6 horizontal straps, and its supply pins on M6. The
+top adds M7 vertical straps that join the tiles' M6 pins and the strip's grid, and an M8 and M9 mesh fed at
+bump points on M9, on a 50 um pitch for each rail. The static drop limit of 3% per rail is shared out as 1%
+inside the tile and 2% in the top, because the two levels' drops add.
+
+Budgets
+-------
+
+- Scratchpad interface: 720 ps in and out against the mean clock arrival at the interface registers. An input
+  goes straight into the skid buffer and an output comes straight from a flop. Of the 1,111 ps period, 35 ps of
+  uncertainty and about 30 ps of register setup leave 326 ps after the input delay, so nothing is decoded before
+  the first register.
+- Event port: 2.5 ns in and out on ``ev_clk``.
+- Tile links: a flop at each end. The tile's port budgets give 40% of the period (444 ps) inside each tile and
+  20% (222 ps) to the channel, so the tile's SDC sets input and output delays of 60% of the period (667 ps).
+- Control and status wires between the strip and the tiles: a flop at each end, up to about 400 um of repeated
+  wire between them.
+- Crossings between ``clk`` and ``ev_clk`` are bounded at one core period (1.111 ns) with their latency
+  ignored.
+- SLVT: at most 28% of the cells at each level. Flops and clock buffers are LVT, and SLVT goes only where slack
+  needs it, in order of slack gained per unit of leakage. This is the sensitivity order of the cell assignment
+  algorithm in the paper on a power consumption reduction strategy using mixed-VTH cells with unbalanced timing
+  arcs (section 3, Cell Assignment Algorithm), run from the fast side. The leakage argument for keeping
+  low-threshold cells off non-critical paths is that of *A Low Power Standard Cell Library Development*
+  (section 1.3, Multi-threshold CMOS Technology).
