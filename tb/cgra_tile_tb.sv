@@ -1,0 +1,1741 @@
+`timescale 1ns/1ps
+
+module cgra_tile_tb;
+  import cgra_tile_model::*;
+
+  // CLOCK AND RESET
+  real period_ns;
+  logic clk;
+  logic rst_n;
+  int reset_left;                 // reset cycles still to drive
+  int reset_edges;                // consecutive edges with rst_n low
+  int min_reset_cycles;
+
+  // STRAPS, CONTROL AND STATUS
+  logic [1:0] tile_row;
+  logic [1:0] tile_col;
+  logic ctrl_start;
+  logic ctrl_stop;
+  logic stat_busy;
+  logic stat_error;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  // LINKS, INDEXED NORTH EAST SOUTH WEST
+  logic [31:0] in_data [4];
+  logic in_valid [4];
+  logic in_ready [4];
+  logic [31:0] out_data [4];
+  logic out_valid [4];
+  logic out_ready [4];
+
+  // COLUMN BUS
+  logic col_in_valid;
+  logic [2:0] col_in_kind;
+  logic [3:0] col_in_rows;
+  logic [63:0] col_in_data;
+  logic col_in_ready;
+  logic col_out_valid;
+  logic [2:0] col_out_kind;
+  logic [3:0] col_out_rows;
+  logic [63:0] col_out_data;
+  logic col_out_ready;
+
+  cgra_tile dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tile_row(tile_row),
+    .tile_col(tile_col),
+    .north_in(in_data[NORTH]),
+    .north_in_valid(in_valid[NORTH]),
+    .north_in_ready(in_ready[NORTH]),
+    .east_in(in_data[EAST]),
+    .east_in_valid(in_valid[EAST]),
+    .east_in_ready(in_ready[EAST]),
+    .south_in(in_data[SOUTH]),
+    .south_in_valid(in_valid[SOUTH]),
+    .south_in_ready(in_ready[SOUTH]),
+    .west_in(in_data[WEST]),
+    .west_in_valid(in_valid[WEST]),
+    .west_in_ready(in_ready[WEST]),
+    .north_out(out_data[NORTH]),
+    .north_out_valid(out_valid[NORTH]),
+    .north_out_ready(out_ready[NORTH]),
+    .east_out(out_data[EAST]),
+    .east_out_valid(out_valid[EAST]),
+    .east_out_ready(out_ready[EAST]),
+    .south_out(out_data[SOUTH]),
+    .south_out_valid(out_valid[SOUTH]),
+    .south_out_ready(out_ready[SOUTH]),
+    .west_out(out_data[WEST]),
+    .west_out_valid(out_valid[WEST]),
+    .west_out_ready(out_ready[WEST]),
+    .col_in_valid(col_in_valid),
+    .col_in_kind(col_in_kind),
+    .col_in_rows(col_in_rows),
+    .col_in_data(col_in_data),
+    .col_in_ready(col_in_ready),
+    .col_out_valid(col_out_valid),
+    .col_out_kind(col_out_kind),
+    .col_out_rows(col_out_rows),
+    .col_out_data(col_out_data),
+    .col_out_ready(col_out_ready),
+    .ctrl_start(ctrl_start),
+    .ctrl_stop(ctrl_stop),
+    .stat_busy(stat_busy),
+    .stat_error(stat_error),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+  tile_ref model;
+  string test_name;
+  int seed;
+  longint cycle;
+  longint watchdog_cycles;
+  bit random_drive;               // every input random and nothing checked, until the next reset ends
+  bit check_reset_ready;
+  bit start_level;
+  int stop_left;
+
+  column_beat_t col_queue [$];
+  column_beat_t staged_col [$];
+  logic [31:0] link_queue [4][$];
+  logic [31:0] staged_link [4][$];
+  int col_rate;
+  int link_rate [4];
+  int out_rate [4];
+  int col_out_rate;
+  int arm_position;
+
+  // RECORDS
+  longint bitmap_b_cycles [$];
+  longint out_rise_cycles [4][$];
+  longint out_word_cycles [4][$];
+  int col_in_count;
+  int link_in_count [4];
+  int link_out_count [4];
+  int col_out_count;
+  int resets_seen;
+  bit out_held [4];
+  logic [31:0] out_held_data [4];
+  bit out_was_valid [4];
+  bit col_held;
+  column_beat_t col_held_beat;
+  string direction_name [4];
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL test=%s seed=%0d cycle=%0d: %s", test_name, seed, cycle, message);
+    $error("%s", message);
+  endfunction
+
+  // CLOCK
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DRIVERS AND MONITORS
+  always @(posedge clk) begin
+    bit next_rst;
+    bit free;
+    column_beat_t beat;
+    logic [31:0] expected;
+
+    cycle++;
+    if (cycle > watchdog_cycles) fail("watchdog expired");
+
+    // reset sequence
+    next_rst = reset_left == 0;
+    if (reset_left > 0) reset_left--;
+    if (rst_n && reset_edges > 0) begin
+      if (col_out_valid) fail("col_out_valid high in the first cycle after reset");
+      for (int d = 0; d < 4; d++) begin
+        if (out_valid[d]) fail($sformatf("%s_out_valid high in the first cycle after reset", direction_name[d]));
+      end
+      if (stat_busy || stat_error) fail("status not clear in the first cycle after reset");
+      resets_seen++;
+    end
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+
+    // nothing offered in reset, and in the reset runs nothing accepted
+    if (reset_edges >= 2) begin
+      if (col_out_valid) fail("col_out_valid high in reset");
+      for (int d = 0; d < 4; d++) begin
+        if (out_valid[d]) fail($sformatf("%s_out_valid high in reset", direction_name[d]));
+      end
+      if (check_reset_ready) begin
+        if (col_in_ready) fail("col_in_ready high in reset");
+        for (int d = 0; d < 4; d++) begin
+          if (in_ready[d]) fail($sformatf("%s_in_ready high in reset", direction_name[d]));
+        end
+      end
+    end
+    if (reset_edges >= 4 && (stat_busy || stat_error)) fail("status not cleared in reset");
+
+    // column input handshake
+    if (rst_n && !random_drive && col_in_valid && col_in_ready) begin
+      col_in_count++;
+      if (col_queue.size() == 0) begin
+        fail("column handshake with nothing offered");
+      end else begin
+        beat = col_queue.pop_front();
+        if (beat.kind == KIND_BITMAP_B && beat.rows[tile_row]) bitmap_b_cycles.push_back(cycle);
+      end
+    end
+
+    // link input handshakes
+    for (int d = 0; d < 4; d++) begin
+      if (rst_n && !random_drive && in_valid[d] && in_ready[d]) begin
+        link_in_count[d]++;
+        if (link_queue[d].size() == 0) fail($sformatf("%s_in handshake with nothing offered", direction_name[d]));
+        else void'(link_queue[d].pop_front());
+      end
+    end
+
+    // link output monitors
+    for (int d = 0; d < 4; d++) begin
+      if (rst_n && !random_drive) begin
+        if (out_held[d] && (!out_valid[d] || out_data[d] !== out_held_data[d])) begin
+          fail($sformatf("%s_out dropped valid or changed data before its transfer", direction_name[d]));
+        end
+        if (out_valid[d] && !out_was_valid[d]) out_rise_cycles[d].push_back(cycle);
+        if (out_valid[d] && out_ready[d]) begin
+          link_out_count[d]++;
+          out_word_cycles[d].push_back(cycle);
+          if (model.link_out[d].size() == 0) begin
+            fail($sformatf("%s_out gave %h with no word expected (repeated or extra word)", direction_name[d], out_data[d]));
+          end else begin
+            expected = model.link_out[d].pop_front();
+            if (out_data[d] !== expected) begin
+              fail($sformatf("%s_out word %0d is %h, expected %h", direction_name[d], link_out_count[d] - 1, out_data[d], expected));
+            end
+          end
+        end
+      end
+      out_held[d] = rst_n && out_valid[d] && !out_ready[d];
+      out_held_data[d] = out_data[d];
+      out_was_valid[d] = rst_n && out_valid[d];
+    end
+
+    // column output monitor
+    if (rst_n && !random_drive) begin
+      if (col_held && (!col_out_valid || {col_out_kind, col_out_rows, col_out_data} !== col_held_beat)) begin
+        fail("col_out dropped valid or changed data before its transfer");
+      end
+      if (col_out_valid && col_out_ready) begin
+        col_out_count++;
+        if (model.col_out.size() == 0) begin
+          fail($sformatf("col_out gave kind %0d rows %b data %h with no beat expected", col_out_kind, col_out_rows, col_out_data));
+        end else begin
+          beat = model.col_out.pop_front();
+          if ({col_out_kind, col_out_rows, col_out_data} !== beat) begin
+            fail($sformatf("col_out beat %0d is kind %0d rows %b data %h, expected kind %0d rows %b data %h", col_out_count - 1,
+                           col_out_kind, col_out_rows, col_out_data, beat.kind, beat.rows, beat.data));
+          end
+        end
+      end
+    end
+    col_held = rst_n && col_out_valid && !col_out_ready;
+    col_held_beat = {col_out_kind, col_out_rows, col_out_data};
+
+    // reset starts or ends at this edge
+    if (!next_rst && rst_n) begin
+      col_queue = {};
+      for (int d = 0; d < 4; d++) link_queue[d] = {};
+      model.reset();
+    end
+    if (next_rst && !rst_n) random_drive = 0;
+
+    // column input drive
+    free = !(col_in_valid && !col_in_ready) || !rst_n;
+    if (!next_rst || random_drive) begin
+      col_in_valid <= 1'($urandom_range(1));
+      col_in_kind <= 3'($urandom);
+      col_in_rows <= 4'($urandom);
+      col_in_data <= {$urandom, $urandom};
+    end else if (free) begin
+      if (col_queue.size() > 0 && $urandom_range(99) < col_rate) begin
+        col_in_valid <= 1'b1;
+        {col_in_kind, col_in_rows, col_in_data} <= col_queue[0];
+      end else begin
+        col_in_valid <= 1'b0;
+        col_in_kind <= 3'($urandom);
+        col_in_rows <= 4'($urandom);
+        col_in_data <= {$urandom, $urandom};
+      end
+    end
+
+    // link input drive
+    for (int d = 0; d < 4; d++) begin
+      free = !(in_valid[d] && !in_ready[d]) || !rst_n;
+      if (!next_rst || random_drive) begin
+        in_valid[d] <= 1'($urandom_range(1));
+        in_data[d] <= $urandom;
+      end else if (free) begin
+        if (link_queue[d].size() > 0 && $urandom_range(99) < link_rate[d]) begin
+          in_valid[d] <= 1'b1;
+          in_data[d] <= link_queue[d][0];
+        end else begin
+          in_valid[d] <= 1'b0;
+          in_data[d] <= $urandom;
+        end
+      end
+    end
+
+    // output readies and control
+    for (int d = 0; d < 4; d++) out_ready[d] <= random_drive ? 1'($urandom_range(1)) : ($urandom_range(99) < out_rate[d]);
+    col_out_ready <= random_drive ? 1'($urandom_range(1)) : ($urandom_range(99) < col_out_rate);
+    ctrl_start <= random_drive ? 1'($urandom_range(1)) : start_level;
+    ctrl_stop <= random_drive ? ($urandom_range(7) == 0) : (stop_left > 0);
+    if (stop_left > 0) stop_left--;
+    rst_n <= next_rst;
+  end
+
+  // STIMULUS HELPERS
+  function automatic logic [3:0] own_rows();
+    return 4'd1 << tile_row;
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    case ($urandom_range(7))
+      0: return 32'h8080_8080;
+      1: return 32'h7F7F_7F7F;
+      2: return 32'($urandom_range(15));
+      3: return 32'hFFFF_FFFF - 32'($urandom_range(3));
+      default: return $urandom;
+    endcase
+  endfunction
+
+  function automatic byte random_value();
+    case ($urandom_range(9))
+      0: return -8'sd128;
+      1: return 8'sd127;
+      2: return -8'sd1;
+      default: return byte'($urandom_range(1, 255));
+    endcase
+  endfunction
+
+  task automatic stage_col(logic [2:0] kind, logic [3:0] rows, logic [63:0] data);
+    column_beat_t beat;
+    beat.kind = kind;
+    beat.rows = rows;
+    beat.data = data;
+    model.column_beat(kind, rows, data);
+    staged_col.push_back(beat);
+  endtask
+
+  task automatic stage_link(int direction, logic [31:0] word);
+    model.link_word(direction, word);
+    staged_link[direction].push_back(word);
+  endtask
+
+  task automatic release_col(int count);
+    for (int i = 0; i < count && staged_col.size() > 0; i++) col_queue.push_back(staged_col.pop_front());
+  endtask
+
+  task automatic release_all();
+    while (staged_col.size() > 0) col_queue.push_back(staged_col.pop_front());
+    for (int d = 0; d < 4; d++) begin
+      while (staged_link[d].size() > 0) link_queue[d].push_back(staged_link[d].pop_front());
+    end
+  endtask
+
+  task automatic stage_write(logic [7:0] address, logic [31:0] value);
+    stage_col(KIND_CONFIG, own_rows(), config_data(address, tile_col, value));
+  endtask
+
+  task automatic stage_program(instr_t schedule [$], int iterations, bit wide);
+    foreach (schedule[slot]) begin
+      stage_write(ADDR_CTX + 8'(2 * slot), schedule[slot][31:0]);
+      stage_write(ADDR_CTX + 8'(2 * slot + 1), schedule[slot][63:32]);
+    end
+    stage_write(ADDR_II, 32'(schedule.size() - 1));
+    stage_write(ADDR_ITER, 32'(iterations));
+    stage_write(ADDR_MODE, 32'(wide));
+  endtask
+
+  task automatic stage_arm();
+    arm_position = staged_col.size();
+    stage_write(ADDR_ARM, $urandom);
+  endtask
+
+  task automatic stage_registers(logic [31:0] values [RF_ENTRIES]);
+    for (int i = 0; i < RF_ENTRIES; i++) stage_write(ADDR_RF + 8'(i), values[i]);
+  endtask
+
+  task automatic stage_random_registers();
+    logic [31:0] values [RF_ENTRIES];
+    foreach (values[i]) values[i] = random_word();
+    stage_registers(values);
+  endtask
+
+  task automatic expect_job();
+    if (!model.run_job()) fail("stimulus does not cover the job (bench fault)");
+  endtask
+
+  task automatic set_rates(int low, int high);
+    col_rate = $urandom_range(low, high);
+    col_out_rate = $urandom_range(low, high);
+    for (int d = 0; d < 4; d++) begin
+      link_rate[d] = $urandom_range(low, high);
+      out_rate[d] = $urandom_range(low, high);
+    end
+  endtask
+
+  function automatic bit expectations_empty();
+    if (model.col_out.size() != 0) return 0;
+    for (int d = 0; d < 4; d++) begin
+      if (model.link_out[d].size() != 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit queues_empty();
+    if (col_queue.size() != 0) return 0;
+    for (int d = 0; d < 4; d++) begin
+      if (link_queue[d].size() != 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic string pending_state();
+    return $sformatf("column beats left %0d, link words left %0d/%0d/%0d/%0d, words expected %0d/%0d/%0d/%0d, col_out expected %0d, busy %0b",
+                     col_queue.size(), link_queue[0].size(), link_queue[1].size(), link_queue[2].size(), link_queue[3].size(),
+                     model.link_out[0].size(), model.link_out[1].size(), model.link_out[2].size(), model.link_out[3].size(),
+                     model.col_out.size(), stat_busy);
+  endfunction
+
+  // Starts the staged job, either with ctrl_start already high or after the tile shows it is armed.
+  task automatic start_job(bit start_first);
+    int after_arm;
+    longint limit;
+    after_arm = staged_col.size() - arm_position - 1;
+    if (start_first) begin
+      start_level = 1;
+      release_all();
+      return;
+    end
+    start_level = 0;
+    repeat (2) @(posedge clk);
+    release_all();
+    limit = cycle + 2000;
+    while (col_queue.size() > after_arm) begin
+      @(posedge clk);
+      if (cycle > limit) fail($sformatf("ARM write not accepted: %s", pending_state()));
+    end
+    repeat (6) @(posedge clk);
+    if (!stat_busy) fail("stat_busy low while the tile is armed");
+    start_level = 1;
+  endtask
+
+  task automatic wait_done(int timeout);
+    int quiet;
+    longint limit;
+    quiet = 0;
+    limit = cycle + timeout;
+    while (quiet < 8) begin
+      @(posedge clk);
+      if (expectations_empty() && queues_empty() && !stat_busy) quiet++;
+      else quiet = 0;
+      if (cycle > limit) fail($sformatf("job did not finish: %s", pending_state()));
+    end
+    if ($urandom_range(1)) start_level = 0;
+    if (stat_error !== model.error) fail($sformatf("stat_error is %0b, expected %0b", stat_error, model.error));
+  endtask
+
+  task automatic wait_idle(int cycles);
+    longint limit;
+    limit = cycle + 4000;
+    while (!queues_empty()) begin
+      @(posedge clk);
+      if (cycle > limit) fail($sformatf("inputs not accepted: %s", pending_state()));
+    end
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic check_error(bit expected, string what);
+    if (stat_error !== expected) fail($sformatf("%s: stat_error is %0b, expected %0b", what, stat_error, expected));
+    if (model.error !== expected) fail($sformatf("%s: model error is %0b, expected %0b (bench fault)", what, model.error, expected));
+  endtask
+
+  task automatic do_reset(int cycles);
+    start_level = 0;
+    reset_left = cycles;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+  endtask
+
+  // PROGRAMS
+  typedef struct {
+    int reg_limit;
+    bit allow_col;
+    logic [3:0] link_reads;
+    logic [3:0] outputs;
+    int alu_pct;
+    int dense_pct;
+    int sparse_pct;
+    bit allow_last;
+  } style_t;
+
+  function automatic instr_t random_instr(style_t style);
+    instr_t instr;
+    int choice;
+    int pick;
+    logic [2:0] sources [$];
+    logic [1:0] select;
+    instr = '0;
+    sources = {};
+    if (style.allow_col) begin
+      sources.push_back(IN_COL_LOW);
+      sources.push_back(IN_COL_HIGH);
+    end
+    for (int d = 0; d < 4; d++) begin
+      if (style.link_reads[d]) sources.push_back(link_source(d));
+    end
+
+    // alu
+    if ($urandom_range(99) < style.alu_pct) instr.alu_op = 4'($urandom_range(1, 11));
+    else instr.alu_op = ($urandom_range(1)) ? ALU_NONE : 4'($urandom_range(12, 15));
+    instr.alu_dst = 4'($urandom_range(style.reg_limit - 1));
+    instr.alu_a = 4'($urandom_range(style.reg_limit - 1));
+    instr.alu_b = 4'($urandom_range(style.reg_limit - 1));
+    instr.alu_bsel = 2'($urandom_range(3));
+    if (instr.alu_bsel == BSEL_INPUT && sources.size() == 0) instr.alu_bsel = BSEL_IMM;
+    instr.imm = 8'($urandom);
+
+    // mac
+    choice = $urandom_range(99);
+    if (choice < style.sparse_pct) instr.mac_op = MAC_SPARSE;
+    else if (choice < style.sparse_pct + style.dense_pct && sources.size() > 0) instr.mac_op = MAC_DENSE;
+    else instr.mac_op = ($urandom_range(3) == 0) ? 2'd3 : MAC_NONE;
+    instr.mac_clear = 1'($urandom_range(1));
+    instr.mac_acc = 4'($urandom_range(style.reg_limit - 1));
+    instr.mac_w = 4'($urandom_range(style.reg_limit - 1));
+
+    // inputs
+    if (reads_input_word(instr)) begin
+      pick = $urandom_range(sources.size() - 1);
+      instr.in_src = sources[pick];
+    end else begin
+      instr.in_src = 3'($urandom);
+    end
+    if (style.allow_col && $urandom_range(99) < 30) instr.take[TAKE_COL] = 1'b1;
+    for (int d = 0; d < 4; d++) begin
+      if (style.link_reads[d] && $urandom_range(99) < 30) instr.take[take_bit(d)] = 1'b1;
+    end
+
+    // outputs
+    instr.out_last = style.allow_last && $urandom_range(99) < 20;
+    for (int d = 0; d < 4; d++) begin
+      select = style.outputs[d] ? 2'($urandom_range(3)) : OUT_NONE;
+      if (select == OUT_PASS && (!style.link_reads[opposite(d)] || instr.out_last)) select = OUT_RP2;
+      instr = set_output(instr, d, select);
+      if (select == OUT_ACC && instr.mac_op == 2'd3) instr.mac_op = MAC_NONE;
+    end
+    return instr;
+  endfunction
+
+  // The last reader of every input in a schedule consumes it, so a job leaves no word half used.
+  function automatic void close_reads(ref instr_t schedule [$]);
+    int last;
+    for (int source = 0; source < 5; source++) begin
+      last = -1;
+      foreach (schedule[slot]) begin
+        if (reads_source(schedule[slot], source)) last = slot;
+      end
+      if (last >= 0) schedule[last].take[source] = 1'b1;
+    end
+  endfunction
+
+  function automatic int takes(instr_t schedule [$], int source);
+    int count;
+    count = 0;
+    foreach (schedule[slot]) count += int'(schedule[slot].take[source]);
+    return count;
+  endfunction
+
+  function automatic int sparse_slots(instr_t schedule [$]);
+    int count;
+    count = 0;
+    foreach (schedule[slot]) count += int'(schedule[slot].mac_op == MAC_SPARSE);
+    return count;
+  endfunction
+
+  // SPARSE PAIRS
+  localparam int PAIR_FULL = 0;
+  localparam int PAIR_DISJOINT = 1;
+  localparam int PAIR_HALF = 2;
+  localparam int PAIR_SPREAD = 3;
+  localparam int PAIR_ALT_HIGH = 4;
+  localparam int PAIR_ALT_LOW = 5;
+  localparam int PAIR_FULL_16 = 6;
+  localparam int PAIR_MANY = 7;
+  localparam int PAIR_FEW = 8;
+  localparam int PAIR_ANY = 9;
+
+  function automatic logic [63:0] random_map();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic logic [63:0] random_positions(int count, logic [63:0] excluded);
+    logic [63:0] map;
+    int position;
+    map = 64'd0;
+    while (count > 0) begin
+      position = $urandom_range(63);
+      if (!map[position] && !excluded[position]) begin
+        map[position] = 1'b1;
+        count--;
+      end
+    end
+    return map;
+  endfunction
+
+  function automatic void make_maps(int category, output logic [63:0] a_map, output logic [63:0] b_map);
+    logic [63:0] match_map;
+    logic [63:0] extra;
+    int count;
+    int extra_a;
+    int extra_b;
+    if (category == PAIR_ANY) category = $urandom_range(PAIR_FULL, PAIR_FEW);
+    case (category)
+      PAIR_FULL: begin
+        a_map = '1;
+        b_map = '1;
+      end
+      PAIR_DISJOINT: begin
+        a_map = random_map();
+        b_map = ~a_map & ($urandom_range(1) ? '1 : random_map());
+      end
+      PAIR_HALF: begin
+        a_map = random_map();
+        b_map = random_map();
+      end
+      PAIR_SPREAD: begin
+        count = 2 + $urandom_range(6);
+        match_map = 64'd0;
+        for (int k = 0; k < count; k++) match_map[(k * 63) / (count - 1)] = 1'b1;
+        extra = random_map() & ~match_map;
+        a_map = match_map | (extra & random_map());
+        b_map = match_map | (extra & ~a_map & random_map());
+      end
+      PAIR_ALT_HIGH: begin
+        a_map = '1;
+        b_map = 64'hFFFF_0000_0000_0000;
+      end
+      PAIR_ALT_LOW: begin
+        a_map = '1;
+        b_map = 64'h0000_0000_0000_FFFF;
+      end
+      PAIR_FULL_16: begin
+        a_map = '1;
+        b_map = random_positions(16, 64'd0);
+      end
+      PAIR_MANY: begin
+        match_map = random_positions($urandom_range(17, 64), 64'd0);
+        extra = random_map() & ~match_map;
+        a_map = match_map | (extra & random_map());
+        b_map = match_map | (extra & ~a_map);
+      end
+      default: begin
+        count = $urandom_range(4);
+        match_map = random_positions(count, 64'd0);
+        extra_a = $urandom_range(16 - 2 * count);
+        extra_b = $urandom_range(16 - 2 * count - extra_a);
+        a_map = match_map | random_positions(extra_a, match_map);
+        b_map = match_map | random_positions(extra_b, a_map);
+      end
+    endcase
+  endfunction
+
+  task automatic stage_pair(logic [63:0] a_map, logic [63:0] b_map, bit wide, logic [3:0] rows);
+    byte a_values [$];
+    byte b_values [$];
+    byte stream [$];
+    logic [63:0] beats [$];
+    logic [127:0] rounds [$];
+    for (int i = 0; i < popcount64(a_map); i++) a_values.push_back(random_value());
+    for (int i = 0; i < popcount64(b_map); i++) b_values.push_back(random_value());
+    merge_values(a_map, b_map, a_values, b_values, stream);
+    pack_values(wide, stream, beats, rounds);
+    stage_col(KIND_BITMAP_A, rows, a_map);
+    stage_col(KIND_BITMAP_B, rows, b_map);
+    foreach (beats[k]) stage_col(KIND_VALUES, rows, beats[k]);
+    foreach (rounds[k]) begin
+      for (int d = 0; d < 4; d++) stage_link(d, rounds[k][32 * d +: 32]);
+    end
+  endtask
+
+  // JOBS
+  // Stages a schedule, its ARM write and every input that it consumes, then runs it against the model.
+  task automatic run_program(instr_t schedule [$], int iterations, bit wide, int pair_category, int timeout = 20000);
+    logic [63:0] a_map;
+    logic [63:0] b_map;
+    stage_program(schedule, iterations, wide);
+    stage_arm();
+    for (int k = 0; k < takes(schedule, 0) * iterations; k++) stage_col(KIND_DENSE, own_rows(), {random_word(), random_word()});
+    for (int d = 0; d < 4; d++) begin
+      for (int k = 0; k < takes(schedule, 1 + d) * iterations; k++) stage_link(d, random_word());
+    end
+    for (int k = 0; k < sparse_slots(schedule) * iterations; k++) begin
+      make_maps(pair_category, a_map, b_map);
+      stage_pair(a_map, b_map, wide, own_rows());
+    end
+    expect_job();
+    start_job(1'($urandom_range(1)));
+    wait_done(timeout);
+  endtask
+
+  task automatic dump_registers();
+    instr_t schedule [$];
+    instr_t instr;
+    int direction;
+    direction = $urandom_range(3);
+    for (int i = 0; i < RF_ENTRIES; i++) begin
+      instr = '0;
+      instr.mac_w = 4'(i);
+      schedule.push_back(set_output(instr, direction, OUT_RP2));
+    end
+    run_program(schedule, 1, 0, PAIR_ANY);
+  endtask
+
+  task automatic random_jobs(int count, style_t style, int max_slots, int max_iterations, bit wide, int pair_category,
+                             int rate_low, int rate_high);
+    instr_t schedule [$];
+    int slots;
+    for (int job = 0; job < count; job++) begin
+      schedule = {};
+      slots = $urandom_range(1, max_slots);
+      for (int slot = 0; slot < slots; slot++) schedule.push_back(random_instr(style));
+      close_reads(schedule);
+      set_rates(rate_low, rate_high);
+      if ($urandom_range(2) == 0) stage_random_registers();
+      run_program(schedule, $urandom_range(1, max_iterations), wide, pair_category);
+      if ($urandom_range(2) == 0) dump_registers();
+    end
+  endtask
+
+  function automatic style_t default_style();
+    style_t style;
+    style.reg_limit = RF_ENTRIES;
+    style.allow_col = 1;
+    style.link_reads = 4'hF;
+    style.outputs = 4'hF;
+    style.alu_pct = 70;
+    style.dense_pct = 50;
+    style.sparse_pct = 0;
+    style.allow_last = 1;
+    return style;
+  endfunction
+
+  task automatic expect_words(int direction, logic [31:0] words [$], string what);
+    if (model.link_out[direction].size() != words.size()) begin
+      fail($sformatf("%s: model gives %0d words on %s, hand count %0d", what, model.link_out[direction].size(),
+                     direction_name[direction], words.size()));
+    end
+    foreach (words[i]) begin
+      if (model.link_out[direction][i] !== words[i]) begin
+        fail($sformatf("%s: model word %0d on %s is %h, hand value %h", what, i, direction_name[direction],
+                       model.link_out[direction][i], words[i]));
+      end
+    end
+  endtask
+
+  // TEST: REGISTER-FILE PORT TIMING
+  task automatic test_rf_timing();
+    logic [31:0] init [RF_ENTRIES];
+    instr_t schedule [$];
+    instr_t instr;
+    logic [31:0] words [$];
+    style_t style;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0) set_rates(100, 100);
+      else set_rates(30, 80);
+
+      // ALU bypass, read port 2 and read port 3 after ALU and accumulate writes
+      foreach (init[i]) init[i] = 32'h1000 + 32'(i);
+      init[0] = 0;
+      init[1] = 100;
+      init[2] = 7;
+      init[4] = 32'hAAAA;
+      init[6] = 50;
+      init[8] = 32'h0101_0101;
+      stage_registers(init);
+      schedule = {};
+      instr = '0;
+      instr.alu_op = ALU_ADD;
+      instr.alu_dst = 1;
+      instr.alu_a = 2;
+      instr.alu_bsel = BSEL_IMM;
+      instr.imm = 8'd5;
+      schedule.push_back(instr);
+      instr = '0;
+      instr.alu_op = ALU_ADD;
+      instr.alu_dst = 3;
+      instr.alu_a = 1;
+      instr.alu_b = 1;
+      instr.mac_w = 1;
+      schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+      instr = '0;
+      instr.alu_op = ALU_MOVE;
+      instr.alu_dst = 4;
+      instr.alu_b = 3;
+      instr.mac_w = 1;
+      schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+      instr = '0;
+      instr.alu_op = ALU_MOVE;
+      instr.alu_dst = 5;
+      instr.alu_bsel = BSEL_IMM;
+      instr.imm = 8'hFD;
+      instr.mac_op = MAC_DENSE;
+      instr.mac_acc = 5;
+      instr.mac_w = 0;
+      instr.in_src = IN_COL_LOW;
+      schedule.push_back(set_output(instr, EAST, OUT_ACC));
+      instr = '0;
+      instr.mac_op = MAC_DENSE;
+      instr.mac_acc = 6;
+      instr.mac_w = 8;
+      instr.in_src = IN_COL_LOW;
+      schedule.push_back(set_output(instr, EAST, OUT_ACC));
+      instr.alu_op = ALU_ADD;
+      instr.alu_dst = 7;
+      instr.alu_a = 6;
+      instr.alu_bsel = BSEL_IMM;
+      instr.imm = 8'd0;
+      schedule.push_back(set_output(instr, EAST, OUT_ACC));
+      instr = '0;
+      instr.alu_op = ALU_ADD;
+      instr.alu_dst = 9;
+      instr.alu_a = 6;
+      instr.alu_bsel = BSEL_IMM;
+      instr.mac_w = 6;
+      schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+      instr.alu_dst = 10;
+      instr.take[TAKE_COL] = 1'b1;
+      schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+      stage_program(schedule, 1, 0);
+      stage_arm();
+      stage_col(KIND_DENSE, own_rows(), 64'h0403_0201_0403_0201);
+      expect_job();
+      words = '{32'd100, 32'd12, 32'd50, 32'd60};
+      expect_words(NORTH, words, "bypass and port 2 latency");
+      words = '{32'hFFFF_FFFD, 32'd60, 32'd70};
+      expect_words(EAST, words, "port 3 after ALU and accumulate");
+      start_job(1'(pass));
+      wait_done(4000);
+      dump_registers();
+
+      // both write ports on one entry
+      foreach (init[i]) init[i] = random_word();
+      init[8] = 32'h0101_0101;
+      init[10] = 32'd1000;
+      stage_registers(init);
+      schedule = {};
+      instr = '0;
+      instr.mac_op = MAC_DENSE;
+      instr.mac_acc = 10;
+      instr.mac_w = 8;
+      instr.in_src = IN_COL_LOW;
+      schedule.push_back(set_output(instr, SOUTH, OUT_ACC));
+      instr = '0;
+      instr.alu_op = ALU_MOVE;
+      instr.alu_dst = 10;
+      instr.alu_bsel = BSEL_IMM;
+      instr.imm = 8'd77;
+      schedule.push_back(instr);
+      instr = '0;
+      instr.mac_w = 10;
+      schedule.push_back(set_output(instr, SOUTH, OUT_RP2));
+      instr.take[TAKE_COL] = 1'b1;
+      schedule.push_back(set_output(instr, SOUTH, OUT_RP2));
+      stage_program(schedule, 2, 0);
+      stage_arm();
+      stage_col(KIND_DENSE, own_rows(), 64'h0403_0201_0403_0201);
+      stage_col(KIND_DENSE, own_rows(), 64'h0403_0201_0403_0201);
+      expect_job();
+      words = '{32'd1010, 32'd1000, 32'd77, 32'd87, 32'd77, 32'd77};
+      expect_words(SOUTH, words, "ALU port wins");
+      start_job(1'(pass));
+      wait_done(4000);
+      dump_registers();
+
+      // one-slot accumulate loop from both halves of the column operand
+      schedule = {};
+      instr = '0;
+      instr.mac_op = MAC_DENSE;
+      instr.mac_clear = 1'b1;
+      instr.mac_acc = 12;
+      instr.mac_w = 8;
+      instr.in_src = IN_COL_HIGH;
+      instr.take[TAKE_COL] = 1'b1;
+      schedule.push_back(set_output(instr, WEST, OUT_ACC));
+      stage_program(schedule, 4, 0);
+      stage_arm();
+      for (int k = 0; k < 4; k++) stage_col(KIND_DENSE, own_rows(), 64'h0101_0101_FFFF_FFFF);
+      expect_job();
+      words = '{32'd4, 32'd8, 32'd12, 32'd16};
+      expect_words(WEST, words, "accumulate loop");
+      start_job(1'(pass));
+      wait_done(4000);
+    end
+
+    // random hazards on four entries
+    style = default_style();
+    style.reg_limit = 4;
+    style.alu_pct = 90;
+    random_jobs(14, style, 4, 6, 0, PAIR_ANY, 30, 100);
+    dump_registers();
+  endtask
+
+  // TEST: ALU OPERATIONS
+  task automatic test_alu();
+    style_t style;
+    instr_t schedule [$];
+    instr_t instr;
+    logic [31:0] init [RF_ENTRIES];
+
+    // every operation on edge operands
+    for (int op = 0; op < 16; op++) begin
+      foreach (init[i]) init[i] = random_word();
+      init[1] = 32'h8000_0000;
+      init[2] = 32'h7FFF_FFFF;
+      init[3] = 32'd31;
+      init[4] = 32'hFFFF_FFFF;
+      init[5] = 32'd32;
+      stage_registers(init);
+      schedule = {};
+      for (int a = 1; a <= 4; a++) begin
+        instr = '0;
+        instr.alu_op = 4'(op);
+        instr.alu_dst = 4'(8 + a);
+        instr.alu_a = 4'(a);
+        instr.alu_b = 4'(1 + (a % 5));
+        instr.mac_w = 4'(7 + a);
+        schedule.push_back(set_output(instr, 1 + a % 3, OUT_RP2));
+      end
+      instr = '0;
+      instr.alu_op = 4'(op);
+      instr.alu_dst = 13;
+      instr.alu_a = 1;
+      instr.alu_bsel = BSEL_IMM;
+      instr.imm = 8'h81;
+      instr.mac_w = 12;
+      schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+      instr.alu_dst = 14;
+      instr.alu_a = 13;
+      instr.alu_bsel = BSEL_INPUT;
+      instr.in_src = link_source(WEST);
+      instr.take[take_bit(WEST)] = 1'b1;
+      instr.mac_w = 13;
+      schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+      set_rates(40, 100);
+      run_program(schedule, 2, 0, PAIR_ANY);
+      dump_registers();
+    end
+
+    style = default_style();
+    style.alu_pct = 95;
+    style.dense_pct = 30;
+    random_jobs(24, style, 16, 4, 0, PAIR_ANY, 20, 100);
+    dump_registers();
+  endtask
+
+  // TEST: DENSE LOOP
+  task automatic test_dense();
+    instr_t schedule [$];
+    instr_t instr;
+    style_t style;
+    longint span;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0) set_rates(100, 100);
+      else set_rates(25, 90);
+
+      // column operand, two issues a beat
+      stage_random_registers();
+      schedule = {};
+      instr = '0;
+      instr.mac_op = MAC_DENSE;
+      instr.mac_clear = 1'b1;
+      instr.mac_acc = 0;
+      instr.mac_w = 1;
+      instr.in_src = IN_COL_LOW;
+      schedule.push_back(instr);
+      instr.mac_w = 2;
+      instr.in_src = IN_COL_HIGH;
+      instr.take[TAKE_COL] = 1'b1;
+      schedule.push_back(set_output(instr, SOUTH, OUT_ACC));
+      out_word_cycles[SOUTH] = {};
+      run_program(schedule, 64, 0, PAIR_ANY);
+      span = out_word_cycles[SOUTH][$] - out_word_cycles[SOUTH][0];
+      $display("dense column loop: 64 sums in %0d cycles after the first", span);
+      if (pass == 0 && span > 2 * 63 + 2) fail($sformatf("column-fed dense loop took %0d cycles for 63 sums at full rate", span));
+
+      // link operand passed east, sum every cycle
+      stage_random_registers();
+      schedule = {};
+      instr = '0;
+      instr.mac_op = MAC_DENSE;
+      instr.mac_clear = 1'b1;
+      instr.mac_acc = 3;
+      instr.mac_w = 4;
+      instr.in_src = link_source(WEST);
+      instr.take[take_bit(WEST)] = 1'b1;
+      instr = set_output(instr, EAST, OUT_PASS);
+      schedule.push_back(set_output(instr, SOUTH, OUT_ACC));
+      out_word_cycles[SOUTH] = {};
+      run_program(schedule, 200, 0, PAIR_ANY);
+      span = out_word_cycles[SOUTH][$] - out_word_cycles[SOUTH][0];
+      $display("dense link loop: 200 sums in %0d cycles after the first", span);
+      if (pass == 0 && span > 199 + 2) fail($sformatf("link-fed dense loop took %0d cycles for 199 sums at full rate", span));
+
+      // partial sums in from the north, out to the south
+      stage_random_registers();
+      schedule = {};
+      instr = '0;
+      instr.mac_op = MAC_DENSE;
+      instr.mac_clear = 1'b1;
+      instr.mac_acc = 5;
+      instr.mac_w = 6;
+      instr.in_src = link_source(WEST);
+      instr.alu_op = ALU_ADD;
+      instr.alu_dst = 7;
+      instr.alu_a = 7;
+      instr.alu_bsel = BSEL_INPUT;
+      instr = set_output(instr, EAST, OUT_PASS);
+      instr = set_output(instr, SOUTH, OUT_PASS);
+      instr.take[take_bit(WEST)] = 1'b1;
+      instr.take[take_bit(NORTH)] = 1'b1;
+      schedule.push_back(set_output(instr, WEST, OUT_ACC));
+      run_program(schedule, 120, 0, PAIR_ANY);
+      dump_registers();
+    end
+
+    style = default_style();
+    style.dense_pct = 85;
+    style.alu_pct = 40;
+    random_jobs(16, style, 6, 24, 0, PAIR_ANY, 30, 100);
+  endtask
+
+  // TEST: LINK BACK-PRESSURE AND PASS-THROUGH
+  task automatic test_links();
+    instr_t schedule [$];
+    instr_t next_schedule [$];
+    instr_t instr;
+    style_t style;
+    int in_before [4];
+    int out_before [4];
+    logic [3:0] higher;
+
+    higher = 4'hF << (tile_row + 1);
+
+    // every input passed to its opposite output, with column beats passing north
+    for (int pass = 0; pass < 3; pass++) begin
+      set_rates(15, 100);
+      schedule = {};
+      instr = '0;
+      for (int d = 0; d < 4; d++) begin
+        instr = set_output(instr, d, OUT_PASS);
+        instr.take[take_bit(d)] = 1'b1;
+      end
+      schedule.push_back(instr);
+      for (int d = 0; d < 4; d++) begin
+        in_before[d] = link_in_count[d];
+        out_before[d] = link_out_count[d];
+      end
+      stage_program(schedule, 300, 0);
+      stage_arm();
+      for (int k = 0; k < 300; k++) begin
+        for (int d = 0; d < 4; d++) stage_link(d, $urandom);
+        if (higher != 0 && $urandom_range(2) == 0) begin
+          stage_col(3'($urandom_range(KIND_VALUES, KIND_CONFIG)), (higher & 4'($urandom)) | (4'd2 << tile_row), {$urandom, $urandom});
+        end
+      end
+      expect_job();
+      start_job(1'($urandom_range(1)));
+      wait_done(20000);
+      for (int d = 0; d < 4; d++) begin
+        assert (link_in_count[d] - in_before[d] == 300 && link_out_count[opposite(d)] - out_before[opposite(d)] == 300)
+        else fail($sformatf("%s: %0d words in, %0d words out of %s", direction_name[d], link_in_count[d] - in_before[d],
+                            link_out_count[opposite(d)] - out_before[opposite(d)], direction_name[opposite(d)]));
+      end
+    end
+
+    // pass without take repeats the head word
+    set_rates(20, 100);
+    schedule = {};
+    instr = '0;
+    instr = set_output(instr, NORTH, OUT_PASS);
+    instr = set_output(instr, WEST, OUT_PASS);
+    schedule.push_back(instr);
+    instr.take[take_bit(SOUTH)] = 1'b1;
+    instr = set_output(instr, EAST, OUT_PASS);
+    instr.take[take_bit(WEST)] = 1'b1;
+    instr.take[take_bit(EAST)] = 1'b1;
+    schedule.push_back(instr);
+    run_program(schedule, 80, 0, PAIR_ANY);
+
+    // configuration held in the receive buffer while a job runs
+    set_rates(40, 100);
+    schedule = {};
+    instr = '0;
+    instr = set_output(instr, EAST, OUT_PASS);
+    instr.take[take_bit(WEST)] = 1'b1;
+    instr.mac_w = 2;
+    schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+    stage_program(schedule, 100, 0);
+    stage_arm();
+    for (int k = 0; k < 100; k++) stage_link(WEST, $urandom);
+    expect_job();
+    out_before[EAST] = link_out_count[EAST];
+    start_job(1);
+    while (link_out_count[EAST] < 10 + out_before[EAST]) @(posedge clk);
+    start_level = 1;
+    next_schedule = {};
+    instr = '0;
+    instr = set_output(instr, SOUTH, OUT_PASS);
+    instr.take[take_bit(NORTH)] = 1'b1;
+    instr.mac_w = 3;
+    next_schedule.push_back(set_output(instr, WEST, OUT_RP2));
+    stage_write(ADDR_RF + 8'd2, 32'hC0DE_0002);
+    stage_write(ADDR_RF + 8'd3, 32'hC0DE_0003);
+    stage_program(next_schedule, 60, 0);
+    stage_arm();
+    for (int k = 0; k < 60; k++) stage_link(NORTH, $urandom);
+    expect_job();
+    release_all();
+    wait_done(20000);
+
+    // random pass-through schedules
+    style = default_style();
+    style.dense_pct = 20;
+    style.alu_pct = 20;
+    random_jobs(12, style, 5, 40, 0, PAIR_ANY, 10, 100);
+  endtask
+
+  // TEST: COLUMN BROADCAST MASKS FROM EVERY ROW
+  task automatic test_broadcast();
+    logic [3:0] masks [6];
+    logic [3:0] arriving;
+    instr_t schedule [$];
+    instr_t instr;
+    int kept;
+
+    masks = '{4'b1111, 4'b1010, 4'b1000, 4'b0000, 4'b0001, 4'b0011};
+    for (int row = 0; row < 4; row++) begin
+      start_level = 0;
+      reset_left = min_reset_cycles;
+      wait (rst_n === 1'b0);
+      tile_row = 2'(row);
+      tile_col = 2'($urandom);
+      model.row = row;
+      model.column = int'(tile_col);
+      wait (rst_n === 1'b1);
+      set_rates(30, 100);
+
+      // register writes under each mask, seen from this row
+      foreach (masks[m]) begin
+        arriving = masks[m] & (4'hF << row);
+        if (m >= 3) arriving = masks[m];
+        for (int k = 0; k < 2; k++) stage_col(KIND_CONFIG, arriving, config_data(ADDR_RF + 8'(2 * m + k), tile_col, $urandom));
+        stage_col(3'($urandom_range(KIND_VALUES, KIND_BITMAP_B)), arriving & ~own_rows(), {$urandom, $urandom});
+      end
+      release_all();
+      wait_idle(20);
+      check_error(0, "masked register writes");
+
+      // dense operands under each mask, read back through the ALU
+      schedule = {};
+      instr = '0;
+      instr.alu_op = ALU_MOVE;
+      instr.alu_dst = 14;
+      instr.alu_bsel = BSEL_INPUT;
+      instr.in_src = IN_COL_LOW;
+      schedule.push_back(instr);
+      instr.alu_dst = 15;
+      instr.in_src = IN_COL_HIGH;
+      instr.take[TAKE_COL] = 1'b1;
+      schedule.push_back(instr);
+      instr = '0;
+      instr.mac_w = 14;
+      schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+      instr.mac_w = 15;
+      schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+      kept = 0;
+      for (int m = 0; m < 3; m++) kept += int'(masks[m][row]);
+      stage_program(schedule, kept, 0);
+      stage_arm();
+      for (int m = 0; m < 3; m++) stage_col(KIND_DENSE, masks[m] & (4'hF << row), {$urandom, $urandom});
+      expect_job();
+      start_job(1'($urandom_range(1)));
+      wait_done(4000);
+      dump_registers();
+      $display("row %0d: %0d beats passed north", row, col_out_count);
+    end
+  endtask
+
+  // TEST: SPARSE RATE AT FULL INPUT RATE, WIDE MODE
+  task automatic test_sparse_rate();
+    instr_t schedule [$];
+    instr_t instr;
+    int categories [$];
+    int counts [$];
+    logic [63:0] a_map;
+    logic [63:0] b_map;
+    int budgets [$];
+    int segment_start [$];
+    longint span;
+    longint budget;
+    real ratio;
+    int first;
+    int last;
+
+    schedule = {};
+    instr = '0;
+    instr.mac_op = MAC_SPARSE;
+    instr.mac_clear = 1'b1;
+    instr.mac_acc = 1;
+    schedule.push_back(set_output(instr, NORTH, OUT_ACC));
+    categories = '{PAIR_FULL, PAIR_DISJOINT, PAIR_HALF, PAIR_SPREAD, PAIR_ALT_HIGH, PAIR_FULL_16, PAIR_ANY};
+    counts = '{16, 16, 32, 24, 32, 16, 32};
+
+    set_rates(20, 100);
+    col_rate = 100;
+    for (int d = 0; d < 4; d++) link_rate[d] = 100;
+    out_rate[NORTH] = 100;
+    stage_program(schedule, 168, 1);
+    stage_arm();
+    foreach (categories[c]) begin
+      segment_start.push_back(budgets.size());
+      for (int k = 0; k < counts[c]; k++) begin
+        if (categories[c] == PAIR_ALT_HIGH) make_maps(k % 2 == 0 ? PAIR_ALT_HIGH : PAIR_ALT_LOW, a_map, b_map);
+        else make_maps(categories[c], a_map, b_map);
+        budgets.push_back(sparse_pair_cycles(match_count(a_map, b_map)));
+        stage_pair(a_map, b_map, 1, own_rows());
+      end
+    end
+    segment_start.push_back(budgets.size());
+    expect_job();
+    bitmap_b_cycles = {};
+    start_job(1);
+    wait_done(20000);
+    if (bitmap_b_cycles.size() != budgets.size()) fail($sformatf("%0d bitmap pairs accepted of %0d", bitmap_b_cycles.size(), budgets.size()));
+
+    // ratio per segment, then over the whole run
+    foreach (categories[c]) begin
+      first = segment_start[c];
+      last = segment_start[c + 1] - 1;
+      span = bitmap_b_cycles[last] - bitmap_b_cycles[first];
+      budget = 0;
+      for (int k = first; k < last; k++) budget += budgets[k];
+      ratio = real'(span) / real'(budget);
+      $display("sparse segment %0d (%0d pairs): %0d cycles for %0d budgeted, ratio %0.3f", c, counts[c], span, budget, ratio);
+    end
+    span = bitmap_b_cycles[$] - bitmap_b_cycles[0];
+    budget = 0;
+    for (int k = 0; k < budgets.size() - 1; k++) budget += budgets[k];
+    ratio = real'(span) / real'(budget);
+    $display("FIGURE sparse_cycle_ratio %0.4f", ratio);
+  endtask
+
+  // TEST: SPARSE WITH MANY MATCHES OVER THE COLUMN, AND WITH GAPS
+  task automatic test_sparse_column();
+    instr_t schedule [$];
+    instr_t instr;
+    style_t style;
+
+    schedule = {};
+    instr = '0;
+    instr.mac_op = MAC_SPARSE;
+    instr.mac_clear = 1'b1;
+    instr.mac_acc = 2;
+    instr = set_output(instr, EAST, OUT_ACC);
+    schedule.push_back(instr);
+
+    // column only, 17 to 64 match_map, full rate then gaps
+    set_rates(30, 100);
+    col_rate = 100;
+    run_program(schedule, 24, 0, PAIR_MANY);
+    set_rates(20, 100);
+    run_program(schedule, 24, 0, PAIR_MANY);
+    set_rates(20, 100);
+    run_program(schedule, 24, 0, PAIR_ANY);
+
+    // wide mode with gaps on every input
+    set_rates(20, 100);
+    run_program(schedule, 40, 1, PAIR_ANY);
+    set_rates(20, 100);
+    run_program(schedule, 24, 1, PAIR_MANY);
+
+    // two sparse slots a schedule in each mode
+    schedule.push_back(set_output(instr, WEST, OUT_RP2));
+    schedule[1].mac_acc = 3;
+    schedule[1].mac_clear = 1'b0;
+    for (int wide = 0; wide < 2; wide++) begin
+      set_rates(30, 100);
+      run_program(schedule, 12, 1'(wide), PAIR_ANY);
+    end
+  endtask
+
+  // TEST: SPARSE LATENCY FROM BITMAP B AT THE PORT
+  task automatic test_sparse_latency();
+    instr_t schedule [$];
+    instr_t instr;
+    logic [63:0] a_map;
+    logic [63:0] b_map;
+    int pairs;
+    int beats;
+    int words;
+    longint b_cycle;
+    longint rise;
+    longint worst;
+    longint limit;
+
+    worst = 0;
+    schedule = {};
+    instr = '0;
+    instr.mac_op = MAC_SPARSE;
+    instr.mac_clear = 1'b1;
+    instr.mac_acc = 4;
+    schedule.push_back(set_output(instr, NORTH, OUT_ACC));
+    pairs = 16;
+    for (int wide = 0; wide < 2; wide++) begin
+      set_rates(20, 100);
+      col_rate = 100;
+      out_rate[NORTH] = 100;
+      stage_program(schedule, pairs, 1'(wide));
+      stage_arm();
+      release_col(staged_col.size());
+      start_level = 1;
+      for (int k = 0; k < pairs; k++) begin
+        make_maps(PAIR_FEW, a_map, b_map);
+        if (stream_length(a_map, b_map) > 16 || match_count(a_map, b_map) > 4) fail("latency pair out of range (bench fault)");
+        stage_pair(a_map, b_map, 1'(wide), own_rows());
+      end
+      expect_job();
+      wait_idle(10);
+      if (!stat_busy) fail("tile not running before the first pair");
+      for (int k = 0; k < pairs; k++) begin
+        words = link_out_count[NORTH];
+        beats = bitmap_b_cycles.size();
+        release_col(4);
+        limit = cycle + 500;
+        while (link_out_count[NORTH] == words) begin
+          @(posedge clk);
+          if (cycle > limit) fail($sformatf("no sum for latency pair %0d: %s", k, pending_state()));
+        end
+        b_cycle = bitmap_b_cycles[beats];
+        rise = out_rise_cycles[NORTH][$];
+        if (rise - b_cycle > 7) fail($sformatf("pair %0d: output valid %0d cycles after bitmap B, bound 7", k, rise - b_cycle));
+        if (rise - b_cycle > worst) worst = rise - b_cycle;
+        repeat (12) @(posedge clk);
+      end
+      wait_done(2000);
+    end
+    $display("sparse latency: at most %0d cycles from bitmap B to output valid (bound 7)", worst);
+  endtask
+
+  // TEST: SPARSE SCHEDULES MIXED WITH DENSE, ALU AND PASS-THROUGH
+  task automatic test_sparse_mixed();
+    style_t style;
+    instr_t schedule [$];
+    instr_t instr;
+
+    // sparse slot carrying ALU, take and outputs, beside a link-fed dense slot
+    set_rates(30, 100);
+    stage_random_registers();
+    schedule = {};
+    instr = '0;
+    instr.mac_op = MAC_SPARSE;
+    instr.mac_clear = 1'b1;
+    instr.mac_acc = 1;
+    instr.mac_w = 2;
+    instr.alu_op = ALU_ADD;
+    instr.alu_dst = 2;
+    instr.alu_a = 2;
+    instr.alu_bsel = BSEL_INPUT;
+    instr.in_src = link_source(WEST);
+    instr.take[take_bit(WEST)] = 1'b1;
+    instr = set_output(instr, NORTH, OUT_ACC);
+    instr = set_output(instr, EAST, OUT_PASS);
+    schedule.push_back(set_output(instr, SOUTH, OUT_RP2));
+    instr = '0;
+    instr.mac_op = MAC_DENSE;
+    instr.mac_acc = 3;
+    instr.mac_w = 4;
+    instr.in_src = link_source(NORTH);
+    instr.take[take_bit(NORTH)] = 1'b1;
+    instr.alu_op = ALU_MOVE;
+    instr.alu_dst = 1;
+    instr.alu_bsel = BSEL_IMM;
+    instr.imm = 8'h55;
+    schedule.push_back(set_output(instr, WEST, OUT_ACC));
+    run_program(schedule, 20, 0, PAIR_ANY);
+    dump_registers();
+
+    // random schedules, column only
+    style = default_style();
+    style.allow_col = 0;
+    style.reg_limit = 6;
+    style.sparse_pct = 45;
+    style.dense_pct = 30;
+    random_jobs(10, style, 4, 6, 0, PAIR_ANY, 25, 100);
+
+    // random schedules, wide mode with no link reads
+    style.link_reads = 4'h0;
+    random_jobs(8, style, 4, 6, 1, PAIR_ANY, 25, 100);
+    dump_registers();
+  endtask
+
+  // TEST: ERRORS AND STOP
+  task automatic test_errors();
+    instr_t schedule [$];
+    instr_t instr;
+    logic [7:0] address;
+    logic [63:0] a_map;
+    logic [63:0] b_map;
+
+    set_rates(40, 100);
+    stage_random_registers();
+    release_all();
+    wait_idle(10);
+    check_error(0, "register writes");
+
+    // each error alone, cleared by the start of an empty job
+    for (int k = 0; k < 12; k++) begin
+      case (k)
+        0: address = 8'h34;
+        1: address = 8'hFF;
+        2, 3: address = 8'($urandom_range(8'h35, 8'hFE));
+        default: address = 8'h00;
+      endcase
+      case (k)
+        0, 1, 2, 3: stage_col(KIND_CONFIG, own_rows(), config_data(address, tile_col, $urandom));
+        4: stage_col(KIND_CONFIG, own_rows(), config_data(ADDR_RF + 8'd5, tile_col + 2'd1, $urandom));
+        5: stage_col(KIND_CONFIG, own_rows(), config_data(ADDR_CTX + 8'd3, tile_col ^ 2'd2, $urandom));
+        6: stage_col(KIND_VALUES, own_rows(), {$urandom, $urandom});
+        7: stage_col(KIND_BITMAP_B, own_rows(), {$urandom, $urandom});
+        8: stage_col(3'd5, own_rows(), {$urandom, $urandom});
+        9: stage_col(3'd6, own_rows(), {$urandom, $urandom});
+        10: stage_col(3'd7, own_rows(), {$urandom, $urandom});
+        default: begin
+          make_maps(PAIR_FEW, a_map, b_map);
+          stage_pair(a_map, b_map, 0, own_rows());
+          stage_col(KIND_VALUES, own_rows(), {$urandom, $urandom});
+        end
+      endcase
+      release_all();
+      wait_idle(12);
+      check_error(1, $sformatf("error case %0d", k));
+      if (k == 11) model.stop();
+      if (k == 11) stop_left = 1;
+      repeat (4) @(posedge clk);
+      stage_write(ADDR_ITER, 32'd0);
+      stage_arm();
+      expect_job();
+      start_job(1'($urandom_range(1)));
+      wait_done(2000);
+      check_error(0, $sformatf("start after error case %0d", k));
+    end
+    dump_registers();
+
+    // an error during a job holds until the next start
+    schedule = {};
+    instr = '0;
+    instr = set_output(instr, EAST, OUT_PASS);
+    instr.take[take_bit(WEST)] = 1'b1;
+    schedule.push_back(instr);
+    stage_program(schedule, 40, 0);
+    stage_arm();
+    for (int k = 0; k < 40; k++) stage_link(WEST, $urandom);
+    expect_job();
+    start_job(1);
+    while (link_out_count[EAST] == 0) @(posedge clk);
+    stage_col(3'd6, own_rows(), {$urandom, $urandom});
+    release_all();
+    wait_done(4000);
+    check_error(1, "error during a job");
+
+    // reset clears the error
+    do_reset(min_reset_cycles);
+    model.reset();
+    check_error(0, "after reset");
+
+    // stop while armed: the job never starts
+    set_rates(40, 100);
+    stage_random_registers();
+    schedule = {};
+    instr = '0;
+    instr.mac_w = 1;
+    schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+    stage_program(schedule, 3, 0);
+    stage_arm();
+    start_level = 0;
+    release_all();
+    wait_idle(8);
+    if (!stat_busy) fail("stat_busy low while armed");
+    stop_left = 2;
+    model.stop();
+    repeat (6) @(posedge clk);
+    start_level = 1;
+    repeat (40) @(posedge clk);
+    if (stat_busy) fail("stat_busy high after a stop while armed");
+    start_level = 0;
+
+    // stop while the first issue waits for its input
+    schedule = {};
+    instr = '0;
+    instr = set_output(instr, EAST, OUT_PASS);
+    instr.take[take_bit(WEST)] = 1'b1;
+    instr.mac_w = 1;
+    schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+    stage_program(schedule, 5, 0);
+    stage_arm();
+    start_job(1'($urandom_range(1)));
+    repeat (30) @(posedge clk);
+    if (!stat_busy) fail("stat_busy low while a job waits for input");
+    stop_left = 1;
+    model.stop();
+    model.error = 0;
+    repeat (30) @(posedge clk);
+    if (stat_busy) fail("stat_busy high after a stop of a waiting job");
+    start_level = 0;
+    repeat (4) @(posedge clk);
+    stage_arm();
+    for (int k = 0; k < 5; k++) stage_link(WEST, $urandom);
+    expect_job();
+    start_job(1'($urandom_range(1)));
+    wait_done(4000);
+
+    // a pair received before a stop is cleared with the sparse state
+    make_maps(PAIR_HALF, a_map, b_map);
+    stage_write(ADDR_MODE, 32'd0);
+    stage_pair(a_map, b_map, 0, own_rows());
+    release_all();
+    wait_idle(20);
+    stop_left = 1;
+    model.stop();
+    repeat (10) @(posedge clk);
+    schedule = {};
+    instr = '0;
+    instr.mac_op = MAC_SPARSE;
+    instr.mac_clear = 1'b1;
+    instr.mac_acc = 6;
+    schedule.push_back(set_output(instr, SOUTH, OUT_ACC));
+    run_program(schedule, 2, 0, PAIR_HALF);
+
+    // a job of zero iterations ends at once
+    stage_write(ADDR_ITER, 32'd0);
+    stage_arm();
+    expect_job();
+    start_job(0);
+    wait_done(200);
+    check_error(0, "empty job");
+    dump_registers();
+  endtask
+
+  // TEST: RESET IN MID-TRAFFIC
+  task automatic stage_pass_job(int iterations);
+    instr_t schedule [$];
+    instr_t instr;
+    instr = '0;
+    for (int d = 0; d < 4; d++) begin
+      instr = set_output(instr, d, OUT_PASS);
+      instr.take[take_bit(d)] = 1'b1;
+    end
+    schedule.push_back(instr);
+    instr = '0;
+    instr.mac_w = 3;
+    schedule.push_back(set_output(instr, EAST, OUT_RP2));
+    stage_program(schedule, iterations, 0);
+    stage_arm();
+    for (int k = 0; k < iterations; k++) begin
+      for (int d = 0; d < 4; d++) stage_link(d, $urandom);
+    end
+  endtask
+
+  task automatic test_reset_traffic();
+    instr_t schedule [$];
+    instr_t instr;
+    style_t style;
+    logic [63:0] a_map;
+    logic [63:0] b_map;
+
+    for (int round = 0; round < 3; round++) begin
+      set_rates(40, 100);
+
+      // a long job with traffic on every port, sparse in wide mode in round 1
+      schedule = {};
+      instr = '0;
+      if (round == 1) begin
+        instr.mac_op = MAC_SPARSE;
+        instr.mac_acc = 1;
+        instr = set_output(instr, NORTH, OUT_ACC);
+      end else begin
+        for (int d = 0; d < 4; d++) begin
+          instr = set_output(instr, d, OUT_PASS);
+          instr.take[take_bit(d)] = 1'b1;
+        end
+      end
+      schedule.push_back(instr);
+      stage_program(schedule, 200, round == 1);
+      stage_arm();
+      for (int k = 0; k < 200; k++) begin
+        if (round == 1) begin
+          make_maps(PAIR_ANY, a_map, b_map);
+          stage_pair(a_map, b_map, 1, own_rows());
+        end else begin
+          for (int d = 0; d < 4; d++) stage_link(d, $urandom);
+          if ($urandom_range(3) == 0) stage_col(KIND_VALUES, 4'hF << (tile_row + 1), {$urandom, $urandom});
+        end
+      end
+      expect_job();
+      start_job(1);
+      repeat ($urandom_range(60, 200)) @(posedge clk);
+      if (round == 2) begin
+        wait_done(40000);
+        stage_write(ADDR_ITER, 32'd3);
+        stage_arm();
+        start_level = 0;
+        release_all();
+        wait_idle(6);
+        if (!stat_busy) fail("stat_busy low while armed before the reset");
+      end
+
+      // reset in mid-traffic, with the next job offered in the first cycle after it
+      start_level = 0;
+      reset_left = min_reset_cycles;
+      wait (rst_n === 1'b0);
+      if (round < 2) begin
+        stage_write(ADDR_RF + 8'd3, 32'h1234_5678 + 32'(round));
+        stage_pass_job(20);
+        expect_job();
+        release_all();
+      end
+      wait (rst_n === 1'b1);
+
+      // an ARM from before the reset must not start a job
+      if (round == 2) begin
+        instr = '0;
+        instr.mac_w = 3;
+        schedule = {};
+        schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+        stage_program(schedule, 3, 0);
+        release_all();
+        wait_idle(4);
+        start_level = 1;
+        repeat (40) @(posedge clk);
+        if (stat_busy) fail("a tile armed before the reset is busy after it");
+        start_level = 0;
+        stage_pass_job(20);
+        expect_job();
+        release_all();
+      end
+      start_level = 1;
+      wait_done(20000);
+      dump_registers();
+    end
+
+    style = default_style();
+    random_jobs(4, style, 4, 10, 0, PAIR_ANY, 30, 100);
+  endtask
+
+  // TEST: RESET AT MINIMUM LENGTH FROM A RANDOM STATE
+  task automatic test_reset_random();
+    style_t style;
+    instr_t schedule [$];
+    logic [31:0] words [$];
+
+    style = default_style();
+    for (int round = 0; round < 4; round++) begin
+      random_drive = 1;
+      repeat ($urandom_range(20, 300)) @(posedge clk);
+      reset_left = min_reset_cycles;
+      wait (rst_n === 1'b0);
+      wait (rst_n === 1'b1);
+      if (random_drive) fail("random drive still on after reset (bench fault)");
+      start_level = 0;
+      set_rates(30, 100);
+
+      // registers cleared: an empty context store does nothing
+      stage_write(ADDR_II, 32'd15);
+      stage_write(ADDR_ITER, 32'd3);
+      stage_arm();
+      expect_job();
+      words = {};
+      for (int d = 0; d < 4; d++) expect_words(d, words, "cleared context store");
+      start_job(1'($urandom_range(1)));
+      wait_done(2000);
+      dump_registers();
+      random_jobs(2, style, 6, 8, 0, PAIR_ANY, 30, 100);
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    direction_name = '{"north", "east", "south", "west"};
+    if (!$value$plusargs("test=%s", test_name)) test_name = "rf_timing";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+
+    cycle = 0;
+    watchdog_cycles = 400000;
+    min_reset_cycles = int'($ceil(80.0 / (period_ns > 0.0 ? period_ns : 1.111)));
+    random_drive = test_name == "reset_random";
+    check_reset_ready = test_name == "reset_random" || test_name == "reset_traffic";
+    rst_n = random_drive;
+    reset_left = random_drive ? 0 : min_reset_cycles;
+    reset_edges = 0;
+    start_level = 0;
+    stop_left = 0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'd0;
+    tile_row = 2'($urandom);
+    if (test_name == "links") tile_row = 2'($urandom_range(2));
+    tile_col = 2'($urandom);
+    col_in_valid = 1'b0;
+    for (int d = 0; d < 4; d++) in_valid[d] = 1'b0;
+    set_rates(100, 100);
+    model = new(int'(tile_row), int'(tile_col));
+    $display("test %s seed %0d row %0d column %0d period %0.3f ns reset %0d cycles", test_name, seed, tile_row, tile_col,
+             period_ns, min_reset_cycles);
+
+    if (!random_drive) wait (rst_n === 1'b1);
+    repeat (2) @(posedge clk);
+
+    case (test_name)
+      "rf_timing": test_rf_timing();
+      "alu": test_alu();
+      "dense": test_dense();
+      "links": test_links();
+      "broadcast": test_broadcast();
+      "sparse_rate": test_sparse_rate();
+      "sparse_column": test_sparse_column();
+      "sparse_latency": test_sparse_latency();
+      "sparse_mixed": test_sparse_mixed();
+      "errors": test_errors();
+      "reset_traffic": test_reset_traffic();
+      "reset_random": test_reset_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(posedge clk);
+    if (!expectations_empty()) fail($sformatf("words still expected at the end: %s", pending_state()));
+    $display("jobs %0d, words out %0d/%0d/%0d/%0d, column beats in %0d, passed %0d, cycles %0d", model.job_count,
+             link_out_count[0], link_out_count[1], link_out_count[2], link_out_count[3], col_in_count, col_out_count, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,1783 @@
+`timescale 1ns/1ps
+
+module cgra_top_tb;
+  import cgra_top_model::*;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic ev_clk;
+  logic ev_rst_n;
+  logic event_start;
+  wire event_done;
+  wire event_error;
+  wire [3:0] sp_rd_req_valid;
+  logic [3:0] sp_rd_req_ready;
+  wire [63:0] sp_rd_req_addr;
+  logic [3:0] sp_rd_valid;
+  wire [3:0] sp_rd_ready;
+  logic [255:0] sp_rd_data;
+  wire sp_wr_valid;
+  logic sp_wr_ready;
+  wire [15:0] sp_wr_addr;
+  wire [127:0] sp_wr_data;
+  logic scan_en;
+  logic test_mode;
+  logic [31:0] scan_in;
+  wire [31:0] scan_out;
+
+  cgra_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ev_clk(ev_clk),
+    .ev_rst_n(ev_rst_n),
+    .event_start(event_start),
+    .event_done(event_done),
+    .event_error(event_error),
+    .sp_rd_req_valid(sp_rd_req_valid),
+    .sp_rd_req_ready(sp_rd_req_ready),
+    .sp_rd_req_addr(sp_rd_req_addr),
+    .sp_rd_valid(sp_rd_valid),
+    .sp_rd_ready(sp_rd_ready),
+    .sp_rd_data(sp_rd_data),
+    .sp_wr_valid(sp_wr_valid),
+    .sp_wr_ready(sp_wr_ready),
+    .sp_wr_addr(sp_wr_addr),
+    .sp_wr_data(sp_wr_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+  localparam real EV_PERIOD_NS = 5.0;
+  localparam real RESET_NS = 80.0;      // 16 ev_clk cycles, the minimum length
+  localparam int PORT_MODEL = 0;
+  localparam int PORT_RANDOM = 1;
+
+  string test_name;
+  int seed;
+  real period_ns;
+  int latency_min [0:3];
+  int latency_max [0:3];
+  int gap_percent [0:3];
+  int request_ready_percent;
+  int write_ready_percent;
+  int port_mode;
+  bit random_starts;
+  bit hold_write;
+  bit keep_stale;
+  bit free_running;
+  longint job_timeout;
+
+  // COUNTERS
+  longint cycle;
+  longint ev_cycle;
+  int failures;
+
+  // SCRATCHPAD READ QUEUES
+  logic [15:0] queue_address [0:3][0:15];
+  longint queue_due [0:3][0:15];
+  int queue_head [0:3];
+  int queue_count [0:3];
+  bit stale_held [0:3];
+  logic [63:0] stale_data [0:3];
+  bit stale_offer [0:3];
+  bit offering_stale [0:3];
+  int stale_taken;
+  longint stale_taken_cycle;
+
+  // JOB STATE
+  bit job_open;
+  bit start_allowed;
+  int read_index [0:3];
+  int data_index [0:3];
+  int lines_written [0:3];
+  int lines_total;
+  int lines_expected;
+  longint job_open_cycle;
+  real job_open_time;
+  longint last_write_cycle;
+  real last_write_time;
+  longint error_beat_cycle;
+  longint dense_tile_beats;
+  longint first_dense_cycle;
+  longint dense_beats_received;
+
+  // EVENT STATE
+  bit start_request;
+  real start_drive_time;
+  longint last_start_ev;
+  int done_pulses;
+  int error_pulses;
+  longint last_done_ev;
+  longint last_error_ev;
+  real last_done_time;
+  bit done_previous;
+  bit error_previous;
+  int lines_at_done;
+  int done_mark;
+  int error_mark;
+  int core_reset_edges;
+  int ev_reset_edges;
+  bit x_check;
+  real core_release_time;
+  real ev_release_time;
+
+  // REPORTING
+  task automatic finish_bench();
+    if (failures == 0 && model_faults == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures, %0d model faults", failures, model_faults);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    failures = failures + 1;
+    $display("ERROR %0.3f ns: %s", $realtime, message);
+    if (failures >= 25)
+      finish_bench();
+  endtask
+
+  // CLOCKS
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The event clock starts at a phase taken from the seed, so the two clocks meet differently in every run.
+  initial begin : event_clock
+    int phase_seed;
+    ev_clk = 1'b0;
+    if (!$value$plusargs("seed=%d", phase_seed))
+      phase_seed = 1;
+    #(0.1 + 0.0373 * ((phase_seed * 37) % 131));
+    forever #(EV_PERIOD_NS / 2.0) ev_clk = ~ev_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // SCRATCHPAD READ PORT
+  task automatic open_job();
+    job_open = 1'b1;
+    job_open_cycle = cycle;
+    job_open_time = $realtime;
+    for (int k = 0; k < 4; k++) begin
+      read_index[k] = 0;
+      data_index[k] = 0;
+      lines_written[k] = 0;
+    end
+    lines_total = 0;
+    lines_expected = 0;
+    for (int k = 0; k < 4; k++)
+      lines_expected = lines_expected + expected_lines[k];
+    error_beat_cycle = -1;
+    dense_tile_beats = 0;
+    dense_beats_received = 0;
+    first_dense_cycle = -1;
+    last_write_cycle = -1;
+  endtask
+
+  task automatic close_job();
+    job_open = 1'b0;
+    start_allowed = 1'b0;
+  endtask
+
+  task automatic take_request(input int k, input logic [15:0] address);
+    int i;
+    if (free_running && job_open && k == 0 && read_index[0] >= expected_reads[0])
+      read_index[0] = 0;
+    if (!job_open && start_allowed && k == 0)
+      open_job();
+    if (!job_open)
+      fail($sformatf("stream %0d reads %h with no job asked for", k, address));
+    else begin
+      i = read_index[k];
+      if (i >= expected_reads[k])
+        fail($sformatf("stream %0d read %0d at %h beyond the %0d reads of the job", k, i, address, expected_reads[k]));
+      else if (address !== expected_address[k][i])
+        fail($sformatf("stream %0d read %0d at %h, expected %h", k, i, address, expected_address[k][i]));
+      if (k == 0 && i == 1 && data_index[0] < 1)
+        fail("descriptor payload read before its header arrived");
+      if ((k != 0 || i >= descriptor_reads) && data_index[0] < descriptor_reads && !free_running)
+        fail($sformatf("stream %0d read before the last descriptor beat arrived", k));
+      if (error_beat_cycle >= 0 && cycle > error_beat_cycle + 16)
+        fail($sformatf("stream %0d read %0d cycles after the bad beat", k, cycle - error_beat_cycle));
+      read_index[k] = i + 1;
+    end
+    if (queue_count[k] >= 8)
+      fail($sformatf("more than eight reads outstanding on stream %0d", k));
+    if (queue_count[k] < 16) begin
+      queue_address[k][(queue_head[k] + queue_count[k]) % 16] = address;
+      queue_due[k][(queue_head[k] + queue_count[k]) % 16] = cycle + random_range(latency_min[k], latency_max[k]);
+      queue_count[k] = queue_count[k] + 1;
+    end
+  endtask
+
+  task automatic take_response(input int k);
+    int i;
+    if (offering_stale[k]) begin
+      offering_stale[k] = 1'b0;
+      stale_taken = stale_taken + 1;
+      stale_taken_cycle = cycle;
+      return;
+    end
+    if (queue_count[k] == 0) begin
+      fail($sformatf("stream %0d data handshake with no response offered", k));
+      return;
+    end
+    queue_head[k] = (queue_head[k] + 1) % 16;
+    queue_count[k] = queue_count[k] - 1;
+    if (!job_open)
+      return;
+    i = data_index[k];
+    if (i < expected_reads[k]) begin
+      if (expected_class[k][i] == CLASS_DENSE) begin
+        dense_tile_beats = dense_tile_beats + popcount(64'(expected_rows[k][i]));
+        dense_beats_received = dense_beats_received + 1;
+        if (first_dense_cycle < 0)
+          first_dense_cycle = cycle;
+      end
+      if (expect_error && k == error_stream && i == error_read)
+        error_beat_cycle = cycle;
+    end
+    data_index[k] = i + 1;
+  endtask
+
+  always @(posedge clk) begin : read_port
+    logic [63:0] data;
+    logic [31:0] bits;
+    for (int k = 0; k < 4; k++) begin
+      if (port_mode == PORT_RANDOM) begin
+        bits = random_word();
+        sp_rd_req_ready[k] <= bits[0];
+        sp_rd_valid[k] <= bits[1] & bits[2];
+        sp_rd_data[64*k +: 64] <= {random_word(), random_word()};
+      end else if (rst_n !== 1'b1) begin
+        sp_rd_req_ready[k] <= 1'b0;
+        sp_rd_valid[k] <= 1'b0;
+      end else begin
+        if (sp_rd_req_valid[k] === 1'b1 && sp_rd_req_ready[k] === 1'b1)
+          take_request(k, sp_rd_req_addr[16*k +: 16]);
+        if (sp_rd_valid[k] === 1'b1 && sp_rd_ready[k] === 1'b1)
+          take_response(k);
+        sp_rd_req_ready[k] <= random_chance(request_ready_percent);
+        if (sp_rd_valid[k] === 1'b1 && sp_rd_ready[k] !== 1'b1) begin
+          // hold valid and data until the handshake
+        end else if (stale_offer[k] && queue_count[k] == 0) begin
+          stale_offer[k] = 1'b0;
+          offering_stale[k] = 1'b1;
+          sp_rd_valid[k] <= 1'b1;
+          sp_rd_data[64*k +: 64] <= stale_data[k];
+        end else if (queue_count[k] > 0 && queue_due[k][queue_head[k]] <= cycle + 1 && !random_chance(gap_percent[k])) begin
+          sp_rd_valid[k] <= 1'b1;
+          sp_rd_data[64*k +: 64] <= memory[queue_address[k][queue_head[k]]];
+        end else begin
+          sp_rd_valid[k] <= 1'b0;
+          sp_rd_data[64*k +: 64] <= {random_word(), random_word()};
+        end
+      end
+    end
+  end
+
+  // The port logic of the SoC is reset with rst_n, which drops every response still queued.
+  always @(negedge rst_n) begin
+    if (job_open)
+      $display("core reset at %0.3f ns aborts the job after %0d lines", $realtime, lines_total);
+    close_job();
+    free_running = 1'b0;
+    clear_core_state();
+    for (int k = 0; k < 4; k++) begin
+      if (keep_stale && queue_count[k] > 0) begin
+        stale_held[k] = 1'b1;
+        stale_data[k] = memory[queue_address[k][queue_head[k]]];
+        keep_stale = 1'b0;
+      end
+      queue_count[k] = 0;
+      offering_stale[k] = 1'b0;
+    end
+    sp_rd_valid = 4'd0;
+  end
+
+  always @(posedge rst_n)
+    core_release_time = $realtime;
+
+  always @(posedge ev_rst_n)
+    ev_release_time = $realtime;
+
+  // SCRATCHPAD WRITE PORT
+  task automatic take_write(input logic [15:0] address, input logic [127:0] data);
+    int column;
+    logic [127:0] expected;
+    if (!job_open) begin
+      fail($sformatf("line write at %h with no job running", address));
+      return;
+    end
+    column = -1;
+    for (int k = 0; k < 4; k++)
+      if (column < 0 && lines_written[k] < expected_lines[k] && expected_line_address[k][lines_written[k]] == address)
+        column = k;
+    if (column < 0) begin
+      fail($sformatf("unexpected line write at %h data %h", address, data));
+      return;
+    end
+    expected = expected_line[column][lines_written[column]];
+    if (!expect_error) begin
+      if (data !== expected)
+        fail($sformatf("column %0d line %0d at %h is %h, expected %h", column, lines_written[column], address, data, expected));
+    end else begin
+      for (int w = 0; w < 4; w++)
+        if (data[32*w +: 32] !== expected[32*w +: 32] && data[32*w +: 32] !== 32'd0)
+          fail($sformatf("aborted job: column %0d line at %h word %0d is %h, expected %h or zero", column, address, w, data[32*w +: 32], expected[32*w +: 32]));
+    end
+    lines_written[column] = lines_written[column] + 1;
+    lines_total = lines_total + 1;
+    last_write_cycle = cycle;
+    last_write_time = $realtime;
+  endtask
+
+  always @(posedge clk) begin : write_port
+    logic [31:0] bits;
+    if (port_mode == PORT_RANDOM) begin
+      bits = random_word();
+      sp_wr_ready <= bits[0];
+    end else begin
+      if (rst_n === 1'b1 && sp_wr_valid === 1'b1 && sp_wr_ready === 1'b1)
+        take_write(sp_wr_addr, sp_wr_data);
+      sp_wr_ready <= !hold_write && random_chance(write_ready_percent);
+    end
+  end
+
+  // PORT PROTOCOL
+  logic [3:0] previous_request_valid;
+  logic [3:0] previous_request_ready;
+  logic [63:0] previous_request_address;
+  logic previous_write_valid;
+  logic previous_write_ready;
+  logic [15:0] previous_write_address;
+  logic [127:0] previous_write_data;
+  bit previous_running;
+
+  always @(posedge clk) begin : protocol
+    if (previous_running && rst_n === 1'b1 && port_mode == PORT_MODEL) begin
+      for (int k = 0; k < 4; k++)
+        if (previous_request_valid[k] === 1'b1 && previous_request_ready[k] !== 1'b1
+            && (sp_rd_req_valid[k] !== 1'b1 || sp_rd_req_addr[16*k +: 16] !== previous_request_address[16*k +: 16]))
+          fail($sformatf("stream %0d request dropped or changed before its handshake", k));
+      if (previous_write_valid === 1'b1 && previous_write_ready !== 1'b1
+          && (sp_wr_valid !== 1'b1 || sp_wr_addr !== previous_write_address || sp_wr_data !== previous_write_data))
+        fail("line write dropped or changed before its handshake");
+    end
+    previous_request_valid <= sp_rd_req_valid;
+    previous_request_ready <= sp_rd_req_ready;
+    previous_request_address <= sp_rd_req_addr;
+    previous_write_valid <= sp_wr_valid;
+    previous_write_ready <= sp_wr_ready;
+    previous_write_address <= sp_wr_addr;
+    previous_write_data <= sp_wr_data;
+    previous_running <= (rst_n === 1'b1) && port_mode == PORT_MODEL;
+  end
+
+  // RESET BEHAVIOUR AND UNKNOWNS
+  // The synchronizer and the reset tree need a few edges before the outputs follow rst_n.
+  always @(posedge clk) begin : core_reset_check
+    if (rst_n === 1'b0)
+      core_reset_edges = core_reset_edges + 1;
+    else
+      core_reset_edges = 0;
+    if (core_reset_edges >= 8 && (sp_rd_ready !== 4'd0 || sp_wr_valid !== 1'b0 || sp_rd_req_valid !== 4'd0))
+      fail($sformatf("scratchpad port active in core reset: sp_rd_ready %b sp_wr_valid %b sp_rd_req_valid %b",
+                     sp_rd_ready, sp_wr_valid, sp_rd_req_valid));
+    // Each signal is tested on its own because Icarus misreads $isunknown of a concatenation.
+    if (x_check && ($isunknown(sp_rd_req_valid) || $isunknown(sp_rd_ready) || $isunknown(sp_wr_valid)))
+      fail($sformatf("unknown control output: sp_rd_req_valid %b sp_rd_ready %b sp_wr_valid %b",
+                     sp_rd_req_valid, sp_rd_ready, sp_wr_valid));
+  end
+
+  // EVENT PORT
+  always @(posedge ev_clk) begin : event_monitor
+    bit done_now;
+    bit error_now;
+    ev_cycle = ev_cycle + 1;
+    if (ev_rst_n === 1'b0)
+      ev_reset_edges = ev_reset_edges + 1;
+    else
+      ev_reset_edges = 0;
+    done_now = (event_done === 1'b1);
+    error_now = (event_error === 1'b1);
+    if (x_check && ($isunknown(event_done) || $isunknown(event_error)))
+      fail($sformatf("unknown event output: event_done %b event_error %b", event_done, event_error));
+    if (ev_reset_edges >= 3 && (event_done !== 1'b0 || event_error !== 1'b0))
+      fail("event output high in event reset");
+    if (done_now) begin
+      done_pulses = done_pulses + 1;
+      last_done_ev = ev_cycle;
+      last_done_time = $realtime;
+      lines_at_done = lines_total;
+      if (done_previous && x_check)
+        fail("event_done longer than one ev_clk cycle");
+    end
+    if (error_now) begin
+      error_pulses = error_pulses + 1;
+      last_error_ev = ev_cycle;
+      if (error_previous && x_check)
+        fail("event_error longer than one ev_clk cycle");
+    end
+    done_previous = done_now;
+    error_previous = error_now;
+  end
+
+  always @(posedge ev_clk) begin : start_driver
+    if (random_starts)
+      event_start <= random_chance(8);
+    else if (start_request) begin
+      event_start <= 1'b1;
+      start_request = 1'b0;
+      last_start_ev = ev_cycle;
+      start_drive_time = $realtime;
+    end else
+      event_start <= 1'b0;
+  end
+
+  // WATCHDOG
+  initial begin : watchdog
+    real limit_us;
+    if (!$value$plusargs("limit_us=%f", limit_us))
+      limit_us = 400.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run still going at %0.1f us", limit_us));
+    finish_bench();
+  end
+
+  // WAITS
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ev(input int count);
+    repeat (count) @(posedge ev_clk);
+  endtask
+
+  // Raises event_start for one ev_clk cycle, at least twelve cycles after the last pulse.
+  // The request is set just after an edge, so the driver takes it at the next edge without a race.
+  task automatic pulse_start();
+    @(posedge ev_clk);
+    while (ev_cycle < last_start_ev + 12)
+      @(posedge ev_clk);
+    #(0.01);
+    start_request = 1'b1;
+    wait (!start_request);
+    @(posedge ev_clk);
+  endtask
+
+  // Pulse sampled by the design at the edge-th ev_clk edge from now.
+  task automatic pulse_start_after(input int edge_count);
+    repeat (edge_count - 2) @(posedge ev_clk);
+    #(0.01);
+    start_request = 1'b1;
+    wait (!start_request);
+    @(posedge ev_clk);
+  endtask
+
+  task automatic mark_events();
+    done_mark = done_pulses;
+    error_mark = error_pulses;
+  endtask
+
+  task automatic start_job();
+    mark_events();
+    start_allowed = 1'b1;
+    pulse_start();
+  endtask
+
+  task automatic check_job(input string name);
+    if (!job_open) begin
+      fail($sformatf("%s: no descriptor read", name));
+      return;
+    end
+    if (done_pulses != done_mark + 1)
+      fail($sformatf("%s: %0d event_done pulses", name, done_pulses - done_mark));
+    if (expect_error) begin
+      if (error_pulses != error_mark + 1)
+        fail($sformatf("%s: %0d event_error pulses, expected one", name, error_pulses - error_mark));
+      else if (last_error_ev != last_done_ev)
+        fail($sformatf("%s: event_error in ev_clk cycle %0d, event_done in %0d", name, last_error_ev, last_done_ev));
+    end else if (error_pulses != error_mark)
+      fail($sformatf("%s: unexpected event_error", name));
+    for (int k = 0; k < 4; k++) begin
+      if (!expect_error && read_index[k] != expected_reads[k])
+        fail($sformatf("%s: stream %0d made %0d of %0d reads", name, k, read_index[k], expected_reads[k]));
+      if (data_index[k] != read_index[k] || queue_count[k] != 0)
+        fail($sformatf("%s: stream %0d received %0d of %0d requested beats", name, k, data_index[k], read_index[k]));
+      if (!expect_error && lines_written[k] != expected_lines[k])
+        fail($sformatf("%s: column %0d wrote %0d of %0d lines", name, k, lines_written[k], expected_lines[k]));
+    end
+    if (!expect_error && lines_at_done != lines_expected)
+      fail($sformatf("%s: event_done after %0d of %0d lines", name, lines_at_done, lines_expected));
+    if (lines_total != lines_at_done)
+      fail($sformatf("%s: %0d lines written after event_done", name, lines_total - lines_at_done));
+  endtask
+
+  task automatic finish_job(input string name);
+    longint limit;
+    limit = cycle + job_timeout;
+    while (done_pulses == done_mark && cycle < limit)
+      @(posedge clk);
+    if (done_pulses == done_mark) begin
+      fail($sformatf("%s: no event_done after %0d cycles (reads %0d/%0d %0d/%0d %0d/%0d %0d/%0d, lines %0d of %0d)",
+                     name, job_timeout, read_index[0], expected_reads[0], read_index[1], expected_reads[1],
+                     read_index[2], expected_reads[2], read_index[3], expected_reads[3], lines_total, lines_expected));
+      close_job();
+      return;
+    end
+    wait_ev(4);
+    check_job(name);
+    $display("%s: done after %0d cycles, %0d lines%s", name, cycle - job_open_cycle, lines_total,
+             expect_error ? ", with event_error" : "");
+    close_job();
+  endtask
+
+  task automatic run_job(input string name);
+    start_job();
+    finish_job(name);
+  endtask
+
+  // Checks that nothing is read, written or signalled for a while.
+  task automatic expect_quiet(input string name, input int ev_cycles);
+    mark_events();
+    wait_ev(ev_cycles);
+    if (done_pulses != done_mark || error_pulses != error_mark)
+      fail($sformatf("%s: %0d event_done and %0d event_error pulses while idle", name,
+                     done_pulses - done_mark, error_pulses - error_mark));
+  endtask
+
+  // RESETS
+  task automatic both_reset_pulse(input real length_ns);
+    rst_n = 1'b0;
+    ev_rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    ev_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(input real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic event_reset_pulse(input real length_ns);
+    ev_rst_n = 1'b0;
+    #(length_ns);
+    ev_rst_n = 1'b1;
+  endtask
+
+  // TILE PROGRAMS
+  function automatic int mask_top(input int rows);
+    int top;
+    top = -1;
+    for (int r = 0; r < 4; r++)
+      if (rows[r])
+        top = r;
+    return top;
+  endfunction
+
+  // Dense chain: every MAC row sends its accumulator south in slot 0 and passes the words from the north
+  // in the next slots. Pass rows only forward. Row 0 outputs every iteration or only in the last one.
+  function automatic logic [63:0] chain_slot(input int row, input int slot, input int mac_rows, input bit row0_last);
+    int above;
+    int take;
+    int out;
+    above = 0;
+    for (int r = row + 1; r < 4; r++)
+      above = above + mac_rows[r];
+    take = 0;
+    out = OUT_NONE;
+    if (mac_rows[row]) begin
+      if (slot == 0)
+        out = OUT_RESULT;
+      else if (slot <= above) begin
+        out = OUT_PASS;
+        take = TAKE_NORTH;
+      end
+      if (slot % 2 == 1)
+        take = take | TAKE_COLUMN;
+      return instruction(MAC_DENSE, slot == 0, 0, 4 + slot, slot % 2, take, out, row == 0 && row0_last);
+    end
+    if (slot < above) begin
+      out = OUT_PASS;
+      take = TAKE_NORTH;
+    end
+    return instruction(MAC_NONE, 0, 0, 0, SRC_NONE, take, out, row == 0 && row0_last);
+  endfunction
+
+  task automatic chain_program(input int k, input int mac_rows, input int iterations, input bit row0_last);
+    int rows;
+    rows = (1 << (mask_top(mac_rows) + 1)) - 1;
+    for (int r = 0; r < 4; r++)
+      if (rows[r])
+        for (int s = 0; s < 4; s++)
+          put_slot(k, 1 << r, s, chain_slot(r, s, mac_rows, row0_last));
+    put_config(k, rows, TILE_II, 3);
+    put_config(k, rows, TILE_ITER, iterations);
+    put_config(k, rows, TILE_MODE, 0);
+  endtask
+
+  task automatic chain_weights(input int k, input int mac_rows);
+    for (int r = 0; r < 4; r++)
+      if (mac_rows[r])
+        for (int e = 4; e < 8; e++)
+          put_config(k, 1 << r, TILE_RF + e, random_word());
+  endtask
+
+  task automatic chain_run(input int k, input int mac_rows, input int iterations);
+    put_config(k, (1 << (mask_top(mac_rows) + 1)) - 1, TILE_ARM, 1);
+    for (int i = 0; i < 2 * iterations; i++)
+      put_dense(k, mac_rows, {random_word(), random_word()});
+  endtask
+
+  // Row 0 alone, with its result out in the last slot of every iteration.
+  function automatic int single_beats(input int ii);
+    return (ii + 1) / 2;
+  endfunction
+
+  task automatic single_column(input int k, input int ii, input int iterations);
+    int take;
+    for (int s = 0; s < ii; s++) begin
+      take = (s % 2 == 1 || s == ii - 1) ? TAKE_COLUMN : 0;
+      put_slot(k, 1, s, instruction(MAC_DENSE, s == 0, 0, 4 + s, s % 2, take,
+                                        (s == ii - 1) ? OUT_RESULT : OUT_NONE, 0));
+    end
+    for (int e = 4; e < 8; e++)
+      put_config(k, 1, TILE_RF + e, random_word());
+    put_config(k, 1, TILE_II, ii - 1);
+    put_config(k, 1, TILE_ITER, iterations);
+    put_config(k, 1, TILE_MODE, 0);
+    put_config(k, 1, TILE_ARM, 1);
+    for (int i = 0; i < single_beats(ii) * iterations; i++)
+      put_dense(k, 1, {random_word(), random_word()});
+  endtask
+
+  function automatic logic [63:0] random_bitmap(input int kind);
+    logic [63:0] bits;
+    case (kind)
+      0: bits = '1;
+      1: bits = 64'd0;
+      2: bits = {random_word(), random_word()};
+      3: bits = {random_word(), random_word()} & {random_word(), random_word()};
+      4: bits = {random_word(), random_word()} | {random_word(), random_word()};
+      default: begin
+        bits = 64'd0;
+        for (int i = 0; i < 4; i++)
+          bits[random_range(0, 63)] = 1'b1;
+      end
+    endcase
+    return bits;
+  endfunction
+
+  function automatic logic [511:0] random_values();
+    logic [511:0] values;
+    logic [7:0] value;
+    for (int i = 0; i < 64; i++) begin
+      value = random_word();
+      if (value == 8'd0)
+        value = 8'h81;
+      values[8*i +: 8] = value;
+    end
+    return values;
+  endfunction
+
+  // Row 0 alone, one sparse slot, the running sum out after every pair.
+  task automatic sparse_column(input int k, input int pairs, output int most);
+    logic [63:0] a;
+    logic [63:0] b;
+    int match_count;
+    most = 0;
+    put_slot(k, 1, 0, instruction(MAC_SPARSE, 1, 0, 0, SRC_NONE, 0, OUT_RESULT, 0));
+    put_config(k, 1, TILE_II, 0);
+    put_config(k, 1, TILE_ITER, pairs);
+    put_config(k, 1, TILE_MODE, 0);
+    put_config(k, 1, TILE_ARM, 1);
+    for (int p = 0; p < pairs; p++) begin
+      case (p % 6)
+        0: begin a = '1; b = '1; end
+        1: begin a = '1; b = random_bitmap(2); end
+        2: begin a = random_bitmap(2); b = ~a; end
+        3: begin a = random_bitmap(4); b = random_bitmap(4); end
+        4: begin a = random_bitmap(5); b = random_bitmap(random_range(0, 5)); end
+        default: begin a = random_bitmap(random_range(0, 5)); b = random_bitmap(random_range(0, 5)); end
+      endcase
+      match_count = popcount(a & b);
+      if (match_count > most)
+        most = match_count;
+      put_pair(k, 1, a, b, random_values(), random_values());
+    end
+  endtask
+
+  // MODEL SERVICE
+  // The simulator inlines every call of a task, so stream building is recorded here and carried out,
+  // together with the job evaluation, by one process that calls each model routine from one place.
+  localparam int OPERATION_DEPTH = 16384;
+  localparam int PAIR_OPERATIONS = 256;
+
+  int operation_count;
+  int operation_code [0:OPERATION_DEPTH-1];
+  int operation_stream [0:OPERATION_DEPTH-1];
+  int operation_a [0:OPERATION_DEPTH-1];
+  int operation_b [0:OPERATION_DEPTH-1];
+  int operation_c [0:OPERATION_DEPTH-1];
+  logic [63:0] operation_data [0:OPERATION_DEPTH-1];
+  int pair_count;
+  logic [63:0] pair_bitmap_b [0:PAIR_OPERATIONS-1];
+  logic [511:0] pair_values_a [0:PAIR_OPERATIONS-1];
+  logic [511:0] pair_values_b [0:PAIR_OPERATIONS-1];
+  bit service_request;
+  bit service_finish;
+
+  always begin : model_service
+    wait (service_request);
+    for (int i = 0; i < operation_count; i++) begin
+      case (operation_code[i])
+        0: config_write(operation_stream[i], operation_a[i], operation_b[i], operation_data[i][31:0]);
+        1: dense_beat(operation_stream[i], operation_a[i], operation_data[i]);
+        2: program_slot(operation_stream[i], operation_a[i], operation_b[i], operation_data[i]);
+        3: desc_write(operation_a[i], operation_data[i][31:0]);
+        4: stream_registers(operation_stream[i], operation_a[i], operation_b[i], operation_c[i]);
+        5: raw_beat(operation_stream[i], operation_data[i], operation_a[i], operation_b[i]);
+        6: packet_begin(operation_stream[i], operation_a[i], operation_b[i]);
+        7: packet_beat(operation_stream[i], operation_data[i], operation_a[i]);
+        8: packet_end(operation_stream[i]);
+        9: sparse_pair(operation_stream[i], operation_a[i], operation_data[i], pair_bitmap_b[operation_b[i]],
+                       pair_values_a[operation_b[i]], pair_values_b[operation_b[i]]);
+        default: job_begin();
+      endcase
+    end
+    operation_count = 0;
+    pair_count = 0;
+    if (service_finish)
+      job_finish();
+    service_request = 1'b0;
+  end
+
+  task automatic flush_operations();
+    service_finish = 1'b0;
+    service_request = 1'b1;
+    wait (!service_request);
+  endtask
+
+  task automatic build_job();
+    service_finish = 1'b1;
+    service_request = 1'b1;
+    wait (!service_request);
+  endtask
+
+  task automatic request(input int code, input int k, input int a, input int b, input int c, input logic [63:0] data);
+    if (operation_count >= OPERATION_DEPTH) begin
+      fail("too many stream operations in one job");
+      return;
+    end
+    operation_code[operation_count] = code;
+    operation_stream[operation_count] = k;
+    operation_a[operation_count] = a;
+    operation_b[operation_count] = b;
+    operation_c[operation_count] = c;
+    operation_data[operation_count] = data;
+    operation_count = operation_count + 1;
+  endtask
+
+  task automatic put_config(input int k, input int rows, input int address, input logic [31:0] value);
+    request(0, k, rows, address, 0, {32'd0, value});
+  endtask
+
+  task automatic put_dense(input int k, input int rows, input logic [63:0] data);
+    request(1, k, rows, 0, 0, data);
+  endtask
+
+  task automatic put_slot(input int k, input int rows, input int slot, input logic [63:0] word);
+    request(2, k, rows, slot, 0, word);
+  endtask
+
+  task automatic put_desc(input int address, input logic [31:0] value);
+    request(3, 0, address, 0, 0, {32'd0, value});
+  endtask
+
+  task automatic put_registers(input int k, input int base, input int stride, input int inner);
+    request(4, k, base, stride, inner, 64'd0);
+  endtask
+
+  task automatic put_raw(input int k, input logic [63:0] data, input int beat_class, input int rows);
+    request(5, k, beat_class, rows, 0, data);
+  endtask
+
+  task automatic put_packet_begin(input int k, input int kind, input int rows);
+    request(6, k, kind, rows, 0, 64'd0);
+  endtask
+
+  task automatic put_packet_beat(input int k, input logic [63:0] data, input int beat_class);
+    request(7, k, beat_class, 0, 0, data);
+  endtask
+
+  task automatic put_packet_end(input int k);
+    request(8, k, 0, 0, 0, 64'd0);
+  endtask
+
+  task automatic put_pair(input int k, input int rows, input logic [63:0] bitmap_a, input logic [63:0] bitmap_b,
+                          input logic [511:0] values_a, input logic [511:0] values_b);
+    if (pair_count >= PAIR_OPERATIONS) begin
+      fail("too many bitmap pairs in one job");
+      return;
+    end
+    pair_bitmap_b[pair_count] = bitmap_b;
+    pair_values_a[pair_count] = values_a;
+    pair_values_b[pair_count] = values_b;
+    request(9, k, rows, pair_count, 0, bitmap_a);
+    pair_count = pair_count + 1;
+  endtask
+
+  task automatic begin_job();
+    request(10, 0, 0, 0, 0, 64'd0);
+  endtask
+
+  // JOB LAYOUT
+  // Stream k of job n sits in its own region, contiguous, and column k writes from 0x8000 + 0x800 k.
+  task automatic layout(input int next_desc);
+    int region;
+    region = 'h0100 + (job_number % 4) * 'h1000;
+    for (int k = 0; k < 4; k++) begin
+      put_registers(k, region + k * 'h0c00, 64, 64);
+      put_desc(REG_PSUM_BASE + k, 'h8000 + k * 'h0800 + (job_number % 2) * 'h0400);
+    end
+    put_desc(REG_DESC_ADDR, next_desc);
+  endtask
+
+  // A short job on tile (0, column), used around resets.
+  task automatic small_job(input int column, input int iterations, input int next_desc);
+    begin_job();
+    single_column(column, 1, iterations);
+    layout(next_desc);
+    build_job();
+  endtask
+
+  // Chain jobs on all columns with outputs from every iteration.
+  task automatic traffic_job(input int iterations, input int next_desc);
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      chain_program(k, 4'b1111, iterations, 1'b0);
+      chain_weights(k, 4'b1111);
+      chain_run(k, 4'b1111, iterations);
+    end
+    layout(next_desc);
+    build_job();
+  endtask
+
+  task automatic wait_lines(input int count);
+    longint limit;
+    limit = cycle + job_timeout;
+    while (lines_total < count && cycle < limit)
+      @(posedge clk);
+    if (lines_total < count)
+      fail($sformatf("only %0d of %0d lines written", lines_total, count));
+  endtask
+
+  // Waits until the job has written every line and received every read.
+  task automatic wait_complete(output bit complete);
+    longint limit;
+    limit = cycle + job_timeout;
+    complete = 1'b0;
+    while (!complete && cycle < limit) begin
+      @(posedge clk);
+      complete = job_open && lines_total == lines_expected;
+      for (int k = 0; k < 4; k++)
+        if (data_index[k] != expected_reads[k])
+          complete = 1'b0;
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint beats_start;
+    longint beats_end;
+    longint window_start;
+    longint window_end;
+    real time_start;
+    real time_end;
+    real rate;
+    int iterations;
+    iterations = 500;
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 1;
+      latency_max[k] = 5;
+      gap_percent[k] = 5;
+    end
+    request_ready_percent = 90;
+    write_ready_percent = 80;
+
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      chain_program(k, 4'b1111, iterations, 1'b1);
+      chain_weights(k, 4'b1111);
+      chain_run(k, 4'b1111, iterations);
+    end
+    layout('h7000);
+    build_job();
+    start_job();
+
+    // steady-state window
+    while (first_dense_cycle < 0 && job_open_cycle + job_timeout > cycle)
+      @(posedge clk);
+    wait_cycles(300);
+    beats_start = dense_tile_beats;
+    window_start = cycle;
+    time_start = $realtime;
+    wait_cycles(1200);
+    beats_end = dense_tile_beats;
+    window_end = cycle;
+    time_end = $realtime;
+    if (dense_beats_received >= dense_beats)
+      fail("dense operands ended inside the measurement window");
+    rate = 8.0 * (beats_end - beats_start) / (window_end - window_start);
+    $display("FIGURE dense_macs_per_cycle %0.2f", rate);
+    $display("FIGURE dense_window_start_ns %0.1f", time_start);
+    $display("FIGURE dense_window_end_ns %0.1f", time_end);
+    finish_job("dense job 1");
+    $display("FIGURE cycles %0d", last_write_cycle - job_open_cycle);
+    $display("dense job 1 average over the whole job: %0.2f MACs per cycle",
+             64.0 * 4 * iterations / (last_write_cycle - job_open_cycle));
+
+    // second job keeps weights, schedule and counts and brings new activations
+    begin_job();
+    for (int k = 0; k < 4; k++)
+      chain_run(k, 4'b1111, iterations);
+    layout('h7100);
+    build_job();
+    run_job("dense job 2");
+  endtask
+
+  // Random mix of column programs, with unequal rates and back-pressure on the write port.
+  task automatic columns_job(input string name);
+    int kind [0:3];
+    int count [0:3];
+    int rows [0:3];
+    int words;
+    int busy;
+    bit partial;
+    begin_job();
+    busy = 0;
+    for (int k = 0; k < 4; k++) begin
+      kind[k] = random_range(0, 2);
+      count[k] = (kind[k] == 0) ? random_range(1, 40) : random_range(1, 10);
+      rows[k] = random_range(1, 15);
+      if (kind[k] != 2)
+        busy = busy + 1;
+    end
+    for (int k = 0; k < 4 && busy < 2; k++)
+      if (kind[k] == 2) begin
+        kind[k] = 0;
+        busy = busy + 1;
+      end
+    partial = 1'b0;
+    for (int k = 0; k < 4; k++)
+      if ((kind[k] == 0 && count[k] % 4 != 0) || (kind[k] == 1 && (count[k] * popcount(64'(rows[k]))) % 4 != 0))
+        partial = 1'b1;
+    if (!partial) begin
+      kind[3] = 0;
+      count[3] = 4 * random_range(0, 8) + random_range(1, 3);
+    end
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = random_range(1, 4);
+      latency_max[k] = latency_min[k] + random_range(0, 10);
+      gap_percent[k] = random_range(0, 40);
+      words = 0;
+      if (kind[k] == 0) begin
+        single_column(k, random_range(1, 4), count[k]);
+        words = count[k];
+      end else if (kind[k] == 1) begin
+        chain_program(k, rows[k], count[k], 1'b0);
+        chain_weights(k, rows[k]);
+        chain_run(k, rows[k], count[k]);
+        words = count[k] * popcount(64'(rows[k]));
+      end
+      $display("%s: column %0d program %0d, %0d words, latency %0d to %0d, gaps %0d%%", name, k, kind[k], words,
+               latency_min[k], latency_max[k], gap_percent[k]);
+    end
+    layout('h6000 + job_number * 'h40);
+    build_job();
+    for (int k = 0; k < 4; k++)
+      $display("%s: column %0d expects %0d words in %0d lines", name, k, expected_words[k], expected_lines[k]);
+    start_job();
+
+    // hold the last line back and check that event_done waits for it
+    while (lines_total + 1 < lines_expected && done_pulses == done_mark && cycle < job_open_cycle + job_timeout)
+      @(posedge clk);
+    hold_write = 1'b1;
+    wait_cycles(120);
+    if (lines_total + 1 == lines_expected && done_pulses != done_mark)
+      fail($sformatf("%s: event_done with the last line not yet written", name));
+    hold_write = 1'b0;
+    finish_job(name);
+  endtask
+
+  task automatic test_columns();
+    request_ready_percent = 70;
+    write_ready_percent = 45;
+    columns_job("columns job 1");
+    write_ready_percent = 25;
+    columns_job("columns job 2");
+    write_ready_percent = 70;
+    columns_job("columns job 3");
+  endtask
+
+  // Weights go out with row masks 1111, 1010 and 1000, so each row ends with its own set.
+  task automatic test_rowmask();
+    int mac_rows [0:3];
+    mac_rows[0] = 4'b1111;
+    mac_rows[1] = 4'b1010;
+    mac_rows[2] = 4'b1000;
+    mac_rows[3] = 4'b0101;
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 1;
+      latency_max[k] = 6;
+      gap_percent[k] = 20;
+    end
+    request_ready_percent = 80;
+    write_ready_percent = 70;
+    for (int pass = 0; pass < 2; pass++) begin
+      begin_job();
+      for (int k = 0; k < 4; k++) begin
+        chain_program(k, mac_rows[k], 6 + pass, pass == 0);
+        for (int e = 4; e < 8; e++)
+          put_config(k, 4'b1111, TILE_RF + e, random_word());
+        for (int e = 4; e < 8; e++)
+          put_config(k, 4'b1010, TILE_RF + e, random_word());
+        for (int e = 4; e < 8; e++)
+          put_config(k, 4'b1000, TILE_RF + e, random_word());
+        chain_run(k, mac_rows[k], 6 + pass);
+      end
+      layout('h5000 + pass * 'h40);
+      build_job();
+      for (int k = 0; k < 4; k++)
+        if (expected_words[k] % popcount(64'(mac_rows[k])) != 0)
+          fail("rowmask: word count does not match the row mask");
+      run_job(pass == 0 ? "rowmask job, row 0 last" : "rowmask job, every iteration");
+    end
+  endtask
+
+  task automatic test_chain();
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 1;
+      latency_max[k] = 8;
+      gap_percent[k] = 15;
+    end
+    request_ready_percent = 75;
+    write_ready_percent = 60;
+
+    // boot job from address 0, with strides, a single-beat inner count and a zero-beat packet
+    begin_job();
+    chain_program(0, 4'b1111, 10, 1'b0);
+    chain_weights(0, 4'b1111);
+    chain_run(0, 4'b1111, 10);
+    chain_program(1, 4'b0011, 12, 1'b0);
+    chain_weights(1, 4'b0011);
+    chain_run(1, 4'b0011, 12);
+    chain_program(2, 4'b0110, 9, 1'b1);
+    chain_weights(2, 4'b0110);
+    put_packet_end(2);
+    put_raw(2, header(KIND_DENSE, 4'b1111, 0), CLASS_HEADER, 0);
+    chain_run(2, 4'b0110, 9);
+    put_registers(0, 'h0200, 16, 10);
+    put_registers(1, 'h0800, 3, 1);
+    put_registers(2, 'h1200, 64, 64);
+    put_registers(3, 0, 0, 0);
+    for (int k = 0; k < 4; k++)
+      put_desc(REG_PSUM_BASE + k, 'h9000 + k * 'h100);
+    put_desc(REG_DESC_ADDR, 'h4000);
+    build_job();
+    if (expected_address[0][0] != 16'h0000)
+      fail("boot descriptor not at address 0");
+    start_job();
+
+    // a start request while the job runs is ignored
+    while (read_index[0] < 30 && job_open_cycle + job_timeout > cycle)
+      @(posedge clk);
+    pulse_start();
+    finish_job("boot job");
+    expect_quiet("after the boot job", 60);
+
+    // chained job: stream 0 keeps its stride, every column keeps PSUM_BASE, tiles keep their programs
+    begin_job();
+    chain_run(0, 4'b1111, 10);
+    for (int r = 0; r < 2; r++)
+      for (int e = 4; e < 8; e++)
+        put_config(1, 1 << r, TILE_RF + e, random_word());
+    chain_run(1, 4'b0011, 12);
+    put_config(2, 4'b0111, TILE_ITER, 5);
+    chain_run(2, 4'b0110, 5);
+    chain_program(3, 4'b1001, 7, 1'b1);
+    chain_weights(3, 4'b1001);
+    chain_run(3, 4'b1001, 7);
+    put_packet_end(0);
+    flush_operations();
+    put_desc(REG_BASE, 'h2000);
+    put_desc(REG_COUNT_INNER, 10);
+    put_desc(REG_COUNT_OUTER, (stream_length[0] + 9) / 10);
+    put_registers(1, 'hffe0, 'h40, 'h30);
+    put_registers(2, 'h3000, 100, 90);
+    put_registers(3, 'h3800, 64, 64);
+    put_desc(REG_PSUM_BASE + 3, 'h9300);
+    put_desc(REG_DESC_ADDR, 'h2345);
+    build_job();
+    if (expected_address[0][0] != 16'h4000)
+      fail("chained descriptor not at DESC_ADDR");
+    run_job("chained job");
+
+    // third job from 0x2345, one stream only
+    begin_job();
+    chain_run(3, 4'b1001, 7);
+    put_registers(0, 0, 0, 0);
+    put_registers(1, 0, 0, 0);
+    put_registers(2, 0, 0, 0);
+    put_registers(3, 'h5000, 5, 5);
+    put_desc(REG_DESC_ADDR, 'h0000);
+    build_job();
+    if (expected_address[0][0] != 16'h2345)
+      fail("third descriptor not at DESC_ADDR");
+    run_job("third job");
+  endtask
+
+  // Core reset in the middle of a packet with reads outstanding, then one stale beat.
+  task automatic test_stale();
+    bit taken;
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 6;
+      latency_max[k] = 14;
+      gap_percent[k] = 20;
+    end
+    request_ready_percent = 90;
+    write_ready_percent = 70;
+
+    // Every payload beat of this packet also reads as a header of kind 4, rows 1111 and one beat.
+    begin_job();
+    for (int i = 0; i < 40; i++)
+      put_config(1, 4'b0001, TILE_RF + 2, 32'h0001_007c);
+    chain_program(1, 4'b1111, 8, 1'b0);
+    chain_weights(1, 4'b1111);
+    chain_run(1, 4'b1111, 8);
+    single_column(0, 2, 20);
+    layout('h3000);
+    build_job();
+    start_job();
+    while (!(read_index[1] >= 12 && data_index[1] >= 3 && queue_count[1] >= 2) && cycle < job_open_cycle + job_timeout)
+      @(posedge clk);
+    $display("stale: core reset with %0d reads outstanding on stream 1, %0d beats of the packet received",
+             queue_count[1], data_index[1] - 1);
+    keep_stale = 1'b1;
+    #(0.3);
+    mark_events();
+    core_reset_pulse(RESET_NS);
+    if (!stale_held[1])
+      fail("stale: no outstanding read was kept");
+    wait_cycles(20);
+    if (done_pulses != done_mark || error_pulses != error_mark)
+      fail("stale: event pulse after the core reset");
+
+    // stale beat after reset
+    mark_events();
+    stale_offer[1] = 1'b1;
+    wait_cycles(64);
+    if (stale_taken != 1)
+      fail("stale: the stale beat was not taken within 64 cycles");
+    wait_ev(40);
+    if (error_pulses != error_mark + 1)
+      fail($sformatf("stale: %0d event_error pulses for the stale beat, expected one", error_pulses - error_mark));
+    if (done_pulses != done_mark)
+      fail("stale: event_done for the stale beat");
+    expect_quiet("stale: after the stale beat", 20);
+
+    // next job after reset starts from address 0 and is exact
+    begin_job();
+    chain_program(1, 4'b1111, 8, 1'b0);
+    chain_weights(1, 4'b1111);
+    chain_run(1, 4'b1111, 8);
+    single_column(2, 3, 11);
+    layout('h0000);
+    build_job();
+    run_job("stale: job after the stale beat");
+  endtask
+
+  task automatic test_reset_traffic();
+    bit complete;
+    int accepted;
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 1;
+      latency_max[k] = 6;
+      gap_percent[k] = 10;
+    end
+    request_ready_percent = 85;
+    write_ready_percent = 60;
+
+    // core reset in mid-traffic, then a read beat in the first cycle after it ends
+    traffic_job(40, 'h1234);
+    start_job();
+    wait_lines(20);
+    mark_events();
+    stale_data[2] = 64'h0000_0000_0001_007b;
+    core_reset_pulse(RESET_NS);
+    stale_offer[2] = 1'b1;
+    accepted = 0;
+    while (stale_taken == 0 && accepted < 64) begin
+      @(posedge clk);
+      accepted = accepted + 1;
+    end
+    $display("reset: read beat offered in the first cycle after rst_n taken after %0d cycles", accepted);
+    if (stale_taken == 0)
+      fail("reset: read port never took a beat after the core reset");
+    else if (accepted > 8)
+      fail($sformatf("reset: read port took %0d cycles to leave reset", accepted));
+    wait_ev(40);
+    if (done_pulses != done_mark)
+      fail("reset: event_done after a core reset aborted the job");
+    if (error_pulses != error_mark + 1)
+      fail($sformatf("reset: %0d event_error pulses for the unrequested beat", error_pulses - error_mark));
+    small_job(1, 6, 0);
+    run_job("reset: job after core reset");
+
+    // core reset in mid-traffic, then event_start 8 ev_clk cycles after it ends
+    traffic_job(40, 'h1234);
+    start_job();
+    wait_lines(30);
+    mark_events();
+    core_reset_pulse(RESET_NS);
+    small_job(2, 9, 0);
+    start_allowed = 1'b1;
+    pulse_start_after(9);
+    finish_job("reset: start 8 ev_clk cycles after rst_n");
+    if (error_pulses != error_mark || done_pulses != done_mark + 1)
+      fail("reset: wrong event pulses around the aborted job");
+
+    // event reset in mid-traffic: the job runs on and its event_done arrives
+    traffic_job(60, 'h0000);
+    start_job();
+    wait_lines(10);
+    event_reset_pulse(RESET_NS);
+    if (lines_total >= lines_expected)
+      fail("reset: job ended inside the event reset, test too short");
+    finish_job("reset: job across an event reset");
+
+    // event reset while idle, then event_start 8 ev_clk cycles after it ends
+    small_job(3, 5, 'h0400);
+    event_reset_pulse(RESET_NS);
+    mark_events();
+    start_allowed = 1'b1;
+    pulse_start_after(9);
+    finish_job("reset: start 8 ev_clk cycles after ev_rst_n");
+
+    // event reset over the end of a job drops its event_done
+    traffic_job(30, 'h0000);
+    start_job();
+    wait_lines(10);
+    ev_rst_n = 1'b0;
+    wait_complete(complete);
+    if (!complete)
+      fail("reset: job under event reset did not complete");
+    wait_cycles(150);
+    ev_rst_n = 1'b1;
+    wait_ev(60);
+    if (done_pulses != done_mark)
+      fail("reset: event_done of a job that ended in event reset");
+    if (error_pulses != error_mark)
+      fail("reset: event_error around the event reset");
+    close_job();
+    small_job(0, 4, 'h0000);
+    run_job("reset: job after a dropped event_done");
+
+    // event_start during core reset and within the recovery time is dropped
+    mark_events();
+    rst_n = 1'b0;
+    wait_ev(4);
+    pulse_start();
+    wait_ev(12);
+    rst_n = 1'b1;
+    pulse_start_after(2);
+    expect_quiet("reset: starts in and just after core reset", 60);
+    small_job(1, 3, 'h0000);
+    run_job("reset: job after dropped starts");
+
+    // both resets together in mid-traffic
+    traffic_job(40, 'h0000);
+    start_job();
+    wait_lines(15);
+    mark_events();
+    both_reset_pulse(RESET_NS);
+    small_job(3, 7, 'h0000);
+    start_allowed = 1'b1;
+    pulse_start_after(9);
+    finish_job("reset: start after both resets");
+    if (done_pulses != done_mark + 1 || error_pulses != error_mark)
+      fail("reset: wrong event pulses around both resets");
+  endtask
+
+  // Starting in a random state: random inputs, then the resets at their minimum length.
+  task automatic random_inputs(input real length_ns, input bit scratchpad);
+    if (scratchpad) begin
+      port_mode = PORT_RANDOM;
+      scan_en = 1'b1;
+    end
+    random_starts = 1'b1;
+    #(length_ns);
+  endtask
+
+  task automatic quiet_inputs();
+    port_mode = PORT_MODEL;
+    random_starts = 1'b0;
+    event_start = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
+  task automatic test_reset_random();
+    string order;
+    if (!$value$plusargs("order=%s", order))
+      order = "together";
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 1;
+      latency_max[k] = 6;
+      gap_percent[k] = 10;
+    end
+    request_ready_percent = 85;
+    write_ready_percent = 70;
+
+    if (order == "together") begin
+      // both together from the random start
+      random_inputs(60.0, 1'b1);
+      rst_n = 1'b0;
+      ev_rst_n = 1'b0;
+      quiet_inputs();
+      #(RESET_NS);
+      rst_n = 1'b1;
+      ev_rst_n = 1'b1;
+      wait_cycles(12);
+      x_check = 1'b1;
+      wait_ev(3);
+      expect_quiet("both resets from a random state", 40);
+      small_job(0, 5, 'h0000);
+      run_job("random start, both resets");
+
+      // core reset alone after random traffic on every input
+      random_inputs(120.0, 1'b1);
+      rst_n = 1'b0;
+      quiet_inputs();
+      #(RESET_NS);
+      rst_n = 1'b1;
+      small_job(1, 6, 'h0200);
+      mark_events();
+      start_allowed = 1'b1;
+      pulse_start_after(9);
+      finish_job("random traffic, core reset alone");
+
+      // event reset alone after random starts of an empty job
+      begin_job();
+      layout(reg_desc_addr);
+      build_job();
+      start_allowed = 1'b1;
+      free_running = 1'b1;
+      random_inputs(150.0, 1'b0);
+      ev_rst_n = 1'b0;
+      random_starts = 1'b0;
+      event_start = 1'b0;
+      #(RESET_NS);
+      ev_rst_n = 1'b1;
+      close_job();
+      free_running = 1'b0;
+      wait_ev(3);
+      expect_quiet("random starts, event reset alone", 40);
+    end else begin
+      // core reset alone from the random start, then event reset alone
+      random_inputs(60.0, 1'b1);
+      rst_n = 1'b0;
+      quiet_inputs();
+      #(RESET_NS);
+      rst_n = 1'b1;
+      wait_ev(30);
+      ev_rst_n = 1'b0;
+      #(RESET_NS);
+      ev_rst_n = 1'b1;
+      wait_cycles(12);
+      x_check = 1'b1;
+      wait_ev(3);
+      expect_quiet("resets one after the other from a random state", 40);
+    end
+    small_job(2, 7, 'h0000);
+    mark_events();
+    start_allowed = 1'b1;
+    pulse_start_after(9);
+    finish_job("random start, start after the last reset");
+    small_job(3, 4, 'h0000);
+    run_job("random start, last job");
+  endtask
+
+  // Waits until a given time after a reference edge.
+  task automatic wait_until(input real when);
+    if (when > $realtime)
+      #(when - $realtime);
+  endtask
+
+  // Each reset asserted in each clk cycle of a start transfer, counted from the ev_clk edge that raises event_start.
+  task automatic test_cdc_start();
+    bit complete;
+    bit started;
+    int points;
+    real release_time;
+    string where;
+    points = 46;
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 1;
+      latency_max[k] = 3;
+      gap_percent[k] = 0;
+    end
+    request_ready_percent = 100;
+    write_ready_percent = 100;
+    for (int which = 0; which < 2; which++) begin
+      for (int offset = 0; offset < points; offset++) begin
+        where = $sformatf("start transfer, %s reset at +%0d", which == 0 ? "core" : "event", offset);
+        small_job(0, (which == 0) ? 4 : 120, 'h0000);
+        mark_events();
+        start_allowed = 1'b1;
+        @(posedge ev_clk);
+        while (ev_cycle < last_start_ev + 12)
+          @(posedge ev_clk);
+        #(0.01);
+        start_request = 1'b1;
+        wait (!start_request);
+        wait_until(start_drive_time + 0.05 + offset * period_ns);
+        started = 1'b1;
+        if (which == 0) begin
+          core_reset_pulse(RESET_NS);
+          wait_ev(33);
+          if (done_pulses != done_mark || error_pulses != error_mark)
+            fail($sformatf("%s: %0d event_done and %0d event_error pulses", where, done_pulses - done_mark,
+                           error_pulses - error_mark));
+          started = 1'b0;
+        end else begin
+          event_reset_pulse(RESET_NS);
+          release_time = $realtime;
+          started = job_open;
+          if (started) begin
+            if (job_open_time > release_time)
+              fail($sformatf("%s: job started after the reset", where));
+            wait_complete(complete);
+            wait_ev(20);
+            if (last_write_time > release_time + 3 * EV_PERIOD_NS) begin
+              if (done_pulses != done_mark + 1)
+                fail($sformatf("%s: %0d event_done pulses", where, done_pulses - done_mark));
+            end else if (done_pulses > done_mark + 1)
+              fail($sformatf("%s: %0d event_done pulses", where, done_pulses - done_mark));
+            if (error_pulses != error_mark)
+              fail($sformatf("%s: event_error", where));
+            close_job();
+          end else begin
+            close_job();
+            wait_ev(30);
+            if (done_pulses != done_mark || error_pulses != error_mark)
+              fail($sformatf("%s: event pulses with no job", where));
+          end
+        end
+        if (offset % 8 == 0 || offset == points - 1)
+          $display("%s: job %s", where, started ? "ran" : "not run");
+        if (!started) begin
+          small_job(0, 3, 'h0000);
+          run_job($sformatf("%s, next job", where));
+        end
+      end
+    end
+  endtask
+
+  // Each reset asserted in each clk cycle after the handshake of the last line.
+  task automatic test_cdc_done();
+    bit complete;
+    int points;
+    int done_seen;
+    string where;
+    points = 40;
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 1;
+      latency_max[k] = 3;
+      gap_percent[k] = 0;
+    end
+    request_ready_percent = 100;
+    write_ready_percent = 100;
+    for (int which = 0; which < 2; which++) begin
+      for (int offset = 0; offset < points; offset++) begin
+        where = $sformatf("done transfer, %s reset at +%0d", which == 0 ? "core" : "event", offset);
+        small_job(0, 4, 'h0000);
+        start_job();
+        wait_complete(complete);
+        if (!complete)
+          fail($sformatf("%s: job did not complete", where));
+        wait_until(last_write_time + 0.05 + offset * period_ns);
+        if (which == 0)
+          core_reset_pulse(RESET_NS);
+        else begin
+          event_reset_pulse(RESET_NS);
+          done_seen = done_pulses;
+        end
+        wait_ev(40);
+        if (done_pulses > done_mark + 1)
+          fail($sformatf("%s: %0d event_done pulses", where, done_pulses - done_mark));
+        if (which == 1 && done_pulses != done_seen)
+          fail($sformatf("%s: event_done after the event reset ended", where));
+        if (error_pulses != error_mark)
+          fail($sformatf("%s: event_error", where));
+        if (offset % 8 == 0 || offset == points - 1)
+          $display("%s: %0d event_done", where, done_pulses - done_mark);
+        close_job();
+        expect_quiet(where, 10);
+        small_job(0, 2, 'h0000);
+        run_job($sformatf("%s, next job", where));
+      end
+    end
+  endtask
+
+  task automatic error_job(input string name);
+    build_job();
+    if (!expect_error)
+      fail($sformatf("%s: the model sees no error", name));
+    run_job(name);
+  endtask
+
+  task automatic test_errors();
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 1;
+      latency_max[k] = 4;
+      gap_percent[k] = 10;
+    end
+    request_ready_percent = 85;
+    write_ready_percent = 80;
+
+    small_job(0, 6, 'h0000);
+    run_job("errors: good job");
+
+    // header of kind 6 in the middle of stream 2
+    begin_job();
+    single_column(1, 2, 10);
+    put_config(2, 1, TILE_RF + 4, 32'h0102_0304);
+    put_packet_end(2);
+    put_raw(2, header(6, 4'b0001, 0), CLASS_OTHER, 0);
+    for (int i = 0; i < 60; i++)
+      put_raw(2, 64'd0, CLASS_PAD, 0);
+    layout('h0000);
+    error_job("errors: header kind 6");
+
+    // header of kind 7 on stream 0 after its descriptor
+    begin_job();
+    single_column(0, 1, 8);
+    put_packet_end(0);
+    put_raw(0, header(7, 4'b1111, 2), CLASS_OTHER, 0);
+    put_raw(0, 64'd0, CLASS_PAD, 0);
+    put_raw(0, 64'd0, CLASS_PAD, 0);
+    for (int i = 0; i < 40; i++)
+      put_raw(0, 64'd0, CLASS_PAD, 0);
+    single_column(3, 2, 30);
+    layout('h0000);
+    error_job("errors: header kind 7");
+
+    small_job(2, 5, 'h0000);
+    run_job("errors: good job after header errors");
+
+    // top configuration packet in a data stream
+    begin_job();
+    single_column(1, 1, 4);
+    put_packet_begin(1, KIND_TOP_CONFIG, 0);
+    put_packet_beat(1, top_write(REG_DESC_ADDR, 'h0777), CLASS_OTHER);
+    put_packet_end(1);
+    for (int i = 0; i < 20; i++)
+      put_raw(1, 64'd0, CLASS_PAD, 0);
+    layout('h0000);
+    error_job("errors: top configuration in a data stream");
+    if (reg_desc_addr != 16'h0000)
+      fail("errors: model applied the top configuration packet");
+
+    // top register address that does not exist, in the middle of the descriptor
+    begin_job();
+    single_column(0, 1, 4);
+    put_desc(REG_BASE, 'h0100);
+    put_desc('h15, 'h1234);
+    put_desc(REG_COUNT_INNER, 1);
+    put_desc(REG_COUNT_OUTER, 4);
+    error_job("errors: bad top register address");
+
+    small_job(3, 6, 'h0000);
+    run_job("errors: good job after a bad descriptor");
+
+    // configuration beat for another column
+    begin_job();
+    single_column(2, 2, 6);
+    put_config(1, 4'b0001, TILE_II, 0);
+    flush_operations();
+    stream_beat[1][stream_length[1] - 1][41:40] = 2'd3;
+    for (int i = 0; i < 20; i++)
+      put_raw(1, 64'd0, CLASS_PAD, 0);
+    layout('h0000);
+    error_job("errors: configuration beat for another column");
+
+    // tile register address that does not exist
+    begin_job();
+    put_config(3, 4'b0100, 'h3f, 32'd1);
+    single_column(0, 1, 5);
+    layout('h0000);
+    error_job("errors: bad tile register address");
+
+    // unrequested read beat outside a job
+    mark_events();
+    stale_data[3] = 64'h0000_0000_0003_0024;
+    stale_offer[3] = 1'b1;
+    wait_cycles(64);
+    if (stale_taken != 1)
+      fail("errors: unrequested beat not taken");
+    wait_ev(40);
+    if (error_pulses != error_mark + 1 || done_pulses != done_mark)
+      fail($sformatf("errors: unrequested beat gave %0d event_error and %0d event_done pulses",
+                     error_pulses - error_mark, done_pulses - done_mark));
+
+    begin_job();
+    for (int k = 0; k < 4; k++)
+      single_column(k, 1 + k, 5 + k);
+    layout('h0000);
+    build_job();
+    run_job("errors: last good job");
+  endtask
+
+  task automatic test_sparse();
+    int most;
+    int match_count;
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 1;
+      latency_max[k] = 5;
+      gap_percent[k] = 10;
+    end
+    request_ready_percent = 90;
+    write_ready_percent = 60;
+    for (int pass = 0; pass < 2; pass++) begin
+      begin_job();
+      most = 0;
+      for (int k = 0; k < 4; k++) begin
+        sparse_column(k, 12 + 2 * k + pass, match_count);
+        if (match_count > most)
+          most = match_count;
+      end
+      layout('h0000);
+      build_job();
+      $display("sparse job %0d: up to %0d match_count in a pair", pass + 1, most);
+      if (most <= 16)
+        fail("sparse: no pair with more than 16 match_count");
+      run_job($sformatf("sparse job %0d", pass + 1));
+    end
+  endtask
+
+  // MAIN
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    reset_all(seed);
+    failures = 0;
+    cycle = 0;
+    ev_cycle = 0;
+    job_timeout = 20000;
+    port_mode = PORT_MODEL;
+    random_starts = 1'b0;
+    hold_write = 1'b0;
+    keep_stale = 1'b0;
+    free_running = 1'b0;
+    start_request = 1'b0;
+    service_request = 1'b0;
+    service_finish = 1'b0;
+    operation_count = 0;
+    pair_count = 0;
+    last_start_ev = -100;
+    done_pulses = 0;
+    error_pulses = 0;
+    done_previous = 1'b0;
+    error_previous = 1'b0;
+    core_reset_edges = 0;
+    ev_reset_edges = 0;
+    x_check = 1'b0;
+    stale_taken = 0;
+    job_open = 1'b0;
+    start_allowed = 1'b0;
+    lines_total = 0;
+    lines_expected = 0;
+    previous_running = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      queue_head[k] = 0;
+      queue_count[k] = 0;
+      stale_held[k] = 1'b0;
+      stale_offer[k] = 1'b0;
+      offering_stale[k] = 1'b0;
+      latency_min[k] = 1;
+      latency_max[k] = 4;
+      gap_percent[k] = 0;
+      read_index[k] = 0;
+      data_index[k] = 0;
+      lines_written[k] = 0;
+    end
+    request_ready_percent = 100;
+    write_ready_percent = 100;
+    event_start = 1'b0;
+    sp_rd_req_ready = 4'd0;
+    sp_rd_valid = 4'd0;
+    sp_rd_data = '0;
+    sp_wr_ready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 32'd0;
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    if (test_name == "reset_random") begin
+      rst_n = 1'b1;
+      ev_rst_n = 1'b1;
+      test_reset_random();
+    end else begin
+      rst_n = 1'b0;
+      ev_rst_n = 1'b0;
+      #(100.0);
+      rst_n = 1'b1;
+      ev_rst_n = 1'b1;
+      wait_cycles(12);
+      x_check = 1'b1;
+      wait_ev(10);
+      if (test_name == "workload")
+        test_workload();
+      else if (test_name == "columns")
+        test_columns();
+      else if (test_name == "rowmask")
+        test_rowmask();
+      else if (test_name == "chain")
+        test_chain();
+      else if (test_name == "stale")
+        test_stale();
+      else if (test_name == "reset_traffic")
+        test_reset_traffic();
+      else if (test_name == "cdc_start")
+        test_cdc_start();
+      else if (test_name == "cdc_done")
+        test_cdc_done();
+      else if (test_name == "errors")
+        test_errors();
+      else if (test_name == "sparse")
+        test_sparse();
+      else
+        fail($sformatf("unknown test %s", test_name));
+    end
+    wait_ev(20);
+    if (job_open)
+      fail("a job is still open at the end");
+    finish_bench();
+  end
+
+endmodule
