@@ -236,8 +236,10 @@ tiles (r, 0) to (r, 3) and back to a west pin, and the strip's own flops are spr
 Event-clock flops sit at the end of one chain behind a lockup latch. No chain ends on a synchronizer's first
 stage.
 
-Clock gates stand on every register-file entry (write hits), on every context slot (configuration writes) and
-on each tile's datapath (idle or stalled). The link and column receive buffers, the sparse intake,
+Clock gates stand on every register-file entry (write hits), on every context slot (configuration writes),
+on each tile's datapath (idle or stalled), and on each 32-bit word slot of the partial-sum writer's queues.
+The writer's gates replace an enable multiplexer on each of its flops, which cost about 2,000 cells of the
+top's 14,000. The link and column receive buffers, the sparse intake,
 configuration and status stay on the free clock.
 
 Floorplan

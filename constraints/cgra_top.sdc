@@ -1,0 +1,102 @@
+# MODE
+# Sign-off names the mode; the flow names none, so scan_en and test_mode stay free and shift paths get hold repair.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode ""
+}
+if {$mode ni {"" func shift capture}} { error "unknown mode $mode" }
+
+# CLOCKS
+set core_period [expr {$mode eq "shift" ? 10000.0 : 1111.0}]
+set event_period [expr {$mode eq "shift" ? 10000.0 : 5000.0}]
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ev_clk -period $event_period [get_ports ev_clk]
+set_clock_uncertainty -setup 35 [get_clocks {clk ev_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk ev_clk}]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST MODES
+switch $mode {
+    func {
+        # Functional mode holds both test pins low.
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    shift {
+        # Shift mode holds scan_en and test_mode high, at the slow scan clock.
+        set_case_analysis 1 [get_ports scan_en]
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    capture {
+        # Capture mode pulses the functional clocks with scan_en low and test_mode high.
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 1 [get_ports test_mode]
+    }
+}
+
+# PORT DRIVE AND LOAD
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    set_load 5 [all_outputs]
+}
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set event [at_mean_arrival ev_clk]
+
+# SCRATCHPAD ON CLK
+set scratchpad_inputs [get_ports {sp_rd_req_ready sp_rd_valid sp_rd_data sp_wr_ready}]
+set scratchpad_outputs [get_ports {sp_rd_req_valid sp_rd_req_addr sp_rd_ready sp_wr_valid sp_wr_addr sp_wr_data}]
+set_input_delay {*}$core -max 720 $scratchpad_inputs
+set_input_delay {*}$core -min 0 $scratchpad_inputs
+set_output_delay {*}$core -max 720 $scratchpad_outputs
+set_output_delay {*}$core -min 0 $scratchpad_outputs
+
+# EVENT PORT ON EV_CLK
+set_input_delay {*}$event -max 2500 [get_ports event_start]
+set_input_delay {*}$event -min 0 [get_ports event_start]
+set_output_delay {*}$event -max 2500 [get_ports {event_done event_error}]
+set_output_delay {*}$event -min 0 [get_ports {event_done event_error}]
+
+# SCAN AND TEST PINS ON CLK
+# Chains shift at 100 MHz with 3 ns on each side. In the other modes the scan pins only reach
+# scan inputs, and a fifth of the period each side leaves the rest to the long return wire.
+set scan_delay [expr {$mode eq "shift" ? 3000.0 : 0.2 * $core_period}]
+set_input_delay {*}$core -max $scan_delay [get_ports scan_in]
+set_input_delay {*}$core -min 0 [get_ports scan_in]
+set_output_delay {*}$core -max $scan_delay [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]
+# scan_en and test_mode fan out to all sixteen tiles, which take them at 60% of the period.
+set_input_delay {*}$core -max [expr {0.2 * $core_period}] [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+if {$mode eq ""} {
+    # With no mode named, scan_en and test_mode are left free only so that shift paths get
+    # hold repair. They switch only while the clock is stopped or slow, and their setup is
+    # timed in shift mode at 10 ns, so the flow drops it here.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
+# ASYNCHRONOUS RESETS
+# rst_n and ev_rst_n are asynchronous at the pins and enter through cgra_sync, so they are
+# bounded to one core period and carry no hold check. The zero input delays only give the
+# timer a start for the bound.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ev_clk [get_ports ev_rst_n]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n ev_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ev_rst_n}]
+
+# CLOCK CROSSINGS
+# clk and ev_clk are asynchronous and every crossing enters a cgra_sync handshake. Each
+# direction is bounded to one core period so that the handshake's latency holds, and has no hold check.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ev_clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks ev_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ev_clk]
+set_false_path -hold -from [get_clocks ev_clk] -to [get_clocks clk]

@@ -1,0 +1,28 @@
+source flow/common.tcl
+
+# One corner a session: with two loaded, the fast view takes the slow clock-to-output.
+set corner $::env(CORNER)
+load_libraries $corner
+read_db $build_dir/$::env(VIEW_SOURCE).odb
+
+if {$::env(VIEW) eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+    puts "wrote $build_dir/$level.lef"
+    exit
+}
+
+# TIMING VIEW
+# The SDC is read without its driving cells, which write_timing_model would fold into every arc.
+set ::timing_view 1
+read_constraints
+set_placement_rc
+if {[file exists $build_dir/6_route.spef] && [string match {[67]_*} $::env(VIEW_SOURCE)]} {
+    read_spef $build_dir/6_route.spef
+} else {
+    estimate_parasitics -placement
+}
+# Once the tree is built the view carries its insertion delay.
+if {[string match {[5-9]_*} $::env(VIEW_SOURCE)]} { set_propagated_clock [all_clocks] }
+set name ${level}_[string tolower $corner]
+write_timing_model -library_name $name -cell_name $level $build_dir/$name.lib
+puts "wrote $build_dir/$name.lib from $::env(VIEW_SOURCE) at $corner"

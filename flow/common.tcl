@@ -1,0 +1,184 @@
+source flow/platform.tcl
+source flow/cell_count.tcl
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# The kit's SIMPLE libraries put timing groups on output pins, which STA skips with a warning each.
+suppress_message STA 1212
+
+# One corner is loaded a session, so a view or a report never mixes the slow and fast tables.
+# Repair after the clock tree loads SS and FF together, to fix hold at both.
+proc load_libraries {{corners SS}} {
+    read_lef $::tech_lef
+    foreach vt $::all_vts { read_lef [cell_lef $vt] }
+    foreach block $::hardened_blocks {
+        if {$block ne $::level} { read_lef build/$block/$block.lef }
+    }
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach lib [liberty_files $::all_vts $corner] { read_liberty {*}$corner_args $lib }
+        foreach block $::hardened_blocks {
+            if {$block ne $::level} { read_liberty {*}$corner_args build/$block/${block}_[string tolower $corner].lib }
+        }
+    }
+}
+
+# The synthesized flavours only, until repair is allowed to trade Vt for slack.
+proc restrict_cells {} {
+    set_dont_use $::dont_use_cells
+    set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+}
+
+proc open_stage {name {corners SS}} {
+    load_libraries $corners
+    read_db $::build_dir/$name.odb
+    restrict_cells
+}
+
+# CONSTRAINTS
+# Object queries fail while the SDC is read, so a constraint that names nothing stops the flow.
+set strict_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc strict_query {query arguments} {
+    set found [uplevel 2 [list ::sta::$query {*}$arguments]]
+    if {"-quiet" in $arguments} { return $found }
+    if {"-of_objects" in $arguments || "-filter" in $arguments} {
+        if {![llength $found]} { error "$query $arguments matches nothing" }
+        return $found
+    }
+    # Each pattern must match on its own, so one stale name in a list still stops the flow.
+    set flags {}
+    set patterns {}
+    foreach argument $arguments {
+        if {[string match -* $argument]} { lappend flags $argument } else { lappend patterns {*}$argument }
+    }
+    foreach pattern $patterns {
+        if {![llength [uplevel 2 [list ::sta::$query {*}$flags -quiet $pattern]]]} { error "$query $pattern matches nothing" }
+    }
+    return $found
+}
+
+proc read_constraints {} {
+    foreach query $::strict_queries {
+        rename ::$query ::strict_$query
+        proc ::$query {args} "strict_query $query \$args"
+    }
+    set failed [catch {uplevel #0 [list source constraints/$::level.sdc]} message options]
+    foreach query $::strict_queries {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+    if {$failed} { return -options $options $message }
+}
+
+# Every endpoint and port must be timed, and every register clocked.
+proc check_constraints {} {
+    set report [with_output_to_variable text {
+        check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -generated_clocks
+    }]
+    set text [string trim $text]
+    if {$text ne ""} {
+        puts $text
+        error "constraints leave paths untimed or unclocked"
+    }
+    puts "constraints: every endpoint and port constrained"
+}
+
+# PARASITICS
+proc set_placement_rc {} {
+    source $::platform_dir/setRC.tcl
+    # The kit's estimate for clock wires is M2-like; the tree runs on M5.
+    set_wire_rc -clock -layer M5
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# SUPPLIES
+# Every supply pin of every instance is on a net of its kind, and each net passes check_power_grid.
+# Until the cells are legal the grid is checked alone, since only rows put cells on the rails.
+proc check_supplies {{legal 0}} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                if {[incr open] <= 10} { puts "unconnected supply [$inst getName]/[[$iterm getMTerm] getName]" }
+            }
+        }
+    }
+    if {$open} { error "$open supply pins are not on a supply net" }
+    foreach net {VDD VSS} {
+        if {$legal} { check_power_grid -net $net } else { check_power_grid -net $net -floorplanning }
+    }
+    puts "supplies: every supply pin connected, VDD and VSS grids whole"
+}
+
+# MACROS
+# Each hardened block is fixed inside the core, on the row grid, in R0, and overlaps no other block.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set rows [$block getRows]
+    set row_height [[[lindex $rows 0] getSite] getHeight]
+    set site_width [[[lindex $rows 0] getSite] getWidth]
+    set boxes {}
+    set faults 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        set where [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            puts "macro $name is [$inst getPlacementStatus], not fixed"; incr faults
+        }
+        if {[$inst getOrient] ne "R0"} { puts "macro $name is [$inst getOrient]"; incr faults }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "macro $name at $where leaves the core"; incr faults
+        }
+        if {([$box yMin] - [$core yMin]) % $row_height || ([$box xMin] - [$core xMin]) % $site_width} {
+            puts "macro $name at $where is off the row grid"; incr faults
+        }
+        foreach {other other_box} $boxes {
+            lassign $other_box x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                puts "macro $name overlaps $other"; incr faults
+            }
+        }
+        lappend boxes $name $where
+    }
+    if {$faults} { error "$faults illegal macro placements" }
+    puts "macros: [expr {[llength $boxes] / 2}] placed legally"
+}
+
+# REPAIR CEILING
+# Utilization that repair may reach; at the top the tiles alone fill over 80% of the core.
+set repair_ceiling [expr {$level eq "cgra_tile" ? 70 : 95}]
+
+# REPORTS
+proc report_timing_summary {path {corners SS}} {
+    with_output_to_variable text {
+        report_worst_slack -max -digits 1
+        report_tns -max -digits 1
+        report_worst_slack -min -digits 1
+        report_tns -min -digits 1
+        report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1
+        report_checks -path_delay min -group_path_count 5 -digits 1
+    }
+    set channel [open $path w]
+    puts $channel $text
+    close $channel
+    puts [format "timing at %s: WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps" [join $corners " and "] \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    puts "wrote $::build_dir/$name.odb"
+}

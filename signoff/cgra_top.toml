@@ -1,0 +1,42 @@
+include = "signoff/cgra_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cgra_top/1_synth.v"
+odb = "build/cgra_top/7_final.odb"
+gds = "build/cgra_top/7_final.gds"
+
+# HARDENED TILE
+[[macro]]
+name = "cgra_tile"
+lef = "build/cgra_tile/cgra_tile.lef"
+gds = "build/cgra_tile/7_final.gds"
+lib = { slow = "build/cgra_tile/cgra_tile_ss.lib", fast = "build/cgra_tile/cgra_tile_ff.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cgra_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cgra_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cgra_top.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ev_rst_n"]
+modes = ["func"]
+reason = "each reset pin is released through a two-flop synchronizer in each clock domain"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched on the database after synthesis"
