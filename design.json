@@ -59,7 +59,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=columns +seed=1",
+      "+test=rowmask",
+      "+test=chain",
+      "+test=stale",
+      "+test=reset_traffic",
+      "+test=reset_random +seed=1 +order=together +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_random +seed=2 +order=alone +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=cdc_start",
+      "+test=cdc_done",
+      "+test=errors",
+      "+test=sparse +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cgra_top_model.sv",

@@ -37,7 +37,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=rf_timing +seed=1",
+      "+test=alu +seed=2",
+      "+test=dense +seed=3",
+      "+test=links +seed=4",
+      "+test=broadcast +seed=5",
+      "+test=sparse_rate +seed=6",
+      "+test=sparse_column +seed=7",
+      "+test=sparse_latency +seed=8",
+      "+test=sparse_mixed +seed=9",
+      "+test=errors +seed=10",
+      "+test=reset_traffic +seed=11",
+      "+test=reset_random +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cgra_tile_model.sv",

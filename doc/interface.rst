@@ -213,8 +213,9 @@ A write to any other address is an error. The registers keep their values from j
 Stale read data
 ~~~~~~~~~~~~~~~
 
-A beat that arrives on a stream with no read outstanding is discarded and raises ``event_error`` once. It has
-no other effect, in or out of a job. The SoC must also reset its port logic for the four streams with
+A beat that arrives on a stream with no read outstanding is discarded and is an error (see Errors). Outside a
+job it raises ``event_error`` once and has no other effect. During a job it aborts the job like any other
+error. The SoC must also reset its port logic for the four streams with
 ``rst_n``, because read data that was outstanding when ``rst_n`` was asserted cannot be told from new data by
 the block alone.
 
@@ -370,8 +371,10 @@ A tile starts a job in the cycle after it is armed while ``ctrl_start`` is high,
 with ``ITER`` = 0 ends at once. At the end of a job the column operand register and all sparse state are
 cleared.
 
-``ctrl_stop`` aborts: no slot issues after the cycle in which it is seen, ``ARM`` and the sparse state are
-cleared, and the issues in flight complete. ``stat_busy`` is high while the tile is armed, running or draining,
+``ctrl_stop`` aborts: no slot issues after the cycle in which it is seen, ``ARM``, the column operand
+register and the sparse state are cleared, and the issues in flight complete. While ``ctrl_stop`` is high the
+tile still passes beats north, but discards its own copies of every kind, so nothing of an aborted job is
+left for the next one. ``stat_busy`` is high while the tile is armed, running or draining,
 while its column receive buffer holds a beat, and while ``col_out_valid`` is high.
 
 Instructions
@@ -551,11 +554,16 @@ Resets
      - Every event-domain register, and the core end of each event handshake through its synchronized copy
      - 16 ``ev_clk`` cycles (80 ns)
 
-Both resets are asynchronous at their pins, asserted at once and released through a two-flop synchronizer in
-their own domain. Each is also synchronized into the other domain. The minimum length covers the two
+Both resets are asynchronous at their pins and pass a two-flop synchronizer in their own domain, in both
+directions, because no scan flop of the kit has an asynchronous reset. A domain is therefore in reset from
+the third rising edge of its clock after the pin falls until the third rising edge after the pin rises. A
+transfer can still complete at the first three edges after the pin falls, and none completes after them. In
+test mode the synchronizers are bypassed and the pins act at the next edge. Each is also synchronized into the other domain. The minimum length covers the two
 synchronizers in series (four cycles of the slower clock), the three-stage reset tree to the tiles, and the
-clock-gate latches, which open while their domain is in reset, with margin. After either reset has been
-released, the block accepts ``event_start`` again after 8 ``ev_clk`` cycles, and the scratchpad ports accept
+clock-gate latches, which open while their domain is in reset, with margin. After a reset is released,
+``event_start`` is dropped when sampled before the eighth rising edge of ``ev_clk`` after the release, and is
+taken from the tenth; at the eighth and ninth edges after a release of ``rst_n`` it may be taken or dropped,
+because the core reset reaches the event side through its own synchronizer. The scratchpad ports accept
 their first transfer in the cycle after the core's synchronized reset ends: ``sp_rd_ready`` and
 ``sp_wr_valid`` are low while the core is in reset, and ``sp_rd_req_valid`` is low until a job starts.
 

@@ -98,6 +98,10 @@ and written on port 1, and activations come from the column operand register. A 
 holds eight activations, so it serves two issues, and the column broadcasts it to its four rows (mask 1111).
 A column bus therefore needs one beat every two cycles, and each stream delivers up to one beat a cycle.
 
+``RF_ENTRIES``, the size parameter, is 8. The first synthesis of the tile gave 37,234 cells at 16 entries
+and 34,768 at 8, against the plan's 26,000, so the smallest depth that the plan accepts comes nearest. The
+entry fields of the instruction stay four bits wide, and entries 8 to 15 read zero.
+
 The rate does not depend on ``RF_ENTRIES``. A dense loop uses two weight entries and one accumulator entry per
 output, so with two outputs per tile it needs six entries, which fits 8, 16 and 24 alike. ``RF_ENTRIES``
 changes only how many outputs and constants a schedule can keep.
@@ -274,9 +278,9 @@ figures below are filled in from the runs that measured them.
    * - Figure
      - Value
      - Source
-   * - Tile cells, ``RF_ENTRIES`` = 16
-     - see runs
-     - First synthesis run record
+   * - Tile cells, ``RF_ENTRIES`` = 16 and 8
+     - 37,234 and 34,768
+     - First synthesis, run r01
    * - Tile outline
      - see runs
      - 52% of the scan-swapped cell area, near square

@@ -1,7 +1,7 @@
 package cgra_tile_model;
 
   // SIZES
-  localparam int RF_ENTRIES = 16;
+  localparam int RF_ENTRIES = 8;
   localparam int CONTEXT_SLOTS = 16;
 
   // LINK DIRECTIONS

@@ -36,6 +36,7 @@ package cgra_top_model;
   localparam int OUT_NONE = 0;
   localparam int OUT_RESULT = 1;
   localparam int OUT_PASS = 2;
+  localparam int OUT_PORT2 = 3;
 
   // BEAT CLASSES
   localparam int CLASS_PAD = 0;
@@ -592,7 +593,7 @@ package cgra_top_model;
         out_south = int'(word[50:49]);
         act = !word[53] || iteration == tile_iter[t] - 1;
         if (word[3:0] != 4'd0 || word[46:45] != 2'd0 || word[48:47] != 2'd0 || word[52:51] != 2'd0
-            || word[63:54] != 10'd0 || (take & 5'b11100) != 0 || out_south == 3)
+            || word[63:54] != 10'd0 || (take & 5'b11100) != 0 || (out_south == OUT_PORT2 && mac_op != MAC_NONE))
           model_fault($sformatf("tile %0d slot %0d uses fields that are not modelled", t, slot));
         result = 32'd0;
         if (mac_op == MAC_DENSE) begin
@@ -641,6 +642,11 @@ package cgra_top_model;
             tile_output_count[t] = tile_output_count[t] + 1;
           end
           north_head = north_head + 1;
+        end
+        // Read port 2 is used only in issues without a MAC, so no write of this job is in flight.
+        if (out_south == OUT_PORT2 && act) begin
+          tile_output[t][tile_output_count[t]] = tile_rf[t][word[36:33]];
+          tile_output_count[t] = tile_output_count[t] + 1;
         end
         if (out_south == OUT_RESULT && act) begin
           tile_output[t][tile_output_count[t]] = result;

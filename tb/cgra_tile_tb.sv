@@ -1129,6 +1129,7 @@ module cgra_tile_tb;
     instr_t schedule [$];
     instr_t instr;
     int kept;
+    int passed_before;
 
     masks = '{4'b1111, 4'b1010, 4'b1000, 4'b0000, 4'b0001, 4'b0011};
     for (int row = 0; row < 4; row++) begin
@@ -1141,6 +1142,7 @@ module cgra_tile_tb;
       model.column = int'(tile_col);
       wait (rst_n === 1'b1);
       set_rates(30, 100);
+      passed_before = col_out_count;
 
       // register writes under each mask, seen from this row
       foreach (masks[m]) begin
@@ -1179,7 +1181,7 @@ module cgra_tile_tb;
       start_job(1'($urandom_range(1)));
       wait_done(4000);
       dump_registers();
-      $display("row %0d: %0d beats passed north", row, col_out_count);
+      $display("row %0d: %0d beats passed north", row, col_out_count - passed_before);
     end
   endtask
 
@@ -1226,13 +1228,14 @@ module cgra_tile_tb;
     segment_start.push_back(budgets.size());
     expect_job();
     bitmap_b_cycles = {};
+    out_word_cycles[NORTH] = {};
     start_job(1);
     wait_done(20000);
     if (bitmap_b_cycles.size() != budgets.size()) fail($sformatf("%0d bitmap pairs accepted of %0d", bitmap_b_cycles.size(), budgets.size()));
 
-    // ratio per segment, then over the whole run
+    // Segment ratios leave out each segment's first four pairs, which the pair queue takes early.
     foreach (categories[c]) begin
-      first = segment_start[c];
+      first = segment_start[c] + 4;
       last = segment_start[c + 1] - 1;
       span = bitmap_b_cycles[last] - bitmap_b_cycles[first];
       budget = 0;
@@ -1240,10 +1243,18 @@ module cgra_tile_tb;
       ratio = real'(span) / real'(budget);
       $display("sparse segment %0d (%0d pairs): %0d cycles for %0d budgeted, ratio %0.3f", c, counts[c], span, budget, ratio);
     end
+
+    // cross-check on the sums, one a pair, which leave after the pair queue
+    span = out_word_cycles[NORTH][$] - out_word_cycles[NORTH][0];
+    budget = 0;
+    for (int k = 1; k < budgets.size(); k++) budget += budgets[k];
+    $display("sparse ratio on the sums: %0d cycles for %0d budgeted, ratio %0.4f", span, budget, real'(span) / real'(budget));
+
     span = bitmap_b_cycles[$] - bitmap_b_cycles[0];
     budget = 0;
     for (int k = 0; k < budgets.size() - 1; k++) budget += budgets[k];
     ratio = real'(span) / real'(budget);
+    $display("sparse ratio on the bitmaps: %0d cycles for %0d budgeted", span, budget);
     $display("FIGURE sparse_cycle_ratio %0.4f", ratio);
   endtask
 

@@ -67,7 +67,7 @@ module cgra_top_tb;
   int port_mode;
   bit random_starts;
   bit hold_write;
-  bit keep_stale;
+  int keep_stale;                       // stream whose oldest outstanding read survives a core reset
   bit free_running;
   longint job_timeout;
 
@@ -100,6 +100,7 @@ module cgra_top_tb;
   real job_open_time;
   longint last_write_cycle;
   real last_write_time;
+  real last_read_time;
   longint error_beat_cycle;
   longint dense_tile_beats;
   longint first_dense_cycle;
@@ -137,9 +138,12 @@ module cgra_top_tb;
   task automatic fail(input string message);
     failures = failures + 1;
     $display("ERROR %0.3f ns: %s", $realtime, message);
-    if (failures >= 25)
-      finish_bench();
   endtask
+
+  always begin : failure_limit
+    wait (failures >= 25);
+    finish_bench();
+  end
 
   // CLOCKS
   initial begin
@@ -247,6 +251,7 @@ module cgra_top_tb;
         error_beat_cycle = cycle;
     end
     data_index[k] = i + 1;
+    last_read_time = $realtime;
   endtask
 
   always @(posedge clk) begin : read_port
@@ -293,10 +298,10 @@ module cgra_top_tb;
     free_running = 1'b0;
     clear_core_state();
     for (int k = 0; k < 4; k++) begin
-      if (keep_stale && queue_count[k] > 0) begin
+      if (keep_stale == k && queue_count[k] > 0) begin
         stale_held[k] = 1'b1;
         stale_data[k] = memory[queue_address[k][queue_head[k]]];
-        keep_stale = 1'b0;
+        keep_stale = -1;
       end
       queue_count[k] = 0;
       offering_stale[k] = 1'b0;
@@ -304,8 +309,19 @@ module cgra_top_tb;
     sp_rd_valid = 4'd0;
   end
 
-  always @(posedge rst_n)
+  always @(posedge rst_n) begin
     core_release_time = $realtime;
+    if ($test$plusargs("verbose"))
+      $display("%0.3f ns: rst_n released", $realtime);
+  end
+
+  always @(negedge rst_n)
+    if ($test$plusargs("verbose"))
+      $display("%0.3f ns: rst_n asserted", $realtime);
+
+  always @(ev_rst_n)
+    if ($test$plusargs("verbose"))
+      $display("%0.3f ns: ev_rst_n %b", $realtime, ev_rst_n);
 
   always @(posedge ev_rst_n)
     ev_release_time = $realtime;
@@ -390,7 +406,8 @@ module cgra_top_tb;
       core_reset_edges = core_reset_edges + 1;
     else
       core_reset_edges = 0;
-    if (core_reset_edges >= 8 && (sp_rd_ready !== 4'd0 || sp_wr_valid !== 1'b0 || sp_rd_req_valid !== 4'd0))
+    // A domain is in reset from the third edge after its pin falls, so its outputs are low from the fourth.
+    if (core_reset_edges >= 4 && (sp_rd_ready !== 4'd0 || sp_wr_valid !== 1'b0 || sp_rd_req_valid !== 4'd0))
       fail($sformatf("scratchpad port active in core reset: sp_rd_ready %b sp_wr_valid %b sp_rd_req_valid %b",
                      sp_rd_ready, sp_wr_valid, sp_rd_req_valid));
     // Each signal is tested on its own because Icarus misreads $isunknown of a concatenation.
@@ -412,10 +429,12 @@ module cgra_top_tb;
     error_now = (event_error === 1'b1);
     if (x_check && ($isunknown(event_done) || $isunknown(event_error)))
       fail($sformatf("unknown event output: event_done %b event_error %b", event_done, event_error));
-    if (ev_reset_edges >= 3 && (event_done !== 1'b0 || event_error !== 1'b0))
+    if (ev_reset_edges >= 4 && (event_done !== 1'b0 || event_error !== 1'b0))
       fail("event output high in event reset");
     if (done_now) begin
       done_pulses = done_pulses + 1;
+      if ($test$plusargs("verbose"))
+        $display("%0.3f ns: event_done, %0.3f ns after the last line", $realtime, $realtime - last_write_time);
       last_done_ev = ev_cycle;
       last_done_time = $realtime;
       lines_at_done = lines_total;
@@ -424,6 +443,8 @@ module cgra_top_tb;
     end
     if (error_now) begin
       error_pulses = error_pulses + 1;
+      if ($test$plusargs("verbose"))
+        $display("%0.3f ns: event_error", $realtime);
       last_error_ev = ev_cycle;
       if (error_previous && x_check)
         fail("event_error longer than one ev_clk cycle");
@@ -532,13 +553,18 @@ module cgra_top_tb;
       fail($sformatf("%s: no event_done after %0d cycles (reads %0d/%0d %0d/%0d %0d/%0d %0d/%0d, lines %0d of %0d)",
                      name, job_timeout, read_index[0], expected_reads[0], read_index[1], expected_reads[1],
                      read_index[2], expected_reads[2], read_index[3], expected_reads[3], lines_total, lines_expected));
-      close_job();
+      // Both resets bring the block back, so the later checks of the run still mean something.
+      $display("%s: both resets to recover", name);
+      both_reset_pulse(RESET_NS);
+      wait_ev(20);
       return;
     end
     wait_ev(4);
     check_job(name);
-    $display("%s: done after %0d cycles, %0d lines%s", name, cycle - job_open_cycle, lines_total,
-             expect_error ? ", with event_error" : "");
+    if (expect_error)
+      $display("%s: done after %0d cycles, %0d lines, with event_error", name, cycle - job_open_cycle, lines_total);
+    else
+      $display("%s: done after %0d cycles, %0d lines", name, cycle - job_open_cycle, lines_total);
     close_job();
   endtask
 
@@ -641,6 +667,45 @@ module cgra_top_tb;
       put_dense(k, mac_rows, {random_word(), random_word()});
   endtask
 
+  // Dense accumulation on the given rows with no output, two operand beats per iteration.
+  task automatic dense_program(input int k, input int mac_rows, input int iterations);
+    for (int s = 0; s < 4; s++)
+      put_slot(k, mac_rows, s, instruction(MAC_DENSE, s == 0, 0, 4 + s, s % 2, (s % 2 == 1) ? TAKE_COLUMN : 0, OUT_NONE, 0));
+    put_config(k, mac_rows, TILE_II, 3);
+    put_config(k, mac_rows, TILE_ITER, iterations);
+    put_config(k, mac_rows, TILE_MODE, 0);
+  endtask
+
+  task automatic dense_run(input int k, input int mac_rows, input int iterations);
+    put_config(k, mac_rows, TILE_ARM, 1);
+    for (int i = 0; i < 2 * iterations; i++)
+      put_dense(k, mac_rows, {random_word(), random_word()});
+  endtask
+
+  // Every row sends its accumulator through read port 2 and then passes the words from the north,
+  // so a column writes one line with row 0 in word 0.
+  task automatic drain_column(input int k);
+    for (int r = 0; r < 4; r++) begin
+      put_slot(k, 1 << r, 0, instruction(MAC_NONE, 0, 0, 0, SRC_NONE, 0, OUT_PORT2, 0));
+      for (int s = 1; s < 4; s++)
+        put_slot(k, 1 << r, s, instruction(MAC_NONE, 0, 0, 0, SRC_NONE, (s <= 3 - r) ? TAKE_NORTH : 0,
+                                           (s <= 3 - r) ? OUT_PASS : OUT_NONE, 0));
+    end
+    put_config(k, 4'b1111, TILE_II, 3);
+    put_config(k, 4'b1111, TILE_ITER, 1);
+    put_config(k, 4'b1111, TILE_MODE, 0);
+    put_config(k, 4'b1111, TILE_ARM, 1);
+  endtask
+
+  task automatic drain_job(input string name, input int next_desc);
+    begin_job();
+    for (int k = 0; k < 4; k++)
+      drain_column(k);
+    layout(next_desc);
+    build_job();
+    run_job(name);
+  endtask
+
   // Row 0 alone, with its result out in the last slot of every iteration.
   function automatic int single_beats(input int ii);
     return (ii + 1) / 2;
@@ -696,7 +761,7 @@ module cgra_top_tb;
   task automatic sparse_column(input int k, input int pairs, output int most);
     logic [63:0] a;
     logic [63:0] b;
-    int match_count;
+    int matched;
     most = 0;
     put_slot(k, 1, 0, instruction(MAC_SPARSE, 1, 0, 0, SRC_NONE, 0, OUT_RESULT, 0));
     put_config(k, 1, TILE_II, 0);
@@ -712,9 +777,9 @@ module cgra_top_tb;
         4: begin a = random_bitmap(5); b = random_bitmap(random_range(0, 5)); end
         default: begin a = random_bitmap(random_range(0, 5)); b = random_bitmap(random_range(0, 5)); end
       endcase
-      match_count = popcount(a & b);
-      if (match_count > most)
-        most = match_count;
+      matched = popcount(a & b);
+      if (matched > most)
+        most = matched;
       put_pair(k, 1, a, b, random_values(), random_values());
     end
   endtask
@@ -741,6 +806,8 @@ module cgra_top_tb;
 
   always begin : model_service
     wait (service_request);
+    if (operation_count >= OPERATION_DEPTH - 1)
+      fail("too many stream operations in one job");
     for (int i = 0; i < operation_count; i++) begin
       case (operation_code[i])
         0: config_write(operation_stream[i], operation_a[i], operation_b[i], operation_data[i][31:0]);
@@ -777,10 +844,8 @@ module cgra_top_tb;
   endtask
 
   task automatic request(input int code, input int k, input int a, input int b, input int c, input logic [63:0] data);
-    if (operation_count >= OPERATION_DEPTH) begin
-      fail("too many stream operations in one job");
-      return;
-    end
+    if (operation_count >= OPERATION_DEPTH)
+      operation_count = OPERATION_DEPTH - 1;
     operation_code[operation_count] = code;
     operation_stream[operation_count] = k;
     operation_a[operation_count] = a;
@@ -856,21 +921,26 @@ module cgra_top_tb;
   endtask
 
   // A short job on tile (0, column), used around resets.
+  // Its stream has no padding, so the job ends with its last line.
   task automatic small_job(input int column, input int iterations, input int next_desc);
     begin_job();
     single_column(column, 1, iterations);
-    layout(next_desc);
+    for (int k = 0; k < 4; k++) begin
+      if (k == column)
+        put_registers(k, 'h0100 + k * 'h0c00, 1, 1);
+      else
+        put_registers(k, 0, 0, 0);
+      put_desc(REG_PSUM_BASE + k, 'h8000 + k * 'h0800);
+    end
+    put_desc(REG_DESC_ADDR, next_desc);
     build_job();
   endtask
 
   // Chain jobs on all columns with outputs from every iteration.
   task automatic traffic_job(input int iterations, input int next_desc);
     begin_job();
-    for (int k = 0; k < 4; k++) begin
-      chain_program(k, 4'b1111, iterations, 1'b0);
-      chain_weights(k, 4'b1111);
-      chain_run(k, 4'b1111, iterations);
-    end
+    for (int k = 0; k < 4; k++)
+      single_column(k, 1 + k % 2, iterations);
     layout(next_desc);
     build_job();
   endtask
@@ -917,45 +987,50 @@ module cgra_top_tb;
     request_ready_percent = 90;
     write_ready_percent = 80;
 
-    begin_job();
-    for (int k = 0; k < 4; k++) begin
-      chain_program(k, 4'b1111, iterations, 1'b1);
-      chain_weights(k, 4'b1111);
-      chain_run(k, 4'b1111, iterations);
+    for (int pass = 0; pass < 2; pass++) begin
+      // Dense MACs on all 16 tiles, weights from tile configuration, operands broadcast to four rows,
+      // accumulators left in the register file for a drain job. The second job keeps the weights.
+      begin_job();
+      for (int k = 0; k < 4; k++) begin
+        dense_program(k, 4'b1111, iterations);
+        if (pass == 0)
+          chain_weights(k, 4'b1111);
+        dense_run(k, 4'b1111, iterations);
+      end
+      layout('h7000 + pass * 'h100);
+      build_job();
+      start_job();
+
+      // steady-state window
+      while (first_dense_cycle < 0 && job_open_cycle + job_timeout > cycle)
+        @(posedge clk);
+      wait_cycles(300);
+      beats_start = dense_tile_beats;
+      window_start = cycle;
+      time_start = $realtime;
+      wait_cycles(1200);
+      beats_end = dense_tile_beats;
+      window_end = cycle;
+      time_end = $realtime;
+      if (dense_beats_received >= dense_beats)
+        fail("dense operands ended inside the measurement window");
+      rate = 8.0 * (beats_end - beats_start) / (window_end - window_start);
+      if (pass == 0) begin
+        $display("FIGURE dense_macs_per_cycle %0.2f", rate);
+        $display("FIGURE dense_window_start_ns %0.1f", time_start);
+        $display("FIGURE dense_window_end_ns %0.1f", time_end);
+      end else
+        $display("dense job 2: %0.2f MACs per cycle in the window", rate);
+      finish_job($sformatf("dense job %0d", pass + 1));
+      if (pass == 0 && done_pulses == done_mark + 1) begin
+        $display("FIGURE cycles %0d", cycle - job_open_cycle);
+        $display("dense job 1: %0.2f MACs per cycle from the descriptor read to event_done",
+                 64.0 * 4 * iterations / (cycle - job_open_cycle));
+      end
+
+      // partial sums of all 16 tiles out through the bottom row
+      drain_job($sformatf("drain job %0d", pass + 1), 'h7200 + pass * 'h100);
     end
-    layout('h7000);
-    build_job();
-    start_job();
-
-    // steady-state window
-    while (first_dense_cycle < 0 && job_open_cycle + job_timeout > cycle)
-      @(posedge clk);
-    wait_cycles(300);
-    beats_start = dense_tile_beats;
-    window_start = cycle;
-    time_start = $realtime;
-    wait_cycles(1200);
-    beats_end = dense_tile_beats;
-    window_end = cycle;
-    time_end = $realtime;
-    if (dense_beats_received >= dense_beats)
-      fail("dense operands ended inside the measurement window");
-    rate = 8.0 * (beats_end - beats_start) / (window_end - window_start);
-    $display("FIGURE dense_macs_per_cycle %0.2f", rate);
-    $display("FIGURE dense_window_start_ns %0.1f", time_start);
-    $display("FIGURE dense_window_end_ns %0.1f", time_end);
-    finish_job("dense job 1");
-    $display("FIGURE cycles %0d", last_write_cycle - job_open_cycle);
-    $display("dense job 1 average over the whole job: %0.2f MACs per cycle",
-             64.0 * 4 * iterations / (last_write_cycle - job_open_cycle));
-
-    // second job keeps weights, schedule and counts and brings new activations
-    begin_job();
-    for (int k = 0; k < 4; k++)
-      chain_run(k, 4'b1111, iterations);
-    layout('h7100);
-    build_job();
-    run_job("dense job 2");
   endtask
 
   // Random mix of column programs, with unequal rates and back-pressure on the write port.
@@ -1012,33 +1087,32 @@ module cgra_top_tb;
     start_job();
 
     // hold the last line back and check that event_done waits for it
+    while (!job_open && cycle < job_open_cycle + job_timeout)
+      @(posedge clk);
     while (lines_total + 1 < lines_expected && done_pulses == done_mark && cycle < job_open_cycle + job_timeout)
       @(posedge clk);
     hold_write = 1'b1;
     wait_cycles(120);
     if (lines_total + 1 == lines_expected && done_pulses != done_mark)
       fail($sformatf("%s: event_done with the last line not yet written", name));
+    else if (lines_total + 1 == lines_expected)
+      $display("%s: last line held back for 120 cycles, no event_done meanwhile", name);
     hold_write = 1'b0;
     finish_job(name);
   endtask
 
   task automatic test_columns();
     request_ready_percent = 70;
-    write_ready_percent = 45;
-    columns_job("columns job 1");
-    write_ready_percent = 25;
-    columns_job("columns job 2");
-    write_ready_percent = 70;
-    columns_job("columns job 3");
+    for (int job = 1; job <= 6; job++) begin
+      write_ready_percent = random_range(20, 90);
+      columns_job($sformatf("columns job %0d, sp_wr_ready %0d%%", job, write_ready_percent));
+    end
   endtask
 
-  // Weights go out with row masks 1111, 1010 and 1000, so each row ends with its own set.
+  // Weights go out with row masks 1111, 1010 and 1000, operands with a different mask in each column,
+  // and a drain job reads every accumulator back.
   task automatic test_rowmask();
     int mac_rows [0:3];
-    mac_rows[0] = 4'b1111;
-    mac_rows[1] = 4'b1010;
-    mac_rows[2] = 4'b1000;
-    mac_rows[3] = 4'b0101;
     for (int k = 0; k < 4; k++) begin
       latency_min[k] = 1;
       latency_max[k] = 6;
@@ -1047,24 +1121,36 @@ module cgra_top_tb;
     request_ready_percent = 80;
     write_ready_percent = 70;
     for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 4; k++)
+        mac_rows[k] = (pass == 0) ? ((k == 0) ? 4'b1111 : (k == 1) ? 4'b1010 : (k == 2) ? 4'b1000 : 4'b0101)
+                                  : ((k == 0) ? 4'b0010 : (k == 1) ? 4'b1111 : (k == 2) ? 4'b0111 : 4'b0001);
       begin_job();
       for (int k = 0; k < 4; k++) begin
-        chain_program(k, mac_rows[k], 6 + pass, pass == 0);
         for (int e = 4; e < 8; e++)
           put_config(k, 4'b1111, TILE_RF + e, random_word());
         for (int e = 4; e < 8; e++)
           put_config(k, 4'b1010, TILE_RF + e, random_word());
         for (int e = 4; e < 8; e++)
           put_config(k, 4'b1000, TILE_RF + e, random_word());
-        chain_run(k, mac_rows[k], 6 + pass);
+        dense_program(k, 4'b1111, 5 + pass);
+        dense_run(k, mac_rows[k], 5 + pass);
       end
       layout('h5000 + pass * 'h40);
       build_job();
-      for (int k = 0; k < 4; k++)
-        if (expected_words[k] % popcount(64'(mac_rows[k])) != 0)
-          fail("rowmask: word count does not match the row mask");
-      run_job(pass == 0 ? "rowmask job, row 0 last" : "rowmask job, every iteration");
+      run_job($sformatf("rowmask job %0d", pass + 1));
+      drain_job($sformatf("rowmask drain %0d", pass + 1), 'h5200 + pass * 'h40);
     end
+
+    // several MAC rows in one column, each sending its sum south every iteration
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      chain_program(k, mac_rows[k] | 4'b0001, 4, k % 2);
+      chain_weights(k, mac_rows[k] | 4'b0001);
+      chain_run(k, mac_rows[k] | 4'b0001, 4);
+    end
+    layout('h5400);
+    build_job();
+    run_job("rowmask: MAC rows sending south together");
   endtask
 
   task automatic test_chain();
@@ -1147,6 +1233,18 @@ module cgra_top_tb;
     if (expected_address[0][0] != 16'h2345)
       fail("third descriptor not at DESC_ADDR");
     run_job("third job");
+
+    // A long chain on every tile. Each row lags the one above it while it passes that row's sums, and the
+    // column lets it lead by one operand beat only, so this job runs well below the dense rate.
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      chain_program(k, 4'b1111, 60, 1'b1);
+      chain_weights(k, 4'b1111);
+      chain_run(k, 4'b1111, 60);
+    end
+    layout('h0000);
+    build_job();
+    run_job("long chain job");
   endtask
 
   // Core reset in the middle of a packet with reads outstanding, then one stale beat.
@@ -1164,9 +1262,9 @@ module cgra_top_tb;
     begin_job();
     for (int i = 0; i < 40; i++)
       put_config(1, 4'b0001, TILE_RF + 2, 32'h0001_007c);
-    chain_program(1, 4'b1111, 8, 1'b0);
-    chain_weights(1, 4'b1111);
-    chain_run(1, 4'b1111, 8);
+    chain_program(1, 4'b0100, 8, 1'b0);
+    chain_weights(1, 4'b0100);
+    chain_run(1, 4'b0100, 8);
     single_column(0, 2, 20);
     layout('h3000);
     build_job();
@@ -1175,7 +1273,7 @@ module cgra_top_tb;
       @(posedge clk);
     $display("stale: core reset with %0d reads outstanding on stream 1, %0d beats of the packet received",
              queue_count[1], data_index[1] - 1);
-    keep_stale = 1'b1;
+    keep_stale = 1;
     #(0.3);
     mark_events();
     core_reset_pulse(RESET_NS);
@@ -1200,9 +1298,7 @@ module cgra_top_tb;
 
     // next job after reset starts from address 0 and is exact
     begin_job();
-    chain_program(1, 4'b1111, 8, 1'b0);
-    chain_weights(1, 4'b1111);
-    chain_run(1, 4'b1111, 8);
+    single_column(1, 2, 12);
     single_column(2, 3, 11);
     layout('h0000);
     build_job();
@@ -1221,7 +1317,7 @@ module cgra_top_tb;
     write_ready_percent = 60;
 
     // core reset in mid-traffic, then a read beat in the first cycle after it ends
-    traffic_job(40, 'h1234);
+    traffic_job(80, 'h1234);
     start_job();
     wait_lines(20);
     mark_events();
@@ -1247,7 +1343,7 @@ module cgra_top_tb;
     run_job("reset: job after core reset");
 
     // core reset in mid-traffic, then event_start 8 ev_clk cycles after it ends
-    traffic_job(40, 'h1234);
+    traffic_job(80, 'h1234);
     start_job();
     wait_lines(30);
     mark_events();
@@ -1260,7 +1356,7 @@ module cgra_top_tb;
       fail("reset: wrong event pulses around the aborted job");
 
     // event reset in mid-traffic: the job runs on and its event_done arrives
-    traffic_job(60, 'h0000);
+    traffic_job(120, 'h0000);
     start_job();
     wait_lines(10);
     event_reset_pulse(RESET_NS);
@@ -1277,7 +1373,7 @@ module cgra_top_tb;
     finish_job("reset: start 8 ev_clk cycles after ev_rst_n");
 
     // event reset over the end of a job drops its event_done
-    traffic_job(30, 'h0000);
+    traffic_job(60, 'h0000);
     start_job();
     wait_lines(10);
     ev_rst_n = 1'b0;
@@ -1308,7 +1404,7 @@ module cgra_top_tb;
     run_job("reset: job after dropped starts");
 
     // both resets together in mid-traffic
-    traffic_job(40, 'h0000);
+    traffic_job(80, 'h0000);
     start_job();
     wait_lines(15);
     mark_events();
@@ -1426,14 +1522,15 @@ module cgra_top_tb;
       #(when - $realtime);
   endtask
 
-  // Each reset asserted in each clk cycle of a start transfer, counted from the ev_clk edge that raises event_start.
+  // Each reset asserted in each clk cycle of a start transfer, counted from the ev_clk edge that raises
+  // event_start. The sweep runs until 20 ns after the descriptor read of an undisturbed start.
   task automatic test_cdc_start();
     bit complete;
     bit started;
     int points;
     real release_time;
+    real request_latency;
     string where;
-    points = 46;
     for (int k = 0; k < 4; k++) begin
       latency_min[k] = 1;
       latency_max[k] = 3;
@@ -1441,9 +1538,14 @@ module cgra_top_tb;
     end
     request_ready_percent = 100;
     write_ready_percent = 100;
+    small_job(0, 3, 'h0000);
+    run_job("start transfer, reference job");
+    request_latency = job_open_time - start_drive_time;
+    points = int'((request_latency + 20.0) / period_ns) + 1;
+    $display("start transfer: descriptor read %0.1f ns after the edge that raises event_start, %0d points", request_latency, points);
     for (int which = 0; which < 2; which++) begin
       for (int offset = 0; offset < points; offset++) begin
-        where = $sformatf("start transfer, %s reset at +%0d", which == 0 ? "core" : "event", offset);
+        where = $sformatf("start transfer, %s reset at +%0d", which == 0 ? "core " : "event", offset);
         small_job(0, (which == 0) ? 4 : 120, 'h0000);
         mark_events();
         start_allowed = 1'b1;
@@ -1466,6 +1568,8 @@ module cgra_top_tb;
           event_reset_pulse(RESET_NS);
           release_time = $realtime;
           started = job_open;
+          // Every offset of this sweep samples event_start at the first edge after the pin falls, before the
+          // event side is in reset, so the start may be taken. A taken start must then run to completion.
           if (started) begin
             if (job_open_time > release_time)
               fail($sformatf("%s: job started after the reset", where));
@@ -1486,8 +1590,8 @@ module cgra_top_tb;
               fail($sformatf("%s: event pulses with no job", where));
           end
         end
-        if (offset % 8 == 0 || offset == points - 1)
-          $display("%s: job %s", where, started ? "ran" : "not run");
+        if (offset % 4 == 0 || offset == points - 1)
+          $display("%s: job %s", where, started ? "ran    " : "not run");
         if (!started) begin
           small_job(0, 3, 'h0000);
           run_job($sformatf("%s, next job", where));
@@ -1496,13 +1600,15 @@ module cgra_top_tb;
     end
   endtask
 
-  // Each reset asserted in each clk cycle after the handshake of the last line.
+  // Each reset asserted in each clk cycle after the end of a job, until 20 ns after the event_done
+  // of an undisturbed job. The end is the later of the last line and the last read beat.
   task automatic test_cdc_done();
     bit complete;
     int points;
     int done_seen;
+    real end_time;
+    real done_latency;
     string where;
-    points = 40;
     for (int k = 0; k < 4; k++) begin
       latency_min[k] = 1;
       latency_max[k] = 3;
@@ -1510,15 +1616,21 @@ module cgra_top_tb;
     end
     request_ready_percent = 100;
     write_ready_percent = 100;
+    small_job(0, 4, 'h0000);
+    run_job("done transfer, reference job");
+    done_latency = last_done_time - ((last_write_time > last_read_time) ? last_write_time : last_read_time);
+    points = int'((done_latency + 20.0) / period_ns) + 1;
+    $display("done transfer: event_done %0.1f ns after the end of the job, %0d points", done_latency, points);
     for (int which = 0; which < 2; which++) begin
       for (int offset = 0; offset < points; offset++) begin
-        where = $sformatf("done transfer, %s reset at +%0d", which == 0 ? "core" : "event", offset);
+        where = $sformatf("done transfer, %s reset at +%0d", which == 0 ? "core " : "event", offset);
         small_job(0, 4, 'h0000);
         start_job();
         wait_complete(complete);
         if (!complete)
           fail($sformatf("%s: job did not complete", where));
-        wait_until(last_write_time + 0.05 + offset * period_ns);
+        end_time = (last_write_time > last_read_time) ? last_write_time : last_read_time;
+        wait_until(end_time + 0.05 + offset * period_ns);
         if (which == 0)
           core_reset_pulse(RESET_NS);
         else begin
@@ -1532,7 +1644,7 @@ module cgra_top_tb;
           fail($sformatf("%s: event_done after the event reset ended", where));
         if (error_pulses != error_mark)
           fail($sformatf("%s: event_error", where));
-        if (offset % 8 == 0 || offset == points - 1)
+        if (offset % 4 == 0 || offset == points - 1)
           $display("%s: %0d event_done", where, done_pulses - done_mark);
         close_job();
         expect_quiet(where, 10);
@@ -1653,7 +1765,7 @@ module cgra_top_tb;
 
   task automatic test_sparse();
     int most;
-    int match_count;
+    int matched;
     for (int k = 0; k < 4; k++) begin
       latency_min[k] = 1;
       latency_max[k] = 5;
@@ -1665,21 +1777,126 @@ module cgra_top_tb;
       begin_job();
       most = 0;
       for (int k = 0; k < 4; k++) begin
-        sparse_column(k, 12 + 2 * k + pass, match_count);
-        if (match_count > most)
-          most = match_count;
+        sparse_column(k, 12 + 2 * k + pass, matched);
+        if (matched > most)
+          most = matched;
       end
       layout('h0000);
       build_job();
-      $display("sparse job %0d: up to %0d match_count in a pair", pass + 1, most);
+      $display("sparse job %0d: up to %0d matches in a pair", pass + 1, most);
+      if ($test$plusargs("verbose"))
+        for (int k = 0; k < 4; k++)
+          for (int p = 0; p < tile_pairs[k]; p++)
+            $display("sparse job %0d column %0d pair %0d: A %0d B %0d matches %0d, A %h B %h", pass + 1, k, p,
+                     popcount(tile_bitmap_a[k][p]), popcount(tile_bitmap_b[k][p]),
+                     popcount(tile_bitmap_a[k][p] & tile_bitmap_b[k][p]), tile_bitmap_a[k][p], tile_bitmap_b[k][p]);
       if (most <= 16)
-        fail("sparse: no pair with more than 16 match_count");
+        fail("sparse: no pair with more than 16 matches");
       run_job($sformatf("sparse job %0d", pass + 1));
     end
   endtask
 
+  // TEST PROCESSES
+  // Each test runs in its own process, which keeps every generated function small enough to compile quickly.
+  int selected_test;
+  bit test_finished;
+
+  initial begin : run_workload
+    wait (selected_test == 1);
+    test_workload();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_columns
+    wait (selected_test == 2);
+    test_columns();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_rowmask
+    wait (selected_test == 3);
+    test_rowmask();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_chain
+    wait (selected_test == 4);
+    test_chain();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_stale
+    wait (selected_test == 5);
+    test_stale();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_reset_traffic
+    wait (selected_test == 6);
+    test_reset_traffic();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_reset_random
+    wait (selected_test == 7);
+    test_reset_random();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_cdc_start
+    wait (selected_test == 8);
+    test_cdc_start();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_cdc_done
+    wait (selected_test == 9);
+    test_cdc_done();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_errors
+    wait (selected_test == 10);
+    test_errors();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_sparse
+    wait (selected_test == 11);
+    test_sparse();
+    test_finished = 1'b1;
+  end
+
+  function automatic int test_number(input string name);
+    if (name == "workload")
+      return 1;
+    if (name == "columns")
+      return 2;
+    if (name == "rowmask")
+      return 3;
+    if (name == "chain")
+      return 4;
+    if (name == "stale")
+      return 5;
+    if (name == "reset_traffic")
+      return 6;
+    if (name == "reset_random")
+      return 7;
+    if (name == "cdc_start")
+      return 8;
+    if (name == "cdc_done")
+      return 9;
+    if (name == "errors")
+      return 10;
+    if (name == "sparse")
+      return 11;
+    return 0;
+  endfunction
+
   // MAIN
   initial begin : main
+    selected_test = 0;
+    test_finished = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1688,11 +1905,11 @@ module cgra_top_tb;
     failures = 0;
     cycle = 0;
     ev_cycle = 0;
-    job_timeout = 20000;
+    job_timeout = 8000;
     port_mode = PORT_MODEL;
     random_starts = 1'b0;
     hold_write = 1'b0;
-    keep_stale = 1'b0;
+    keep_stale = -1;
     free_running = 1'b0;
     start_request = 1'b0;
     service_request = 1'b0;
@@ -1737,11 +1954,16 @@ module cgra_top_tb;
     test_mode = 1'b0;
     scan_in = 32'd0;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    if (test_number(test_name) == 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
 
     if (test_name == "reset_random") begin
       rst_n = 1'b1;
       ev_rst_n = 1'b1;
-      test_reset_random();
+      selected_test = test_number(test_name);
+      wait (test_finished);
     end else begin
       rst_n = 1'b0;
       ev_rst_n = 1'b0;
@@ -1751,28 +1973,8 @@ module cgra_top_tb;
       wait_cycles(12);
       x_check = 1'b1;
       wait_ev(10);
-      if (test_name == "workload")
-        test_workload();
-      else if (test_name == "columns")
-        test_columns();
-      else if (test_name == "rowmask")
-        test_rowmask();
-      else if (test_name == "chain")
-        test_chain();
-      else if (test_name == "stale")
-        test_stale();
-      else if (test_name == "reset_traffic")
-        test_reset_traffic();
-      else if (test_name == "cdc_start")
-        test_cdc_start();
-      else if (test_name == "cdc_done")
-        test_cdc_done();
-      else if (test_name == "errors")
-        test_errors();
-      else if (test_name == "sparse")
-        test_sparse();
-      else
-        fail($sformatf("unknown test %s", test_name));
+      selected_test = test_number(test_name);
+      wait (test_finished);
     end
     wait_ev(20);
     if (job_open)

@@ -1,6 +1,6 @@
 // Compute tile: context-driven datapath, register file, MAC lanes, links, column stage and sparse intake.
 module cgra_tile #(
-  parameter int RF_ENTRIES = 16
+  parameter int RF_ENTRIES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -124,6 +124,7 @@ module cgra_tile #(
   logic [7:0]   r_out_sel;
   logic         r_bypass_a;
   logic         r_bypass_b;
+  logic         r_capture;
   logic [31:0]  r_in_word;
   logic [3:0]   x_alu_op;
   logic         x_sparse;
@@ -133,7 +134,11 @@ module cgra_tile #(
   logic [3:0]   x_mac_acc;
   logic         x_forward_alu;
   logic         x_forward_acc;
+  logic         x_forward_deferred;
   logic         a_mac;
+  logic         a_defer;
+  logic [31:0]  deferred_value;
+  logic         write1_deferred;
   logic [7:0]   a_out_sel;
   logic [31:0]  a_acc_result;
   logic [31:0]  a_result;
@@ -197,6 +202,7 @@ module cgra_tile #(
     .col_out_ready (col_out_ready),
     .job_active    (job_active),
     .job_end       (job_end),
+    .stop          (ctrl_stop),
     .bitmap_valid  (bitmap_valid),
     .bitmap_is_b   (bitmap_is_b),
     .bitmap_data   (bitmap_data),
@@ -255,25 +261,29 @@ module cgra_tile #(
     .r_out_sel     (r_out_sel),
     .r_bypass_a    (r_bypass_a),
     .r_bypass_b    (r_bypass_b),
+    .r_capture     (r_capture),
     .x_alu_op      (x_alu_op),
     .x_sparse      (x_sparse),
     .x_clear       (x_clear),
     .x_mac_acc     (x_mac_acc),
     .x_forward_alu (x_forward_alu),
     .x_forward_acc (x_forward_acc),
+    .x_forward_deferred (x_forward_deferred),
     .a_mac         (a_mac),
+    .a_defer       (a_defer),
     .a_out_sel     (a_out_sel),
     .write0_enable (write0_enable),
     .write0_addr   (write0_addr),
     .write1_enable (mac_write_enable),
-    .write1_addr   (mac_write_addr)
+    .write1_addr   (mac_write_addr),
+    .write1_deferred (write1_deferred)
   );
 
   // REGISTER FILE
   // Write port 1 belongs to configuration while no job is active, so its select is a flop.
   assign write1_enable = job_active ? mac_write_enable : cfg_rf_write;
   assign write1_addr   = job_active ? mac_write_addr : cfg_rf_addr;
-  assign write1_data   = job_active ? a_acc_result : cfg_value;
+  assign write1_data   = !job_active ? cfg_value : write1_deferred ? deferred_value : a_acc_result;
 
   tile_regfile #(
     .ENTRIES (RF_ENTRIES)
@@ -307,6 +317,7 @@ module cgra_tile #(
     .r_bsel       (r_alu_bsel),
     .r_bypass_a   (r_bypass_a),
     .r_bypass_b   (r_bypass_b),
+    .r_capture    (r_capture),
     .x_op         (x_alu_op),
     .x_result     (x_alu_result),
     .a_result     (a_alu_result)
@@ -317,6 +328,7 @@ module cgra_tile #(
     .dp_clk        (dp_clk),
     .r_weights     (port2_data),
     .r_inputs      (r_in_word),
+    .r_capture     (r_capture),
     .x_sparse      (x_sparse),
     .lane_a        (lane_a),
     .lane_b        (lane_b),
@@ -324,8 +336,11 @@ module cgra_tile #(
     .x_acc_value   (port3_data),
     .x_forward_alu (x_forward_alu),
     .x_forward_acc (x_forward_acc),
+    .x_forward_deferred (x_forward_deferred),
     .x_alu_result  (x_alu_result),
-    .a_result      (a_acc_result)
+    .a_defer       (a_defer),
+    .a_result      (a_acc_result),
+    .deferred_value (deferred_value)
   );
 
   // An output that selects the accumulate result gets zero from an issue without a MAC.
@@ -372,6 +387,7 @@ module cgra_tile #(
     .col_operand     (operand_data),
     .r_out_sel       (r_out_sel),
     .r_port2_data    (port2_data),
+    .r_capture       (r_capture),
     .r_in_word       (r_in_word),
     .a_out_sel       (a_out_sel),
     .a_result        (a_result)

@@ -10,6 +10,7 @@ module tile_alu (
   input  logic [1:0]  r_bsel,
   input  logic        r_bypass_a,
   input  logic        r_bypass_b,
+  input  logic        r_capture,
 
   // X STAGE
   input  logic [3:0]  x_op,
@@ -30,33 +31,37 @@ module tile_alu (
   localparam logic [3:0] OP_MIN = 4'd9;
   localparam logic [3:0] OP_MAX = 4'd10;
 
+  logic [31:0] r_operand_a;
   logic [31:0] r_operand_b;
   logic        r_b_from_port;
   logic [31:0] operand_a_q;
   logic [31:0] operand_b_q;
-  logic        bypass_a_q;
-  logic        bypass_b_q;
   logic [31:0] result_q;
 
   assign a_result = result_q;
 
   // OPERAND CAPTURE
+  // Register operands are taken in the first R cycle with the previous issue's result bypassed, and an input
+  // word in the cycle the issue leaves R.
+  assign r_b_from_port = (r_bsel == 2'd0) | (r_bsel == 2'd3);
+  assign r_operand_a   = r_bypass_a ? x_result : r_port0_data;
+
   always_comb begin
     unique case (r_bsel)
       2'd1:    r_operand_b = {{24{r_imm[7]}}, r_imm};
       2'd2:    r_operand_b = r_in_word;
-      default: r_operand_b = r_port1_data;
+      default: r_operand_b = r_bypass_b ? x_result : r_port1_data;
     endcase
   end
 
-  assign r_b_from_port = (r_bsel == 2'd0) | (r_bsel == 2'd3);
-
   always_ff @(posedge dp_clk) begin
-    operand_a_q <= r_port0_data;
-    operand_b_q <= r_operand_b;
-    bypass_a_q  <= r_bypass_a;
-    bypass_b_q  <= r_bypass_b & r_b_from_port;
-    result_q    <= x_result;
+    if (r_capture) begin
+      operand_a_q <= r_operand_a;
+    end
+    if (r_capture | !r_b_from_port) begin
+      operand_b_q <= r_operand_b;
+    end
+    result_q <= x_result;
   end
 
   // EXECUTE
@@ -66,8 +71,8 @@ module tile_alu (
   logic [31:0] sum;
   logic        less;
 
-  assign a = bypass_a_q ? result_q : operand_a_q;
-  assign b = bypass_b_q ? result_q : operand_b_q;
+  assign a = operand_a_q;
+  assign b = operand_b_q;
 
   assign subtract = (x_op == OP_SUB) | (x_op == OP_MIN) | (x_op == OP_MAX);
   assign sum      = a + (subtract ? ~b : b) + {31'd0, subtract};

@@ -1,6 +1,6 @@
 // Column-bus stage with its receive buffer, row match, beat steering and configuration registers.
 module tile_column #(
-  parameter int RF_ENTRIES = 16
+  parameter int RF_ENTRIES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,6 +22,7 @@ module tile_column #(
   // JOB STATE
   input  logic        job_active,
   input  logic        job_end,
+  input  logic        stop,
 
   // SPARSE INTAKE
   output logic        bitmap_valid,
@@ -67,15 +68,22 @@ module tile_column #(
   logic        push;
   logic        pop;
 
-  assign push = col_in_valid & col_in_ready;
+  logic        second_next;
+  logic        in_ready_q;
 
+  assign push        = col_in_valid & in_ready_q;
+  assign second_next = (second_valid & !pop) | (first_valid & !pop & push);
+
+  // Ready is a flop of its own, low in reset, so no beat is taken while the tile is in reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid  <= 1'b0;
       second_valid <= 1'b0;
+      in_ready_q   <= 1'b0;
     end else begin
       first_valid  <= second_valid | push | (first_valid & !pop);
-      second_valid <= (second_valid & !pop) | (first_valid & !pop & push);
+      second_valid <= second_next;
+      in_ready_q   <= !second_next;
     end
   end
 
@@ -88,7 +96,7 @@ module tile_column #(
     end
   end
 
-  assign col_in_ready = !second_valid;
+  assign col_in_ready = in_ready_q;
 
   // HEAD BEAT
   logic [2:0]  head_kind;
@@ -128,13 +136,17 @@ module tile_column #(
     endcase
   end
 
-  assign pop = first_valid & pass_ok & (!keep | keep_ok);
+  logic keep_own;
+
+  // While stopped, a kept copy is discarded, so it never waits for its destination
+  assign keep_own = keep & !stop;
+  assign pop      = first_valid & pass_ok & (!keep_own | keep_ok);
 
   // SPARSE INTAKE
-  assign bitmap_valid = keep & pass_ok & ((head_kind == KIND_BITMAP_A) | (head_kind == KIND_BITMAP_B));
+  assign bitmap_valid = keep_own & pass_ok & ((head_kind == KIND_BITMAP_A) | (head_kind == KIND_BITMAP_B));
   assign bitmap_is_b  = (head_kind == KIND_BITMAP_B);
   assign bitmap_data  = head_data;
-  assign values_valid = keep & pass_ok & (head_kind == KIND_VALUES);
+  assign values_valid = keep_own & pass_ok & (head_kind == KIND_VALUES);
   assign values_data  = head_data;
 
   // PASS NORTH
@@ -183,7 +195,7 @@ module tile_column #(
   logic        operand_valid_q;
   logic [63:0] operand_data_q;
 
-  assign operand_load = pop & keep & (head_kind == KIND_DENSE);
+  assign operand_load = pop & keep_own & (head_kind == KIND_DENSE);
 
   // A beat loaded in the cycle a job ends is kept, because it can only belong to a later job.
   always_ff @(posedge clk) begin
@@ -191,7 +203,7 @@ module tile_column #(
       operand_valid_q <= 1'b0;
     end else if (operand_load) begin
       operand_valid_q <= 1'b1;
-    end else if (operand_take | job_end) begin
+    end else if (operand_take | job_end | stop) begin
       operand_valid_q <= 1'b0;
     end
   end
@@ -215,7 +227,7 @@ module tile_column #(
   logic       config_error;
   logic       kind_error;
 
-  assign config_pop       = pop & keep & (head_kind == KIND_CONFIG);
+  assign config_pop       = pop & keep_own & (head_kind == KIND_CONFIG);
   assign config_addr      = head_data[39:32];
   assign config_column_ok = (head_data[41:40] == tile_col);
   assign config_rf        = (config_addr[7:4] == 4'h2);
@@ -230,7 +242,7 @@ module tile_column #(
   assign arm_write = config_pop & config_column_ok & (config_addr == 8'h33);
 
   assign config_error = config_pop & !(config_column_ok & config_known);
-  assign kind_error   = pop & keep & (head_kind > KIND_CONFIG);
+  assign kind_error   = pop & keep_own & (head_kind > KIND_CONFIG);
 
   // TILE REGISTERS
   logic [3:0]  ii_q;

@@ -1,6 +1,6 @@
 // Context store, slot and iteration counters, instruction pipeline control, issue and stall.
 module tile_context #(
-  parameter int RF_ENTRIES = 16
+  parameter int RF_ENTRIES = 8
 ) (
   input  logic        clk,
   input  logic        dp_clk,
@@ -43,6 +43,7 @@ module tile_context #(
   output logic [7:0]  r_out_sel,
   output logic        r_bypass_a,
   output logic        r_bypass_b,
+  output logic        r_capture,
 
   // X STAGE
   output logic [3:0]  x_alu_op,
@@ -51,14 +52,17 @@ module tile_context #(
   output logic [3:0]  x_mac_acc,
   output logic        x_forward_alu,
   output logic        x_forward_acc,
+  output logic        x_forward_deferred,
 
   // A STAGE
   output logic        a_mac,
+  output logic        a_defer,
   output logic [7:0]  a_out_sel,
   output logic        write0_enable,
   output logic [3:0]  write0_addr,
   output logic        write1_enable,
-  output logic [3:0]  write1_addr
+  output logic [3:0]  write1_addr,
+  output logic        write1_deferred
 );
 
   // CONTEXT STORE
@@ -99,6 +103,8 @@ module tile_context #(
   logic [15:0] iter_q;
   logic        issuing_q;
   logic        hold;
+  logic        r_wait;
+  logic        r_leave;
   logic        advance;
   logic        slot_wrap;
   logic        last_iter;
@@ -107,7 +113,7 @@ module tile_context #(
   assign slot_wrap  = (slot_q == ii);
   assign last_iter  = (iter_q == iterations - 16'd1);
   assign first_iter = (iter_q == 16'd0);
-  assign advance    = issuing_q & !stall & !hold & !stop;
+  assign advance    = issuing_q & !stall & !r_wait & !hold & !stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,9 +194,11 @@ module tile_context #(
   logic [4:0] r_take;
   logic [4:0] r_needs;
   logic [3:0] r_out_en;
+  logic       r_first;
 
   always_ff @(posedge dp_clk) begin
     if (!rst_n) begin
+      r_first     <= 1'b0;
       r_valid     <= 1'b0;
       r_alu_op    <= '0;
       r_alu_write <= 1'b0;
@@ -211,8 +219,12 @@ module tile_context #(
       r_out_sel   <= '0;
       r_out_en    <= '0;
     end else if (hold) begin
+      r_first     <= 1'b1;
       r_clear     <= 1'b0;
+    end else if (r_wait) begin
+      r_first     <= 1'b0;
     end else begin
+      r_first     <= 1'b1;
       r_valid     <= issuing_q & !stop;
       r_alu_op    <= i_alu_op;
       r_alu_write <= i_alu_write;
@@ -258,17 +270,17 @@ module tile_context #(
       x_out_sel   <= '0;
       x_out_en    <= '0;
     end else begin
-      x_valid     <= r_valid;
+      x_valid     <= r_leave;
       x_alu_op    <= r_alu_op;
-      x_alu_write <= r_valid & r_alu_write & !hold;
+      x_alu_write <= r_leave & r_alu_write & !hold;
       x_alu_dst   <= r_alu_dst;
       x_sparse    <= r_sparse;
-      x_mac       <= r_valid & (r_dense | r_sparse);
-      x_mac_write <= r_valid & r_mac_write;
+      x_mac       <= r_leave & (r_dense | r_sparse);
+      x_mac_write <= r_leave & r_mac_write;
       x_clear     <= r_clear;
       x_mac_acc   <= r_mac_acc;
       x_out_sel   <= r_out_sel;
-      x_out_en    <= (r_valid & !hold) ? r_out_en : 4'd0;
+      x_out_en    <= (r_leave & !hold) ? r_out_en : 4'd0;
     end
   end
 
@@ -302,32 +314,69 @@ module tile_context #(
     end
   end
 
-  assign pipe_busy = r_valid | x_valid | a_valid;
+  // DEFERRED ACCUMULATE
+  // An issue that reaches A while the next one still waits in R would show its accumulate to ports 0 to 2 of the
+  // issue after that one slot early. Its write is held until that issue has read, and port 3 sees it meanwhile.
+  logic       deferred_valid;
+  logic [3:0] deferred_addr;
+  logic       defer_slot;
+  logic       commit;
 
-  // STALL
-  // Every term comes from own flops or the sparse unit's flops, because the stall drives the datapath clock gate.
-  logic       inputs_missing;
-  logic       outputs_full;
+  assign defer_slot = r_valid & !x_valid;
+  assign a_defer    = a_valid & a_mac_write & defer_slot;
+  assign commit     = deferred_valid & !defer_slot;
+
+  always_ff @(posedge dp_clk) begin
+    if (!rst_n) begin
+      deferred_valid <= 1'b0;
+      deferred_addr  <= '0;
+    end else if (a_defer) begin
+      deferred_valid <= 1'b1;
+      deferred_addr  <= a_mac_acc;
+    end else if (commit) begin
+      deferred_valid <= 1'b0;
+    end
+  end
+
+  assign pipe_busy = r_valid | x_valid | a_valid | deferred_valid;
+
+  // WAIT AND STALL
+  // An issue that waits in R holds I and R while the older issues drain behind bubbles. An output without room
+  // stalls the whole datapath through its clock gate. Both come from own flops or the sparse unit's flops.
+  logic inputs_missing;
+  logic outputs_full;
+  logic r_blocked;
+  logic r_squash;
 
   assign inputs_missing = |(r_needs & ~in_valid);
   assign outputs_full   = |(a_out_en & out_full);
 
-  assign stall = !abort & ((r_valid & inputs_missing & (!r_sparse | match_last)) | (r_valid & r_sparse & !match_ready) | (a_valid & outputs_full));
+  assign r_blocked = r_valid & ((inputs_missing & (!r_sparse | match_last)) | (r_sparse & !match_ready));
+  assign r_wait    = r_blocked & !abort;
+  assign stall     = !abort & a_valid & outputs_full;
+
+  // After a stop an issue still waiting in R is dropped, because its inputs may never come.
+  assign r_squash = r_blocked & abort;
+  assign r_leave  = r_valid & !r_wait & !r_squash;
 
   // A sparse issue that leaves matches of its pair repeats from R as a copy that only accumulates.
   assign hold = r_valid & r_sparse & match_ready & !match_last & !abort;
 
-  assign match_take = r_valid & r_sparse & match_ready & !stall;
+  assign match_take = r_leave & r_sparse & match_ready & !stall;
 
   // ACCUMULATOR FORWARDING
   assign x_forward_alu = x_valid & x_alu_write & (x_alu_dst == x_mac_acc);
   assign x_forward_acc = a_valid & a_mac_write & (a_mac_acc == x_mac_acc);
+  assign x_forward_deferred = deferred_valid & (deferred_addr == x_mac_acc);
 
   // BYPASS AND TAKES
+  // Ports 0 to 2 are sampled in the first cycle of an issue in R, so a wait does not change what they see. The
+  // issue in X at that time is the previous one, and its ALU result is bypassed into ports 0 and 1.
+  assign r_capture  = r_first;
   assign r_bypass_a = x_valid & x_alu_write & (x_alu_dst == r_alu_a);
   assign r_bypass_b = x_valid & x_alu_write & (x_alu_dst == r_alu_b);
 
-  assign in_take  = (r_valid & !hold & !stall) ? (r_take & in_valid) : 5'd0;
+  assign in_take  = (r_leave & !hold & !stall) ? (r_take & in_valid) : 5'd0;
   assign out_load = (a_valid & !stall) ? (a_out_en & ~out_full) : 4'd0;
 
   // REGISTER FILE WRITES
@@ -335,7 +384,8 @@ module tile_context #(
   // values as a write at the end of X. Both writes of a cycle then come from one issue, so the accumulate wins.
   assign write0_enable = a_valid & a_alu_write & !stall;
   assign write0_addr   = a_alu_dst;
-  assign write1_enable = a_valid & a_mac_write & !stall;
-  assign write1_addr   = a_mac_acc;
+  assign write1_enable   = ((a_valid & a_mac_write & !defer_slot) | commit) & !stall;
+  assign write1_addr     = deferred_valid ? deferred_addr : a_mac_acc;
+  assign write1_deferred = deferred_valid;
 
 endmodule

@@ -52,6 +52,7 @@ module tile_gather (
   logic [1:0]   queue_tail;
   logic [2:0]   queue_count;
   logic [6:0]   used;
+  logic [2:0]   filled;                // queued pairs with every value in
   logic         ready_q;
   logic         last_q;
 
@@ -306,20 +307,34 @@ module tile_gather (
 
   // The next count and its ready test are formed for each pair of lane fire
   // outcomes in parallel with the fire decisions, which then only select.
+  // The retiring issue also waits until the pair's last beat or round is in,
+  // so a job never ends with values of its own still to come.
   logic [5:0] base;
   logic [5:0] stored_choice [0:3];
   logic       ready_choice [0:3];
+  logic [2:0] filled_base;
+  logic [2:0] filled_choice [0:3];
+  logic       first_whole;
+  logic       head_whole;
+  logic       whole_choice [0:3];
+  logic [2:0] filled_next;
 
   assign base = stored - (take ? 6'(grab) : 6'd0);
+  assign filled_base = filled - 3'(retire);
+  assign first_whole = pend_chunks == 3'd0;
+  assign head_whole = retire ? (filled > 3'd1) : (filled != 3'd0);
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       stored_choice[c] = base + ((c & 1) != 0 ? 6'(rest_couples) : 6'd0) + ((c & 2) != 0 ? 6'(first_couples) : 6'd0);
-      ready_choice[c] = stored_choice[c] >= 6'(grab_next);
+      filled_choice[c] = filled_base + ((c & 1) != 0 ? 3'(rest_last) : 3'd0) + ((c & 2) != 0 ? 3'(first_whole) : 3'd0);
+      whole_choice[c] = head_whole || ((c & 1) != 0 && rest_last) || ((c & 2) != 0 && first_whole);
+      ready_choice[c] = (stored_choice[c] >= 6'(grab_next)) && ((remaining_next > 7'd4) || whole_choice[c]);
     end
   end
 
   assign stored_next = stored_choice[{first_fire, rest_fire}];
+  assign filled_next = filled_choice[{first_fire, rest_fire}];
 
   assign count_room = queue_count != 3'd4;
 
@@ -346,6 +361,7 @@ module tile_gather (
       queue_tail <= 2'd0;
       queue_count <= 3'd0;
       used <= 7'd0;
+      filled <= 3'd0;
       ready_q <= 1'b0;
       last_q <= 1'b0;
     end else begin
@@ -356,6 +372,7 @@ module tile_gather (
       queue_tail <= queue_tail + 2'(count_push);
       queue_count <= queue_count_next;
       used <= used_next;
+      filled <= filled_next;
       ready_q <= (queue_count_next != 3'd0) && ready_choice[{first_fire, rest_fire}];
       last_q <= remaining_next <= 7'd4;
     end

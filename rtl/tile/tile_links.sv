@@ -47,6 +47,7 @@ module tile_links (
   input  logic [63:0]  col_operand,
   input  logic [7:0]   r_out_sel,
   input  logic [31:0]  r_port2_data,
+  input  logic         r_capture,
   output logic [31:0]  r_in_word,
 
   // A STAGE
@@ -76,25 +77,30 @@ module tile_links (
   assign out_ready = {west_out_ready, south_out_ready, east_out_ready, north_out_ready};
 
   // RECEIVE BUFFERS
-  // Ready is the inverted second-word valid, so it comes straight from a flop.
+  // Ready is a flop of its own, low in reset, so no word is taken while the tile is in reset.
   for (genvar d = 0; d < 4; d++) begin : g_rx
     logic        first_valid;
     logic        second_valid;
+    logic        second_next;
+    logic        ready_q;
     logic [31:0] first_data;
     logic [31:0] second_data;
     logic        push;
     logic        pop;
 
-    assign push = in_valid[d] & in_ready[d];
-    assign pop  = first_valid & (head_take[d] | round_take);
+    assign push        = in_valid[d] & ready_q;
+    assign pop         = first_valid & (head_take[d] | round_take);
+    assign second_next = (second_valid & !pop) | (first_valid & !pop & push);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         first_valid  <= 1'b0;
         second_valid <= 1'b0;
+        ready_q      <= 1'b0;
       end else begin
         first_valid  <= second_valid | push | (first_valid & !pop);
-        second_valid <= (second_valid & !pop) | (first_valid & !pop & push);
+        second_valid <= second_next;
+        ready_q      <= !second_next;
       end
     end
 
@@ -107,7 +113,7 @@ module tile_links (
       end
     end
 
-    assign in_ready[d]   = !second_valid;
+    assign in_ready[d]   = ready_q;
     assign head_valid[d] = first_valid;
     assign head_data[d]  = first_data;
   end
@@ -140,8 +146,14 @@ module tile_links (
     logic [31:0] second_data;
     logic        drain;
 
+    logic port2_word;
+
+    assign port2_word = (r_out_sel[2*d +: 2] == 2'd3);
+
     always_ff @(posedge dp_clk) begin
-      x_word <= (r_out_sel[2*d +: 2] == 2'd3) ? r_port2_data : head_data[d ^ 2];
+      if (r_capture | !port2_word) begin
+        x_word <= port2_word ? r_port2_data : head_data[d ^ 2];
+      end
       a_word <= x_word;
     end
 

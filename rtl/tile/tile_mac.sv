@@ -5,6 +5,7 @@ module tile_mac (
   // R STAGE
   input  logic [31:0] r_weights,
   input  logic [31:0] r_inputs,
+  input  logic        r_capture,
 
   // X STAGE
   input  logic        x_sparse,
@@ -14,18 +15,23 @@ module tile_mac (
   input  logic [31:0] x_acc_value,
   input  logic        x_forward_alu,
   input  logic        x_forward_acc,
+  input  logic        x_forward_deferred,
   input  logic [31:0] x_alu_result,
 
   // A STAGE
-  output logic [31:0] a_result
+  input  logic        a_defer,
+  output logic [31:0] a_result,
+  output logic [31:0] deferred_value
 );
 
   logic [31:0] weights_q;
   logic [31:0] inputs_q;
 
   always_ff @(posedge dp_clk) begin
-    weights_q <= r_weights;
-    inputs_q  <= r_inputs;
+    if (r_capture) begin
+      weights_q <= r_weights;
+    end
+    inputs_q <= r_inputs;
   end
 
   // LANE PRODUCTS
@@ -61,12 +67,24 @@ module tile_mac (
       acc_q <= x_alu_result;
     end else if (x_forward_acc) begin
       acc_q <= a_result;
+    end else if (x_forward_deferred) begin
+      acc_q <= deferred_value;
     end else begin
       acc_q <= x_acc_value;
     end
   end
 
   // ACCUMULATE
+  logic [31:0] deferred_q;
+
   assign a_result = acc_q + 32'(pair_low_q) + 32'(pair_high_q);
+
+  always_ff @(posedge dp_clk) begin
+    if (a_defer) begin
+      deferred_q <= a_result;
+    end
+  end
+
+  assign deferred_value = deferred_q;
 
 endmodule

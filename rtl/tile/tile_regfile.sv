@@ -1,6 +1,6 @@
 // Flop register file with four read ports, two write ports and a clock gate per entry.
 module tile_regfile #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -296,8 +296,18 @@ module cgra_top (
 
   // PARTIAL SUMS
   logic [3:0] psum_ready;
+  logic [3:0] pending_q;
 
-  assign psum_pending = south_out_valid[3:0];
+  // Bottom-row word valids at the strip end
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pending_q <= '0;
+    end else begin
+      pending_q <= south_out_valid[3:0];
+    end
+  end
+
+  assign psum_pending = pending_q;
 
   psum_writer u_psum_writer (
     .clk        (clk),

@@ -82,9 +82,9 @@ module event_sync (
   );
 
   // EVENT SIDE
-  localparam logic [1:0] HOLDOFF_END = 2'd2;
+  localparam logic [2:0] HOLDOFF_END = 3'd5;
 
-  logic [1:0] holdoff;
+  logic [2:0] holdoff;
   logic       start_accept;
   logic       done_rise;
   logic       error_rise;
@@ -105,7 +105,7 @@ module event_sync (
       event_error   <= 1'b0;
     end else begin
       if (holdoff != HOLDOFF_END) begin
-        holdoff <= holdoff + 2'd1;
+        holdoff <= holdoff + 3'd1;
       end
       if (start_ack_seen) begin
         start_request <= 1'b0;
