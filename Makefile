@@ -19,16 +19,17 @@ STAGE := tclsh flow/run_stage.tcl
 COMMON := flow/platform.tcl flow/cell_count.tcl flow/common.tcl
 SDC := constraints/$(LEVEL).sdc
 
-.PHONY: all tile top synth floorplan pdn place cts abstract views check-floorplan check-floorplan-fault regfile-report ci-flow early clean
+.PHONY: all tile top synth floorplan pdn place cts route final gds abstract views check-floorplan check-floorplan-fault regfile-report ci-flow early clean
+.PHONY: signoff pictures picture-files scan-shift scan-shift-fault flat-timing flat-timing-fault check-targets check-targets-fault own-checks
 
 all: top
 
 # LEVELS
 tile:
-	$(MAKE) LEVEL=cgra_tile place views
+	$(MAKE) LEVEL=cgra_tile gds views
 
 top: tile
-	$(MAKE) LEVEL=cgra_top place
+	$(MAKE) LEVEL=cgra_top gds
 
 # STAGES
 synth:
@@ -55,25 +56,57 @@ place: pdn
 	    "PLACE_DENSITY=$(PLACE_DENSITY) SETUP_REPAIR=$(SETUP_REPAIR)" \
 	    $(OPENROAD) flow/place.tcl
 
+STAGE_SCRIPTS := flow/scan.tcl flow/report_regfile.tcl $(COMMON) $(SDC) $(BLOCK_VIEWS)
+
 cts: place
 	$(STAGE) $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/5_cts.log \
-	    "flow/cts.tcl $(COMMON) $(SDC) $(BUILD_DIR)/4_place.odb $(BLOCK_VIEWS)" \
+	    "flow/cts.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/4_place.odb" \
 	    "" \
 	    $(OPENROAD) flow/cts.tcl
 
-# BLOCK VIEWS
-# Each Liberty view is written in a session with only its own corner loaded.
-VIEW_SOURCE ?= 4_place
+route: cts
+	$(STAGE) $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.log \
+	    "flow/route.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/5_cts.odb" \
+	    "" \
+	    $(OPENROAD) flow/route.tcl
 
-views: $(if $(filter 5_cts,$(VIEW_SOURCE)),cts,place)
+final: route
+	$(STAGE) $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.log \
+	    "flow/final.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_route.odb" \
+	    "" \
+	    $(OPENROAD) flow/final.tcl
+
+# GDS
+# KLayout streams the final DEF with the kit's layer map; the cells stay instances of the kit's
+# layouts, and at the top the tiles are instances of the tile's own GDS.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLOCK_LEFS := $(if $(filter cgra_top,$(LEVEL)),build/cgra_tile/cgra_tile.lef)
+BLOCK_GDS := $(if $(filter cgra_top,$(LEVEL)),build/cgra_tile/7_final.gds)
+
+gds: final
+	$(STAGE) $(BUILD_DIR)/7_final.gds $(BUILD_DIR)/7_final_gds.log \
+	    "flow/stream.py $(BUILD_DIR)/7_final.def $(BLOCK_LEFS) $(BLOCK_GDS)" \
+	    "" \
+	    klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(BUILD_DIR)/7_final.def \
+	    -rd gds=$(BUILD_DIR)/7_final.gds -rd top=$(LEVEL) -rd "lefs=$(KIT_LEFS) $(BLOCK_LEFS)" -rd "layouts=$(KIT_GDS) $(BLOCK_GDS)"
+
+# BLOCK VIEWS
+# Each Liberty view is written in a session with only its own corner loaded, from the routed
+# database and its extracted parasitics.
+VIEW_SOURCE ?= 7_final
+VIEW_STAGE = $(if $(filter 7_final,$(VIEW_SOURCE)),final,$(if $(filter 5_cts,$(VIEW_SOURCE)),cts,place))
+
+views: $(VIEW_STAGE)
 	$(STAGE) $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/5_views_lef.log \
-	    "flow/abstract.tcl $(COMMON) $(BUILD_DIR)/$(VIEW_SOURCE).odb" "VIEW=lef" \
+	    "flow/abstract.tcl $(COMMON) $(BUILD_DIR)/$(VIEW_SOURCE).odb" "VIEW=lef VIEW_SOURCE=$(VIEW_SOURCE)" \
 	    env VIEW=lef CORNER=SS VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl
 	$(STAGE) $(BUILD_DIR)/$(LEVEL)_ss.lib $(BUILD_DIR)/5_views_ss.log \
-	    "flow/abstract.tcl $(COMMON) $(SDC) $(BUILD_DIR)/$(VIEW_SOURCE).odb" "VIEW=lib CORNER=SS" \
+	    "flow/abstract.tcl $(COMMON) $(SDC) $(BUILD_DIR)/$(VIEW_SOURCE).odb" "VIEW=lib CORNER=SS VIEW_SOURCE=$(VIEW_SOURCE)" \
 	    env VIEW=lib CORNER=SS VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl
 	$(STAGE) $(BUILD_DIR)/$(LEVEL)_ff.lib $(BUILD_DIR)/5_views_ff.log \
-	    "flow/abstract.tcl $(COMMON) $(SDC) $(BUILD_DIR)/$(VIEW_SOURCE).odb" "VIEW=lib CORNER=FF" \
+	    "flow/abstract.tcl $(COMMON) $(SDC) $(BUILD_DIR)/$(VIEW_SOURCE).odb" "VIEW=lib CORNER=FF VIEW_SOURCE=$(VIEW_SOURCE)" \
 	    env VIEW=lib CORNER=FF VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl
 
 abstract: views
@@ -103,6 +136,86 @@ ci-flow:
 
 early:
 	signoff run signoff/$(LEVEL).toml --early $(CHECK_DB)
+
+# OWN CHECKS
+# Scan shift through every chain of each level's final netlist.
+scan-shift:
+	tclsh tests/scan_shift.tcl cgra_tile
+	tclsh tests/scan_shift.tcl cgra_top
+
+# The shift check must fail on a tile netlist with one flop's scan input tied low.
+scan-shift-fault:
+	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(1'"'"'b0)/' build/cgra_tile/7_final.v > build/cgra_tile/fault_scan.v
+	if tclsh tests/scan_shift.tcl cgra_tile build/cgra_tile/fault_scan.v; then \
+	    echo "scan shift check passed a cut chain"; exit 1; \
+	else \
+	    echo "scan shift check failed on the cut chain, as it must"; \
+	fi
+
+# Flat timing of the top with the tiles' netlists and parasitics, one mode and corner a session.
+FLAT_DIR ?= build/cgra_top/flat_timing
+TILE_SPEF ?= build/cgra_tile/7_final.spef
+FLAT_RUNS := $(foreach mode,func shift capture,$(foreach corner,SS FF,$(FLAT_DIR)/$(mode)_$(corner)/figures.txt))
+FLAT_INPUTS := build/cgra_tile/7_final.v build/cgra_top/7_final.v $(TILE_SPEF) build/cgra_top/7_final.spef \
+    flow/flat_timing.tcl flow/platform.tcl constraints/cgra_top.sdc
+
+$(FLAT_DIR)/%/figures.txt: $(FLAT_INPUTS)
+	mkdir -p $(FLAT_DIR)
+	env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(FLAT_DIR)/$* TILE_SPEF=$(TILE_SPEF) \
+	    sta -no_init -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || \
+	    { tail -5 $(FLAT_DIR)/$*.log; rm -f $@; exit 1; }
+
+flat-timing: $(FLAT_RUNS)
+	tclsh tests/flat_timing.tcl $(FLAT_DIR)
+
+# The flat check must fail when every tile copy's wires have twenty times their resistance.
+flat-timing-fault:
+	awk '/^\*RES/ {res = 1} /^\*(CONN|CAP|END)/ {res = 0} res && NF == 4 && $$1 ~ /^[0-9]+$$/ {$$4 = $$4 * 20} {print}' \
+	    build/cgra_tile/7_final.spef > build/cgra_tile/fault_resistance.spef
+	if $(MAKE) flat-timing FLAT_DIR=build/cgra_top/flat_timing_fault TILE_SPEF=build/cgra_tile/fault_resistance.spef; then \
+	    echo "flat timing passed the slowed tiles"; exit 1; \
+	else \
+	    echo "flat timing failed on the slowed tiles, as it must"; \
+	fi
+
+# SLVT share, utilization, and the top's clock at every register from flat timing.
+check-targets:
+	$(OPENROAD) flow/check_targets.tcl
+
+# The target check must fail on a tile with half of its logic cells swapped to SLVT.
+check-targets-fault:
+	env FAULT_DB=build/cgra_tile/fault_targets.odb $(OPENROAD) flow/targets_fault.tcl
+	if env TILE_DB=build/cgra_tile/fault_targets.odb $(OPENROAD) flow/check_targets.tcl; then \
+	    echo "target check passed a tile over the SLVT cap"; exit 1; \
+	else \
+	    echo "target check failed on the SLVT-heavy tile, as it must"; \
+	fi
+
+own-checks: scan-shift flat-timing check-targets
+
+# SIGN-OFF
+# Both levels from their checkouts to GDS and views, then the command on each and the own checks.
+signoff: top
+	status=0; \
+	signoff run signoff/cgra_tile.toml || status=1; \
+	signoff run signoff/cgra_top.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# PICTURES
+PICTURE_LEFS = $(KIT_LEFS) $(if $(filter cgra_top,$(LEVEL)),build/cgra_tile/cgra_tile.lef)
+
+pictures:
+	$(MAKE) LEVEL=cgra_tile picture-files
+	$(MAKE) LEVEL=cgra_top picture-files
+
+picture-files:
+	echo 'read_db $(BUILD_DIR)/4_place.odb; write_def $(BUILD_DIR)/4_place.def' > $(BUILD_DIR)/picture_def.tcl
+	$(OPENROAD) $(BUILD_DIR)/picture_def.tcl
+	for stage in 4_place 7_final; do \
+	    klayout -zz -r flow/picture.py -rd def=$(BUILD_DIR)/$$stage.def -rd png=$(BUILD_DIR)/$$stage.png \
+	        -rd lefs="$(PICTURE_LEFS)" || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD_DIR)/*

@@ -82,10 +82,9 @@ tile_inputs {rst_n ctrl_start ctrl_stop}
 tile_outputs {stat_busy stat_error}
 
 # Straps
-# The top ties tile_row and tile_col, so they are settled long before any edge. A zero delay
-# keeps their cones timed inside the tile without charging them a link's budget.
-set_input_delay {*}$outside -max 0 [get_ports {tile_row tile_col}]
-set_input_delay {*}$outside -min 0 [get_ports {tile_row tile_col}]
+# The top ties tile_row and tile_col. They take the same budget as every other input, because
+# the port limits leave no input below 60% of the period.
+tile_inputs {tile_row tile_col}
 
 # Scan
 # Chains run from tile to tile like the links.

@@ -14,15 +14,18 @@ if {$::env(VIEW) eq "lef"} {
 # TIMING VIEW
 # The SDC is read without its driving cells, which write_timing_model would fold into every arc.
 set ::timing_view 1
+set tree_built [string match {[5-9]_*} $::env(VIEW_SOURCE)]
+if {$tree_built} { set ::clock_tree_built 1 }
 read_constraints
 set_placement_rc
-if {[file exists $build_dir/6_route.spef] && [string match {[67]_*} $::env(VIEW_SOURCE)]} {
-    read_spef $build_dir/6_route.spef
+set spef $build_dir/$::env(VIEW_SOURCE).spef
+if {[file exists $spef]} {
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
 # Once the tree is built the view carries its insertion delay.
-if {[string match {[5-9]_*} $::env(VIEW_SOURCE)]} { set_propagated_clock [all_clocks] }
+if {$tree_built} { set_propagated_clock [all_clocks] }
 set name ${level}_[string tolower $corner]
 write_timing_model -library_name $name -cell_name $level $build_dir/$name.lib
 puts "wrote $build_dir/$name.lib from $::env(VIEW_SOURCE) at $corner"

@@ -83,10 +83,9 @@ proc report_vt_share {label vt_counts} {
 # The register file is the one module kept through synthesis, so its cells carry its instance path.
 proc regfile_instance {} {
     set paths {}
+    # A cell that the tree builder names after a kept net carries an escaped slash, not a level.
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        set cut [string first / $name]
-        if {$cut > 0} { dict set paths [string range $name 0 [expr {$cut - 1}]] 1 }
+        if {[regexp {^([^/\\]+)/} [$inst getName] -> path]} { dict set paths $path 1 }
     }
     if {[dict size $paths] > 1} { error "more than one kept module: [dict keys $paths]" }
     return [lindex [dict keys $paths] 0]

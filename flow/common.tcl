@@ -160,6 +160,11 @@ proc check_macros {} {
 # Utilization that repair may reach; at the top the tiles alone fill over 80% of the core.
 set repair_ceiling [expr {$level eq "cgra_tile" ? 70 : 95}]
 
+# HOLD MARGIN
+# Hold is repaired 15 ps past zero, for the step from estimated to extracted wires and the 4 to 6 ps
+# that a tile's registers lose in flat timing against the tile alone.
+set hold_margin 15
+
 # REPORTS
 proc report_timing_summary {path {corners SS}} {
     with_output_to_variable text {
@@ -181,4 +186,50 @@ proc report_timing_summary {path {corners SS}} {
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
     puts "wrote $::build_dir/$name.odb"
+}
+
+# STAGE FIGURES
+# Setup is read at SS and hold at SS and FF, from a session with both corners loaded.
+proc corner_slack {corner min_max} {
+    set scene [sta::find_scene $corner]
+    return [list [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
+}
+
+proc report_corners {path} {
+    set channel [open $path w]
+    foreach corner {SS FF} {
+        foreach delay {max min} {
+            if {$corner eq "FF" && $delay eq "max"} continue
+            with_output_to_variable text "report_checks -path_delay $delay -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} -digits 1"
+            puts $channel $text
+        }
+    }
+    close $channel
+    lassign [corner_slack SS max] setup_wns setup_tns
+    lassign [corner_slack SS min] ss_hold_wns ss_hold_tns
+    lassign [corner_slack FF min] ff_hold_wns ff_hold_tns
+    puts [format "timing: setup SS WNS %.1f ps TNS %.1f ps, hold SS WNS %.1f ps TNS %.1f ps, hold FF WNS %.1f ps TNS %.1f ps" \
+        $setup_wns $setup_tns $ss_hold_wns $ss_hold_tns $ff_hold_wns $ff_hold_tns]
+    return [list $setup_wns $ss_hold_wns $ff_hold_wns]
+}
+
+# Overflow and DRC count are given by the stage; before routing they do not exist yet.
+proc report_stage {stage {overflow "not routed"} {drc "not routed"}} {
+    puts "== $stage figures"
+    report_corners $::build_dir/${stage}_timing.rpt
+    puts "routing: overflow $overflow, DRC count $drc"
+    lassign [report_db_counts "$::level $stage"] counts area vt_counts
+    set share [report_vt_share "$::level $stage" $vt_counts]
+    if {$::level eq "cgra_tile"} { report_regfile "$stage " }
+    if {$share > 28.0} { error "SLVT is [format %.1f $share]% of the cells, over the 28% cap" }
+}
+
+# The guides are written only where global routing left a gcell over its capacity.
+proc congestion_markers {path} {
+    if {![file exists $path]} { return 0 }
+    set channel [open $path]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
 }

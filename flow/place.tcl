@@ -26,6 +26,8 @@ if {$level eq "cgra_tile"} {
 check_constraints
 
 # ELECTRICAL REPAIR
+# Every switching port gets its own buffer, so the port sees one known load and drive.
+buffer_ports -inputs -outputs
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 estimate_parasitics -placement

@@ -1,0 +1,75 @@
+# Flat timing of the top with every tile copy in place, one mode and corner a session:
+# sta -no_init -no_splash -exit flow/flat_timing.tcl, with MODE, CORNER and OUT in the environment.
+source flow/platform.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+file mkdir $out
+
+# NETLISTS AND PARASITICS
+foreach lib [liberty_files $all_vts $corner] { read_liberty $lib }
+read_verilog build/cgra_tile/7_final.v
+read_verilog build/cgra_top/7_final.v
+link_design cgra_top
+set tiles [get_cells * -filter "ref_name == cgra_tile"]
+if {[llength $tiles] != 16} { error "[llength $tiles] tile copies in the top, not 16" }
+read_spef build/cgra_top/7_final.spef
+set tile_spef [expr {[info exists ::env(TILE_SPEF)] ? $::env(TILE_SPEF) : "build/cgra_tile/7_final.spef"}]
+foreach tile $tiles { read_spef -path [get_full_name $tile] $tile_spef }
+
+# CONSTRAINTS
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+source constraints/cgra_top.sdc
+set_propagated_clock [all_clocks]
+
+# SLACK
+set figures [open $out/figures.txt w]
+proc figure {name value} {
+    puts $::figures "$name $value"
+    puts "$::mode $::corner $name $value"
+}
+foreach delay {max min} {
+    figure ${delay}_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $delay]]]
+    figure ${delay}_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]
+}
+
+# PATHS ACROSS A TILE BOUNDARY
+# Every path that enters or leaves a tile passes one of its pins; the clock pins carry no data.
+set boundary {}
+foreach tile $tiles {
+    foreach pin [get_pins -of_objects $tile] {
+        if {![string match */clk [get_full_name $pin]]} { lappend boundary $pin }
+    }
+}
+foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -through $boundary -group_path_count 1]
+    if {[llength $paths]} {
+        figure ${delay}_boundary_wns_ps [format %.1f [get_property [lindex $paths 0] slack]]
+    } else {
+        figure ${delay}_boundary_wns_ps none
+    }
+    report_checks -path_delay $delay -through $boundary -group_path_count 5 -digits 1 > $out/boundary_$delay.rpt
+    report_checks -path_delay $delay -group_path_count 5 -digits 1 > $out/worst_$delay.rpt
+}
+
+# CLOCK ARRIVAL AT EVERY REGISTER
+# Registers inside the tiles count with the top's own, so the spread is the skew that the design
+# sees. Rising edges only, since every register and clock gate takes the rising edge.
+foreach clock {clk ev_clk} {
+    set pins [all_registers -clock_pins -clock $clock]
+    set early {}
+    set late {}
+    foreach pin $pins {
+        lappend early [get_property $pin arrival_min_rise]
+        lappend late [get_property $pin arrival_max_rise]
+    }
+    set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $pins])}]
+    figure ${clock}_registers [llength $pins]
+    figure ${clock}_insertion_min_ps [format %.1f [tcl::mathfunc::min {*}$early]]
+    figure ${clock}_insertion_mean_ps [format %.1f $mean]
+    figure ${clock}_insertion_max_ps [format %.1f [tcl::mathfunc::max {*}$late]]
+    figure ${clock}_skew_ps [format %.1f [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
+}
+report_clock_skew -setup -digits 1 > $out/clock_skew.rpt
+close $figures

@@ -1,0 +1,44 @@
+# tclsh tests/flat_timing.tcl FLAT_DIR
+lassign $argv flat_dir
+set faults 0
+puts [format "%-8s %-6s %10s %12s %10s %12s %14s %14s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "boundary setup" "boundary hold"]
+foreach mode {func shift capture} {
+    foreach corner {SS FF} {
+        set path $flat_dir/${mode}_$corner/figures.txt
+        if {![file exists $path]} {
+            puts "FAIL no figures for $mode at $corner"
+            incr faults
+            continue
+        }
+        set channel [open $path]
+        set figures [dict create {*}[read $channel]]
+        close $channel
+        set row {}
+        foreach name {max_wns_ps max_tns_ps min_wns_ps min_tns_ps max_boundary_wns_ps min_boundary_wns_ps} {
+            if {![dict exists $figures $name]} {
+                puts "FAIL $mode $corner gives no $name"
+                incr faults
+                lappend row -
+            } else {
+                lappend row [dict get $figures $name]
+            }
+        }
+        puts [format "%-8s %-6s %10s %12s %10s %12s %14s %14s" $mode $corner {*}$row]
+
+        # Setup is signed off at SS, hold at both corners.
+        lassign $row setup_wns - hold_wns
+        if {$corner eq "SS" && [string is double -strict $setup_wns] && $setup_wns < 0} {
+            puts "FAIL $mode SS setup WNS $setup_wns ps"
+            incr faults
+        }
+        if {[string is double -strict $hold_wns] && $hold_wns < 0} {
+            puts "FAIL $mode $corner hold WNS $hold_wns ps"
+            incr faults
+        }
+    }
+}
+if {$faults} {
+    puts "FLAT TIMING FAIL: $faults faults"
+    exit 1
+}
+puts "FLAT TIMING PASS"
