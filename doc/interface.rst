@@ -365,8 +365,9 @@ register file, context store and registers keep their values across jobs and are
 Start, stop and status
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A tile starts a job in the cycle after it is armed while ``ctrl_start`` is high, or in the cycle after
-``ctrl_start`` rises while it is armed. Starting clears ``ARM`` and ``stat_error``. A job issues slots 0, 1,
+``ctrl_start`` and ``ctrl_stop`` are registered at the tile's edge, so each acts one cycle after it is seen at
+the port. Counting from the registered copy, a tile starts a job in the cycle after it is armed while
+``ctrl_start`` is high, or in the cycle after ``ctrl_start`` rises while it is armed. Starting clears ``ARM`` and ``stat_error``. A job issues slots 0, 1,
 ... ``II`` - 1, then again, for ``ITER`` iterations, and ends when the last issue has left the pipeline. A job
 with ``ITER`` = 0 ends at once. At the end of a job the column operand register and all sparse state are
 cleared.

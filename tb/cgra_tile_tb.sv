@@ -1262,7 +1262,8 @@ module cgra_tile_tb;
   task automatic test_sparse_column();
     instr_t schedule [$];
     instr_t instr;
-    style_t style;
+    logic [63:0] a_map;
+    logic [63:0] b_map;
 
     schedule = {};
     instr = '0;
@@ -1286,6 +1287,23 @@ module cgra_tile_tb;
     run_program(schedule, 40, 1, PAIR_ANY);
     set_rates(20, 100);
     run_program(schedule, 24, 1, PAIR_MANY);
+
+    // A job ending on a pair whose last rounds hold no match, with slow links, then the next job. The
+    // last rounds belong to the ending job and must not reach the next one.
+    for (int wide = 0; wide < 2; wide++) begin
+      set_rates(100, 100);
+      for (int d = 0; d < 4; d++) link_rate[d] = 25;
+      stage_program(schedule, 4, 1'(wide));
+      stage_arm();
+      for (int k = 0; k < 4; k++) begin
+        make_maps(k < 3 ? PAIR_HALF : (k == 3 && wide == 1 ? PAIR_ALT_LOW : PAIR_DISJOINT), a_map, b_map);
+        stage_pair(a_map, b_map, 1'(wide), own_rows());
+      end
+      expect_job();
+      start_job(1);
+      wait_done(4000);
+      run_program(schedule, 6, 1'(wide), PAIR_HALF);
+    end
 
     // two sparse slots a schedule in each mode
     schedule.push_back(set_output(instr, WEST, OUT_RP2));

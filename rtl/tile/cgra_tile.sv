@@ -156,14 +156,30 @@ module cgra_tile #(
   logic [3:0]   write1_addr;
   logic [31:0]  write1_data;
 
+  // CONTROL INPUTS
+  // Start and stop come from the strip over up to 400 um of repeated wire, so they are registered here
+  // before any logic uses them. The strip registers them at its end too.
+  logic ctrl_start_q;
+  logic ctrl_stop_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_start_q <= 1'b0;
+      ctrl_stop_q  <= 1'b0;
+    end else begin
+      ctrl_start_q <= ctrl_start;
+      ctrl_stop_q  <= ctrl_stop;
+    end
+  end
+
   // CONTROL
   tile_ctrl u_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .tile_row        (tile_row),
-    .ctrl_start      (ctrl_start),
-    .ctrl_stop       (ctrl_stop),
+    .ctrl_start      (ctrl_start_q),
+    .ctrl_stop       (ctrl_stop_q),
     .stat_busy       (stat_busy),
     .stat_error      (stat_error),
     .arm_write       (arm_write),
@@ -202,7 +218,7 @@ module cgra_tile #(
     .col_out_ready (col_out_ready),
     .job_active    (job_active),
     .job_end       (job_end),
-    .stop          (ctrl_stop),
+    .stop          (ctrl_stop_q),
     .bitmap_valid  (bitmap_valid),
     .bitmap_is_b   (bitmap_is_b),
     .bitmap_data   (bitmap_data),
@@ -240,7 +256,7 @@ module cgra_tile #(
     .ii            (ii),
     .iterations    (iterations),
     .start         (start),
-    .stop          (ctrl_stop),
+    .stop          (ctrl_stop_q),
     .abort         (abort),
     .issuing       (issuing),
     .pipe_busy     (pipe_busy),

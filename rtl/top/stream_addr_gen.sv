@@ -24,7 +24,6 @@ module stream_addr_gen (
 
   // COUNTERS
   logic        active;
-  logic        valid_q;
   logic [15:0] address;
   logic [15:0] row_address;
   logic [15:0] stride;
@@ -37,24 +36,31 @@ module stream_addr_gen (
   logic [15:0] next_row;
   logic        row_end;
   logic        last;
+  logic [3:0]  claimed;
   logic        room;
-  logic        issue_more;
+  logic        push;
+
+  // REQUEST BUFFER
+  logic        out_valid;
+  logic [15:0] out_address;
+  logic        skid_valid;
+  logic [15:0] skid_address;
+  logic        out_free;
+  logic        fire_q;
 
   assign next_in_row = address + 16'd1;
   assign next_row    = row_address + stride;
   assign row_end     = (inner_left == 16'd1);
   assign last        = row_end & (outer_left == 16'd1);
 
-  // A raised request counts as outstanding already, so eight reads are never exceeded.
-  assign room       = valid_q ? (outstanding < 4'd7) : (outstanding < 4'd8);
-  assign issue_more = active & !cancel & room;
-
-  assign request_fire = valid_q & sp_rd_req_ready;
+  // Buffered requests count as outstanding already, so eight reads are never exceeded.
+  assign claimed = outstanding + 4'(out_valid) + 4'(skid_valid);
+  assign room    = (claimed < 4'd8);
+  assign push    = active & !cancel & room & !skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active      <= 1'b0;
-      valid_q     <= 1'b0;
       address     <= '0;
       row_address <= '0;
       stride      <= '0;
@@ -63,15 +69,13 @@ module stream_addr_gen (
       outer_left  <= '0;
     end else if (load) begin
       active      <= (load_inner != 16'd0) & (load_outer != 16'd0);
-      valid_q     <= 1'b0;
       address     <= load_base;
       row_address <= load_base;
       stride      <= load_stride;
       inner_count <= load_inner;
       inner_left  <= load_inner;
       outer_left  <= load_outer;
-    end else if (request_fire) begin
-      valid_q <= issue_more & !last;
+    end else if (push) begin
       if (last) begin
         active <= 1'b0;
       end
@@ -84,16 +88,45 @@ module stream_addr_gen (
         address    <= next_in_row;
         inner_left <= inner_left - 16'd1;
       end
-    end else begin
-      valid_q <= valid_q | issue_more;
-      if (cancel & !valid_q) begin
-        active <= 1'b0;
-      end
+    end else if (cancel) begin
+      active <= 1'b0;
     end
   end
 
-  assign sp_rd_req_valid = valid_q;
-  assign sp_rd_req_addr  = address;
-  assign idle            = !active & !valid_q;
+  // The pin ready reaches only the output register, the skid flag and the fire flag. A cancel drops the skid
+  // entry, which the pins have not seen, and keeps a raised request until its handshake.
+  assign out_free = !out_valid | sp_rd_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+      fire_q     <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid  <= (skid_valid | push) & !cancel;
+        skid_valid <= 1'b0;
+      end else if (cancel) begin
+        skid_valid <= 1'b0;
+      end else if (push) begin
+        skid_valid <= 1'b1;
+      end
+      fire_q <= out_valid & sp_rd_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_address <= skid_valid ? skid_address : address;
+    end
+    if (push) begin
+      skid_address <= address;
+    end
+  end
+
+  assign sp_rd_req_valid = out_valid;
+  assign sp_rd_req_addr  = out_address;
+  assign request_fire    = fire_q;
+  assign idle            = !active & !out_valid & !skid_valid;
 
 endmodule

@@ -49,9 +49,10 @@ module stream_ingress (
   logic        push;
   logic        pop;
   logic [1:0]  entry_valid_next;
+  logic        expected;
 
   assign accept = sp_rd_valid & ready_q;
-  assign push   = accept & (outstanding != 4'd0);
+  assign push   = accept & expected;
 
   always_comb begin
     entry_valid_next = entry_valid;
@@ -95,28 +96,39 @@ module stream_ingress (
   assign empty       = !(|entry_valid);
 
   // OUTSTANDING READS
+  // The count follows the request and data handshakes one cycle late, from flags, so neither pin reaches the
+  // adder. The next count is exact for the cycle, so it decides whether a beat is expected.
   logic [3:0] outstanding_q;
+  logic [3:0] outstanding_next;
+  logic       push_q;
+
+  always_comb begin
+    case ({request_fire, push_q})
+      2'b10:   outstanding_next = outstanding_q + 4'd1;
+      2'b01:   outstanding_next = outstanding_q - 4'd1;
+      default: outstanding_next = outstanding_q;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_q <= '0;
+      push_q        <= 1'b0;
     end else begin
-      case ({request_fire, push})
-        2'b10:   outstanding_q <= outstanding_q + 4'd1;
-        2'b01:   outstanding_q <= outstanding_q - 4'd1;
-        default: outstanding_q <= outstanding_q;
-      endcase
+      outstanding_q <= outstanding_next;
+      push_q        <= push;
     end
   end
 
-  assign outstanding = outstanding_q;
+  assign expected    = (outstanding_next != 4'd0);
+  assign outstanding = outstanding_next;
 
   // A beat with no read outstanding is taken off the pins and dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stale_error <= 1'b0;
     end else begin
-      stale_error <= accept & (outstanding_q == 4'd0);
+      stale_error <= accept & !expected;
     end
   end
 
