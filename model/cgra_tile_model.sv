@@ -584,7 +584,8 @@ package cgra_tile_model;
         if (x >= 0 && x < total) begin
           instr = issues[x].instr;
           issues[x].alu_value = alu_result(instr.alu_op, issues[x].operand_a, issues[x].operand_b);
-          alu_write = issues[x].retiring && alu_writes(instr.alu_op);
+          // An entry at or above RF_ENTRIES does not exist, so it is neither written nor bypassed.
+          alu_write = issues[x].retiring && alu_writes(instr.alu_op) && int'(instr.alu_dst) < RF_ENTRIES;
           alu_entry = instr.alu_dst;
           alu_data = issues[x].alu_value;
         end

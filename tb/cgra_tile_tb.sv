@@ -748,6 +748,13 @@ module cgra_tile_tb;
     end
   endtask
 
+  // Register values after the job that expect_job ran, before dump_registers reads them from the tile
+  task automatic expect_registers(logic [31:0] values [RF_ENTRIES], string what);
+    foreach (values[i]) begin
+      if (model.regs[i] !== values[i]) fail($sformatf("%s: model entry %0d is %h, hand value %h", what, i, model.regs[i], values[i]));
+    end
+  endtask
+
   // TEST: REGISTER-FILE PORT TIMING
   task automatic test_rf_timing();
     logic [31:0] init [RF_ENTRIES];
@@ -762,12 +769,11 @@ module cgra_tile_tb;
 
       // ALU bypass, read port 2 and read port 3 after ALU and accumulate writes
       foreach (init[i]) init[i] = 32'h1000 + 32'(i);
-      init[0] = 0;
+      init[0] = 32'h0101_0101;
       init[1] = 100;
       init[2] = 7;
       init[4] = 32'hAAAA;
       init[6] = 50;
-      init[8] = 32'h0101_0101;
       stage_registers(init);
       schedule = {};
       instr = '0;
@@ -803,7 +809,7 @@ module cgra_tile_tb;
       instr = '0;
       instr.mac_op = MAC_DENSE;
       instr.mac_acc = 6;
-      instr.mac_w = 8;
+      instr.mac_w = 0;
       instr.in_src = IN_COL_LOW;
       schedule.push_back(set_output(instr, EAST, OUT_ACC));
       instr.alu_op = ALU_ADD;
@@ -814,12 +820,12 @@ module cgra_tile_tb;
       schedule.push_back(set_output(instr, EAST, OUT_ACC));
       instr = '0;
       instr.alu_op = ALU_ADD;
-      instr.alu_dst = 9;
+      instr.alu_dst = 2;
       instr.alu_a = 6;
       instr.alu_bsel = BSEL_IMM;
       instr.mac_w = 6;
       schedule.push_back(set_output(instr, NORTH, OUT_RP2));
-      instr.alu_dst = 10;
+      instr.alu_dst = 1;
       instr.take[TAKE_COL] = 1'b1;
       schedule.push_back(set_output(instr, NORTH, OUT_RP2));
       stage_program(schedule, 1, 0);
@@ -828,32 +834,36 @@ module cgra_tile_tb;
       expect_job();
       words = '{32'd100, 32'd12, 32'd50, 32'd60};
       expect_words(NORTH, words, "bypass and port 2 latency");
-      words = '{32'hFFFF_FFFD, 32'd60, 32'd70};
+      words = '{32'd7, 32'd60, 32'd70};
       expect_words(EAST, words, "port 3 after ALU and accumulate");
+
+      // Port 0 reads of the accumulate in entry 6 at k = 1, 2 and 3 land in entries 7, 2 and 1.
+      init = '{32'h0101_0101, 32'd60, 32'd50, 32'd24, 32'd24, 32'd7, 32'd70, 32'd50};
+      expect_registers(init, "bypass and accumulate latency");
       start_job(1'(pass));
       wait_done(4000);
       dump_registers();
 
       // both write ports on one entry
       foreach (init[i]) init[i] = random_word();
-      init[8] = 32'h0101_0101;
-      init[10] = 32'd1000;
+      init[7] = 32'h0101_0101;
+      init[3] = 32'd1000;
       stage_registers(init);
       schedule = {};
       instr = '0;
       instr.mac_op = MAC_DENSE;
-      instr.mac_acc = 10;
-      instr.mac_w = 8;
+      instr.mac_acc = 3;
+      instr.mac_w = 7;
       instr.in_src = IN_COL_LOW;
       schedule.push_back(set_output(instr, SOUTH, OUT_ACC));
       instr = '0;
       instr.alu_op = ALU_MOVE;
-      instr.alu_dst = 10;
+      instr.alu_dst = 3;
       instr.alu_bsel = BSEL_IMM;
       instr.imm = 8'd77;
       schedule.push_back(instr);
       instr = '0;
-      instr.mac_w = 10;
+      instr.mac_w = 3;
       schedule.push_back(set_output(instr, SOUTH, OUT_RP2));
       instr.take[TAKE_COL] = 1'b1;
       schedule.push_back(set_output(instr, SOUTH, OUT_RP2));
@@ -873,8 +883,8 @@ module cgra_tile_tb;
       instr = '0;
       instr.mac_op = MAC_DENSE;
       instr.mac_clear = 1'b1;
-      instr.mac_acc = 12;
-      instr.mac_w = 8;
+      instr.mac_acc = 5;
+      instr.mac_w = 7;
       instr.in_src = IN_COL_HIGH;
       instr.take[TAKE_COL] = 1'b1;
       schedule.push_back(set_output(instr, WEST, OUT_ACC));
@@ -887,6 +897,80 @@ module cgra_tile_tb;
       start_job(1'(pass));
       wait_done(4000);
     end
+
+    // entries above the register file, by configuration
+    set_rates(30, 100);
+    foreach (init[i]) init[i] = 32'h2000_0000 + 32'h0101 * 32'(i + 1);
+    init[0] = 32'h0101_0101;
+    stage_registers(init);
+    stage_write(ADDR_RF + 8'(RF_ENTRIES), 32'hDEAD_0008);
+    stage_write(ADDR_RF + 8'h0F, 32'hDEAD_000F);
+    release_all();
+    wait_idle(10);
+    check_error(1, "register write above the register file");
+
+    // and by instructions, which read zero there and write nothing
+    schedule = {};
+    instr = '0;
+    instr.alu_op = ALU_MOVE;
+    instr.alu_dst = 4'(RF_ENTRIES);
+    instr.alu_bsel = BSEL_IMM;
+    instr.imm = 8'h55;
+    schedule.push_back(instr);
+    instr = '0;
+    instr.alu_op = ALU_ADD;
+    instr.alu_dst = 1;
+    instr.alu_a = 4'(RF_ENTRIES);
+    instr.alu_bsel = BSEL_IMM;
+    instr.imm = 8'd3;
+    instr.mac_w = 4'(RF_ENTRIES);
+    schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+    instr = '0;
+    instr.alu_op = ALU_ADD;
+    instr.alu_dst = 2;
+    instr.alu_a = 4'hF;
+    instr.alu_b = 4'(RF_ENTRIES);
+    instr.mac_w = 4'(RF_ENTRIES);
+    schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+    instr = '0;
+    instr.alu_op = ALU_MOVE;
+    instr.alu_dst = 4'hF;
+    instr.alu_bsel = BSEL_IMM;
+    instr.imm = 8'h66;
+    instr.mac_op = MAC_DENSE;
+    instr.mac_acc = 4'(RF_ENTRIES + 1);
+    instr.mac_w = 0;
+    instr.in_src = IN_COL_LOW;
+    schedule.push_back(set_output(instr, EAST, OUT_ACC));
+    instr.alu_op = ALU_NONE;
+    instr.take[TAKE_COL] = 1'b1;
+    schedule.push_back(set_output(instr, EAST, OUT_ACC));
+    instr = '0;
+    instr.mac_w = 1;
+    schedule.push_back(set_output(instr, WEST, OUT_RP2));
+    instr.mac_w = 4'(RF_ENTRIES + 1);
+    schedule.push_back(set_output(instr, SOUTH, OUT_RP2));
+    instr.mac_w = 4'hF;
+    schedule.push_back(set_output(instr, SOUTH, OUT_RP2));
+    stage_program(schedule, 2, 0);
+    stage_arm();
+    stage_col(KIND_DENSE, own_rows(), 64'h0403_0201_0403_0201);
+    stage_col(KIND_DENSE, own_rows(), 64'h0403_0201_0403_0201);
+    expect_job();
+    words = '{32'd0, 32'd0, 32'd0, 32'd0};
+    expect_words(NORTH, words, "port 2 and bypass above the register file");
+    words = '{32'd10, 32'd10, 32'd10, 32'd10};
+    expect_words(EAST, words, "accumulate above the register file");
+    words = '{32'd0, 32'd0, 32'd0, 32'd0};
+    expect_words(SOUTH, words, "writes above the register file");
+    words = '{32'd3, 32'd3};
+    expect_words(WEST, words, "port 0 bypass above the register file");
+    init[1] = 32'd3;
+    init[2] = 32'd0;
+    expect_registers(init, "instructions above the register file");
+    start_job(1);
+    wait_done(4000);
+    dump_registers();
 
     // random hazards on four entries
     style = default_style();
@@ -902,8 +986,12 @@ module cgra_tile_tb;
     instr_t schedule [$];
     instr_t instr;
     logic [31:0] init [RF_ENTRIES];
+    logic [3:0] results [3];
 
     // every operation on edge operands
+    // Results rotate over the three entries that hold no operand, and each slot sends out through port 2 the
+    // result of the slot two before it, so every result is seen on a link as well as in the final dump.
+    results = '{4'd6, 4'd7, 4'd0};
     for (int op = 0; op < 16; op++) begin
       foreach (init[i]) init[i] = random_word();
       init[1] = 32'h8000_0000;
@@ -916,26 +1004,26 @@ module cgra_tile_tb;
       for (int a = 1; a <= 4; a++) begin
         instr = '0;
         instr.alu_op = 4'(op);
-        instr.alu_dst = 4'(8 + a);
+        instr.alu_dst = results[(a - 1) % 3];
         instr.alu_a = 4'(a);
         instr.alu_b = 4'(1 + (a % 5));
-        instr.mac_w = 4'(7 + a);
+        instr.mac_w = results[a % 3];
         schedule.push_back(set_output(instr, 1 + a % 3, OUT_RP2));
       end
       instr = '0;
       instr.alu_op = 4'(op);
-      instr.alu_dst = 13;
+      instr.alu_dst = results[1];
       instr.alu_a = 1;
       instr.alu_bsel = BSEL_IMM;
       instr.imm = 8'h81;
-      instr.mac_w = 12;
+      instr.mac_w = results[2];
       schedule.push_back(set_output(instr, NORTH, OUT_RP2));
-      instr.alu_dst = 14;
-      instr.alu_a = 13;
+      instr.alu_dst = results[2];
+      instr.alu_a = results[1];
       instr.alu_bsel = BSEL_INPUT;
       instr.in_src = link_source(WEST);
       instr.take[take_bit(WEST)] = 1'b1;
-      instr.mac_w = 13;
+      instr.mac_w = results[0];
       schedule.push_back(set_output(instr, NORTH, OUT_RP2));
       set_rates(40, 100);
       run_program(schedule, 2, 0, PAIR_ANY);
@@ -1145,11 +1233,20 @@ module cgra_tile_tb;
       passed_before = col_out_count;
 
       // register writes under each mask, seen from this row
+      // The entries are read back before the writes wrap around to entry 0, so no kept write is hidden by a later one.
       foreach (masks[m]) begin
         arriving = masks[m] & (4'hF << row);
         if (m >= 3) arriving = masks[m];
-        for (int k = 0; k < 2; k++) stage_col(KIND_CONFIG, arriving, config_data(ADDR_RF + 8'(2 * m + k), tile_col, $urandom));
+        for (int k = 0; k < 2; k++) begin
+          stage_col(KIND_CONFIG, arriving, config_data(ADDR_RF + 8'((2 * m + k) % RF_ENTRIES), tile_col, $urandom));
+        end
         stage_col(3'($urandom_range(KIND_VALUES, KIND_BITMAP_B)), arriving & ~own_rows(), {$urandom, $urandom});
+        if ((2 * m + 2) % RF_ENTRIES == 0) begin
+          release_all();
+          wait_idle(20);
+          check_error(0, "masked register writes");
+          dump_registers();
+        end
       end
       release_all();
       wait_idle(20);
@@ -1159,18 +1256,18 @@ module cgra_tile_tb;
       schedule = {};
       instr = '0;
       instr.alu_op = ALU_MOVE;
-      instr.alu_dst = 14;
+      instr.alu_dst = 6;
       instr.alu_bsel = BSEL_INPUT;
       instr.in_src = IN_COL_LOW;
       schedule.push_back(instr);
-      instr.alu_dst = 15;
+      instr.alu_dst = 7;
       instr.in_src = IN_COL_HIGH;
       instr.take[TAKE_COL] = 1'b1;
       schedule.push_back(instr);
       instr = '0;
-      instr.mac_w = 14;
+      instr.mac_w = 6;
       schedule.push_back(set_output(instr, NORTH, OUT_RP2));
-      instr.mac_w = 15;
+      instr.mac_w = 7;
       schedule.push_back(set_output(instr, NORTH, OUT_RP2));
       kept = 0;
       for (int m = 0; m < 3; m++) kept += int'(masks[m][row]);

@@ -156,6 +156,17 @@ module cgra_tile #(
   logic [3:0]   write1_addr;
   logic [31:0]  write1_data;
 
+  // POSITION STRAPS
+  // The straps are constant, but the row match uses them deep in the column logic, so they are
+  // registered to keep the port paths inside the tile's share of the period.
+  logic [1:0] tile_row_q;
+  logic [1:0] tile_col_q;
+
+  always_ff @(posedge clk) begin
+    tile_row_q <= tile_row;
+    tile_col_q <= tile_col;
+  end
+
   // CONTROL INPUTS
   // Start and stop come from the strip over up to 400 um of repeated wire, so they are registered here
   // before any logic uses them. The strip registers them at its end too.
@@ -177,7 +188,7 @@ module cgra_tile #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .tile_row        (tile_row),
+    .tile_row        (tile_row_q),
     .ctrl_start      (ctrl_start_q),
     .ctrl_stop       (ctrl_stop_q),
     .stat_busy       (stat_busy),
@@ -204,8 +215,8 @@ module cgra_tile #(
   ) u_column (
     .clk           (clk),
     .rst_n         (rst_n),
-    .tile_row      (tile_row),
-    .tile_col      (tile_col),
+    .tile_row      (tile_row_q),
+    .tile_col      (tile_col_q),
     .col_in_valid  (col_in_valid),
     .col_in_kind   (col_in_kind),
     .col_in_rows   (col_in_rows),
