@@ -20,7 +20,7 @@ COMMON := flow/platform.tcl flow/cell_count.tcl flow/common.tcl
 SDC := constraints/$(LEVEL).sdc
 
 .PHONY: all tile top synth floorplan pdn place cts route final gds abstract views check-floorplan check-floorplan-fault regfile-report ci-flow early clean
-.PHONY: signoff pictures picture-files scan-shift scan-shift-fault flat-timing flat-timing-fault check-targets check-targets-fault own-checks
+.PHONY: ci xcheck signoff pictures picture-files scan-shift scan-shift-fault flat-timing flat-timing-fault check-targets check-targets-fault own-checks
 
 all: top
 
@@ -136,6 +136,20 @@ ci-flow:
 
 early:
 	signoff run signoff/$(LEVEL).toml --early $(CHECK_DB)
+
+# The landing checks, as CI runs them.
+ci:
+	bash tests/ci.sh
+
+# Four-state check that no control output of the top is unknown after reset (Icarus).
+XCHECK_ARGS ?=
+XCHECK_DIR := build/xcheck
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s cgra_top_xcheck_tb $(shell jq -r '.files[]' design.json) \
+	    tb/models/ICGx1_ASAP7_75t_R.sv tb/cgra_top_xcheck_tb.sv
+	vvp -n $(XCHECK_DIR)/xcheck.vvp $(XCHECK_ARGS)
 
 # OWN CHECKS
 # Scan shift through every chain of each level's final netlist.

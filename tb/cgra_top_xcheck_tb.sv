@@ -74,7 +74,7 @@ module cgra_top_xcheck_tb;
     if (errors == 0)
       $display("XCHECK PASS %0d cycles", check_cycles);
     else
-      $display("XCHECK FAIL %0d cycles with an unknown control output", errors);
+      $fatal(1, "XCHECK FAIL %0d cycles with an unknown control output", errors);
     $finish;
   end
 

@@ -55,7 +55,7 @@ step top-function "^SIGNOFF (PASS|OPEN|PARTIAL)" \
 
 # FOUR-STATE RESET CHECK
 step xcheck "^XCHECK PASS" make xcheck
-step_fails xcheck-no-reset "^XCHECK FAIL" make xcheck XCHECK_ARGS=+skip_reset
+step_fails xcheck-no-reset "XCHECK FAIL" make xcheck XCHECK_ARGS=+skip_reset
 
 # TILE FLOW THROUGH PLACEMENT
 step tile-place "" make ci-flow
