@@ -47,7 +47,11 @@ foreach block $hardened_blocks {
 
 # GENERIC SYNTHESIS
 # No adder map and no generic ABC pass: the kit's FA/HA cells and the generic mapping left 8x8 multipliers slow.
-synth -top $level -flatten -noabc
+# Carry chains as parallel-prefix trees: the stock $lcu map is a ripple, which put the ALU's 32-bit add at
+# about 700 ps of the 1,111 ps period.
+synth -top $level -flatten -noabc -run :fine
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+synth -top $level -flatten -noabc -run fine:
 opt -purge
 if {[llength $regfile_modules] == 1 && [lindex $regfile_modules 0] ne "tile_regfile"} {
     yosys rename [lindex $regfile_modules 0] tile_regfile
