@@ -49,16 +49,19 @@ module config_decoder (
       descriptor_address <= '0;
       address_error      <= 1'b0;
     end else begin
-      if (stream_write) begin
-        case (address[1:0])
-          2'd0:    stream_base[16*index +: 16]   <= value;
-          2'd1:    stream_stride[16*index +: 16] <= value;
-          2'd2:    stream_inner[16*index +: 16]  <= value;
-          default: stream_outer[16*index +: 16]  <= value;
-        endcase
-      end
-      if (psum_write) begin
-        psum_base[16*address[1:0] +: 16] <= value;
+      // Constant part-selects per stream, so that every reader of the RTL sizes them alike.
+      for (int k = 0; k < 4; k++) begin
+        if (stream_write && index == 2'(k)) begin
+          case (address[1:0])
+            2'd0:    stream_base[16*k +: 16]   <= value;
+            2'd1:    stream_stride[16*k +: 16] <= value;
+            2'd2:    stream_inner[16*k +: 16]  <= value;
+            default: stream_outer[16*k +: 16]  <= value;
+          endcase
+        end
+        if (psum_write && address[1:0] == 2'(k)) begin
+          psum_base[16*k +: 16] <= value;
+        end
       end
       if (descriptor_write) begin
         descriptor_address <= value;
