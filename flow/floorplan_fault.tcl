@@ -11,13 +11,24 @@ odb::dbBox_destroy $box
 set x [expr {([$die xMin] + [$die xMax]) / 2}]
 odb::dbBox_create $pin $layer $x [expr {[$die yMax] - 400}] [expr {$x + 24}] [$die yMax]
 
-set net [[$block findBTerm "scan_in\[0\]"] getNet]
-foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-        [[$iterm getInst] findITerm QN] disconnect
+# Cut the chain at the first scan flop whose QN drives another flop's SI. Port buffers sit between the
+# scan pins and the chains, so the cut is found from the flops, not from the pin.
+set cut ""
+foreach inst [$block getInsts] {
+    set qn [$inst findITerm QN]
+    if {$qn eq "NULL" || [$qn getNet] eq "NULL"} continue
+    foreach load [[$qn getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "SI"} {
+            set cut [$inst getName]
+            break
+        }
+    }
+    if {$cut ne ""} {
+        $qn disconnect
         break
     }
 }
+if {$cut eq ""} { error "no scan flop drives another's SI, so no chain was cut" }
 
 write_db $::env(FAULT_DB)
-puts "wrote $::env(FAULT_DB) with east_out\[3\] on the north edge and chain 0 cut"
+puts "wrote $::env(FAULT_DB) with east_out\[3\] on the north edge and the chain cut after $cut"

@@ -59,7 +59,7 @@ step_fails xcheck-no-reset "XCHECK FAIL" make xcheck XCHECK_ARGS=+skip_reset
 
 # TILE FLOW THROUGH PLACEMENT
 step tile-place "" make ci-flow
-step_fails floorplan-fault "fault" make check-floorplan-fault CHECK_DB=build/cgra_tile/4_place.odb
+step floorplan-fault "failed on the faulty database, as it must" make check-floorplan-fault CHECK_DB=build/cgra_tile/4_place.odb
 
 # EARLY SIGN-OFF
 step tile-early "^SIGNOFF (PASS|OPEN|PARTIAL)" \
