@@ -108,6 +108,9 @@ views: $(VIEW_STAGE)
 	$(STAGE) $(BUILD_DIR)/$(LEVEL)_ff.lib $(BUILD_DIR)/5_views_ff.log \
 	    "flow/abstract.tcl $(COMMON) $(SDC) $(BUILD_DIR)/$(VIEW_SOURCE).odb" "VIEW=lib CORNER=FF VIEW_SOURCE=$(VIEW_SOURCE)" \
 	    env VIEW=lib CORNER=FF VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl
+	$(STAGE) $(BUILD_DIR)/$(LEVEL)_tt.lib $(BUILD_DIR)/5_views_tt.log \
+	    "flow/abstract.tcl $(COMMON) $(SDC) $(BUILD_DIR)/$(VIEW_SOURCE).odb" "VIEW=lib CORNER=TT VIEW_SOURCE=$(VIEW_SOURCE)" \
+	    env VIEW=lib CORNER=TT VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl
 
 abstract: views
 

@@ -12,7 +12,7 @@ gds = "build/cgra_top/7_final.gds"
 name = "cgra_tile"
 lef = "build/cgra_tile/cgra_tile.lef"
 gds = "build/cgra_tile/7_final.gds"
-lib = { slow = "build/cgra_tile/cgra_tile_ss.lib", fast = "build/cgra_tile/cgra_tile_ff.lib" }
+lib = { slow = "build/cgra_tile/cgra_tile_ss.lib", typical = "build/cgra_tile/cgra_tile_tt.lib", fast = "build/cgra_tile/cgra_tile_ff.lib" }
 
 # MODES
 [[mode]]
@@ -26,6 +26,21 @@ sdc = ["constraints/cgra_top.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/cgra_top.sdc"]
+
+# SHIFT-MODE PORT BUDGETS
+# The specification's budgets bind in func and capture. Shift mode keeps the same delays on the slow scan
+# clocks, so that no port is left without a budget while scan runs.
+[[timing.port]]
+name = "sp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.72]
+output_ns = [0.0, 0.72]
+
+[[timing.port]]
+name = "event_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 
 # CROSSINGS
 [[crossing]]
