@@ -36,27 +36,27 @@ interface note, and the test or run that covers it. A row whose test has not run
      - serious
      - Valid/ready links and column bus with a registered ready and a two-word receive buffer, stall through
        the datapath gate, one queue per column in the partial-sum writer, four words of one column per line.
-     - Tile bench ``test=links``, top bench ``test=unequal``, and their no-drop, no-repeat assertions
+     - Tile bench ``test=links`` (its no-drop, no-repeat check), top bench ``test=columns`` (bit-exact lines under random back-pressure)
    * - DR-4
      - A MAC result written at the end of stage A is seen by read ports 0 to 2 only three issues later, so a
        partial sum sent in the next slot is stale.
      - serious
      - The interface note states every result latency in issues, the ALU-wins rule, and that a link output can
        take the accumulate result directly.
-     - Tile bench ``test=regfile``
+     - Tile bench ``test=rf_timing``
    * - DR-5
      - A tile that passes only the beats it does not own never passes a broadcast (rows 1111) beyond row 0.
      - minor
      - A tile keeps a copy when its row bit is set and passes the beat north with its bit cleared while a
        higher bit remains set.
-     - Tile bench ``test=column``, top bench ``test=broadcast``
+     - Tile bench ``test=broadcast``, top bench ``test=rowmask``
    * - DR-6
      - A core reset during a start handshake leaves the event side's request high, and the core then starts a
        job nobody asked for. An ``event_start`` during core reset is accepted.
      - serious
      - Each reset is also synchronized into the other domain and clears both ends of every handshake. The event
        side drops ``event_start`` while the core is in reset. Minimum reset lengths cover both synchronizer paths.
-     - Top bench ``test=reset_core``, ``test=reset_event``, ``test=reset_both``
+     - Top bench ``test=reset_traffic``, ``test=reset_random`` (alone and together), ``test=cdc_start``, ``test=cdc_done``
    * - DR-7
      - Read data outstanding when ``rst_n`` is asserted arrives after reset and is decoded as a header.
      - serious
@@ -68,26 +68,26 @@ interface note, and the test or run that covers it. A row whose test has not run
        word every cycle.
      - serious
      - A word transfers once, on its handshake, and the writer counts handshakes.
-     - Top bench ``test=unequal`` word count at job end
+     - Top bench ``test=columns``, every line and word count checked at job end
    * - DR-9
      - Flops behind a closed clock gate never see their synchronous reset, so valids and counters leave reset
        unknown.
      - serious
      - Every clock gate's enable is ORed with its domain's reset, and the minimum reset length counts the
        gate's latch.
-     - Four-state Icarus run of the top bench, gate-level simulation from random starts, reset runs
+     - ``make xcheck`` (Icarus, no control output unknown after reset), top bench ``test=reset_random``; gate-level simulation not run yet
    * - DR-10
      - The tile sized at 52% before the scan-flop swap starts placement well above 52%, and the fixed top
        outline leaves no room.
      - serious
      - Size the tile at 52% of the scan-swapped netlist and the top from it, recomputed from the first
        synthesis.
-     - First synthesis and floorplan run record, CI floorplan check
+     - Runs r01 and r03, CI floorplan check
    * - DR-11
      - The 64-position prefix popcount with the AND in one cycle needs about 1,120 ps at SS in LVT.
      - minor
      - Prefix popcount over two cycles, with the four-cycle latency counted from the receive register.
-     - Tile bench ``test=sparse_latency``, placed timing of the sparse path
+     - Tile bench ``test=sparse_latency``, placed tile timing (r03)
    * - DR-12
      - With operands sent as separate packets, a pair with 17 matches fed over the column alone fills the A
        buffer, the beat with the 17th A value blocks the column, and the B values behind it never arrive.
@@ -101,7 +101,7 @@ interface note, and the test or run that covers it. A row whose test has not run
      - serious
      - Partial lines are written zero padded at job end, regions are in whole lines, each job starts at
        ``PSUM_BASE``, and ``event_done`` follows the last write handshake.
-     - Top bench ``test=unequal``
+     - Top bench ``test=columns`` (counts that are not a multiple of four)
    * - DR-14
      - Sixteen matched-value entries cannot take two pairs in a row that deliver their matches together (A full,
        B at 48 to 63 then 0 to 15), so two pairs take 11 cycles instead of 8.
@@ -121,4 +121,4 @@ interface note, and the test or run that covers it. A row whose test has not run
      - serious
      - Every job begins with a descriptor fetch on stream 0 from ``DESC_ADDR``, which is 0 after reset, with its
        length taken from the header.
-     - Top bench ``test=boot``
+     - Top bench ``test=chain`` (boot from address 0, then a chained descriptor)

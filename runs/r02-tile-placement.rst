@@ -46,6 +46,6 @@ Three causes were found in turn, each from the worst paths of ``4_place_timing.r
 
 The remaining worst paths end at ``u_context`` from ``x_sparse`` and at the gather queue head, 4.4 ps and 3.4
 ps short, within the 56 ps (5% of the period) that placement is allowed to miss before the clock tree and
-repair. The register file's figures of the after run are in r06, which repeats it from a clean export.
+repair. The register file's figures of the after run are in r03, which repeats it from a clean export.
 
 Not checked in these runs: hold (the tree is not built), and timing in shift and capture modes.

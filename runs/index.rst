@@ -1,0 +1,101 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at SS with 5% derates and 35 ps of setup
+uncertainty; hold is at SS and FF once the tree is built. Overflow and DRC are from global and detailed
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - r01
+     - ff0b484
+     - tile at 16 and 8 entries, top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,419 / 4,068, 2,123
+     - 37,443 / 34,495, 15,478
+   * - r02 before
+     - working tree, 23:45
+     - tile
+     - placement
+     - -77.8
+     - -8,733.5
+     - 7.2 (ideal)
+     -
+     -
+     - 4,378
+     -
+   * - r02 after
+     - 2d090c2
+     - tile
+     - placement
+     - -4.4
+     - -10.8
+     - 9.5 (ideal)
+     -
+     -
+     - 4,350
+     - 33,574
+   * - r04
+     - 6576546
+     - tile
+     - GDS
+     - -109.7
+     - -652
+     - +29.1 / +10.5
+     - 0
+     - 0
+     - 5,129
+     - 41,176
+   * - r05
+     - 6576546
+     - top
+     - clock tree
+     - -198.4
+     - -25,061
+     - -92.2 / -95.7
+     -
+     -
+     -
+     -
+   * - r03
+     - 47f0ea7
+     - tile
+     - placement
+     - -4.4
+     - -10.8
+     - 9.5 (ideal)
+     -
+     -
+     - 4,349
+     - 33,574
+   * - r03
+     - 47f0ea7
+     - top
+     - placement
+     - +37.2
+     - 0
+     - 33.0 (ideal)
+     -
+     -
+     - 144,238 with tiles
+     - 17,478
+
+Records: r01 first synthesis and the register-file depth, r02 placed tile timing, r03 both levels placed,
+r04 the tile to GDS on an earlier RTL, r05 the top's clock tree.
