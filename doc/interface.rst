@@ -235,7 +235,10 @@ Event port
 ``event_start``, ``event_done`` and ``event_error`` are single-cycle pulses on ``ev_clk``. Each crosses
 between the clocks by a four-phase handshake through two-flop synchronizers, so a second pulse of the same
 kind before the first has completed its handshake is merged with it. Pulses of ``event_start`` are at least
-12 ``ev_clk`` cycles apart in normal use.
+12 ``ev_clk`` cycles apart in normal use. An error outside a job and the end of a job
+with an error can reach the event side on neighbouring edges. The second of them then waits one ``ev_clk``
+cycle, so ``event_error`` is never high for two cycles in a row, and errors that arrive on one edge give one
+pulse.
 
 Column bus and tile ports
 -------------------------

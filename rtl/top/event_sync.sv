@@ -88,12 +88,19 @@ module event_sync (
   logic       start_accept;
   logic       done_rise;
   logic       error_rise;
+  logic       done_take;
+  logic       error_take;
 
   // Starts are taken a few cycles after both resets have left the event side, so the core end and the reset
   // tree are out of reset before a request reaches them.
   assign start_accept = event_start & (holdoff == HOLDOFF_END) & !start_request & !start_ack_seen;
   assign done_rise    = done_request_seen & !done_ack;
   assign error_rise   = error_request_seen & !error_ack;
+
+  // A done with error and an error outside a job can arrive in neighbouring cycles. The later one is held off
+  // for a cycle by delaying its acknowledge, so event_error stays a single-cycle pulse.
+  assign done_take  = done_rise & !(done_flag & event_error);
+  assign error_take = error_rise & !event_error;
 
   always_ff @(posedge ev_clk) begin
     if (!event_side_rst_n) begin
@@ -112,10 +119,10 @@ module event_sync (
       end else if (start_accept) begin
         start_request <= 1'b1;
       end
-      done_ack    <= done_request_seen;
-      error_ack   <= error_request_seen;
-      event_done  <= done_rise;
-      event_error <= (done_rise & done_flag) | error_rise;
+      done_ack    <= done_request_seen & (done_ack | done_take);
+      error_ack   <= error_request_seen & (error_ack | error_take);
+      event_done  <= done_take;
+      event_error <= (done_take & done_flag) | error_take;
     end
   end
 
