@@ -100,7 +100,7 @@ package cgra_tile_model;
     return instr.out_sel[2 * direction +: 2];
   endfunction
 
-  function automatic instr_t set_output(instr_t instr, int direction, logic [1:0] select);
+  function automatic instr_t set_output(instr_t instr, int direction, logic [1:0] select); /* verilator no_inline_task */
     instr.out_sel[2 * direction +: 2] = select;
     return instr;
   endfunction
@@ -110,7 +110,7 @@ package cgra_tile_model;
   endfunction
 
   // Source 0 is the column operand, sources 1 to 4 are the north, east, south and west inputs.
-  function automatic bit reads_source(instr_t instr, int source);
+  function automatic bit reads_source(instr_t instr, int source); /* verilator no_inline_task */
     bit word_used;
     bit passed;
     word_used = reads_input_word(instr) && (source == 0 ? instr.in_src <= IN_COL_HIGH : instr.in_src == link_source(source - 1));
@@ -118,7 +118,7 @@ package cgra_tile_model;
     return word_used || passed || instr.take[source];
   endfunction
 
-  function automatic logic [63:0] config_data(logic [7:0] address, logic [1:0] column, logic [31:0] value);
+  function automatic logic [63:0] config_data(logic [7:0] address, logic [1:0] column, logic [31:0] value); /* verilator no_inline_task */
     return {22'd0, column, address, value};
   endfunction
 
@@ -203,7 +203,7 @@ package cgra_tile_model;
 
   // Packed values of each operand in, merged stream out.
   function automatic void merge_values(logic [63:0] a_map, logic [63:0] b_map, byte a_values[$], byte b_values[$],
-                                       output byte stream[$]);
+                                       output byte stream[$]); /* verilator no_inline_task */
     int a_index;
     int b_index;
     stream = {};
@@ -222,7 +222,7 @@ package cgra_tile_model;
   endfunction
 
   // Column beats and link rounds of one pair, zero padded. Round word d is in bits [32d+31:32d].
-  function automatic void pack_values(bit wide, byte stream[$], output logic [63:0] beats[$], output logic [127:0] rounds[$]);
+  function automatic void pack_values(bit wide, byte stream[$], output logic [63:0] beats[$], output logic [127:0] rounds[$]); /* verilator no_inline_task */
     int beat_count;
     int round_count;
     logic [63:0] beat;
@@ -252,7 +252,7 @@ package cgra_tile_model;
 
   // Operand pairs of the matches, in ascending position, read back from a merged stream.
   function automatic void matched_pairs(logic [63:0] a_map, logic [63:0] b_map, byte stream[$],
-                                        output byte a_matched[$], output byte b_matched[$]);
+                                        output byte a_matched[$], output byte b_matched[$]); /* verilator no_inline_task */
     int offset;
     a_matched = {};
     b_matched = {};
@@ -307,6 +307,8 @@ package cgra_tile_model;
   // TILE REFERENCE
   // Usage: feed every column beat and link word in port order, call run_job when the tile starts a job (after
   // every input that the job consumes has been fed), then compare link_out, col_out and error with the ports.
+  // Feed a job exactly the dense beats and pairs that it consumes, because what the tile clears at the end of a
+  // job depends on when the surplus arrived.
   class tile_ref;
     int row;
     int column;

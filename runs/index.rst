@@ -96,6 +96,17 @@ routing.
      -
      - 144,238 with tiles
      - 17,478
+   * - r06
+     - 47f0ea7
+     - tile
+     - GDS
+     - +5.0
+     - 0
+     - +35.4 / +12.1
+     - 0
+     - 0
+     -
+     -
 
 Records: r01 first synthesis and the register-file depth, r02 placed tile timing, r03 both levels placed,
-r04 the tile to GDS on an earlier RTL, r05 the top's clock tree.
+r04 the tile to GDS on an earlier RTL, r05 the top's clock tree, r06 the tile to GDS on 47f0ea7.

@@ -104,14 +104,11 @@ module cgra_tile_tb;
   int stop_left;
 
   column_beat_t col_queue [$];
-  column_beat_t staged_col [$];
   logic [31:0] link_queue [4][$];
-  logic [31:0] staged_link [4][$];
   int col_rate;
   int link_rate [4];
   int out_rate [4];
   int col_out_rate;
-  int arm_position;
 
   // RECORDS
   longint bitmap_b_cycles [$];
@@ -303,7 +300,7 @@ module cgra_tile_tb;
     return 4'd1 << tile_row;
   endfunction
 
-  function automatic logic [31:0] random_word();
+  function automatic logic [31:0] random_word(); /* verilator no_inline_task */
     case ($urandom_range(7))
       0: return 32'h8080_8080;
       1: return 32'h7F7F_7F7F;
@@ -313,7 +310,7 @@ module cgra_tile_tb;
     endcase
   endfunction
 
-  function automatic byte random_value();
+  function automatic byte random_value(); /* verilator no_inline_task */
     case ($urandom_range(9))
       0: return -8'sd128;
       1: return 8'sd127;
@@ -323,57 +320,51 @@ module cgra_tile_tb;
   endfunction
 
   task automatic stage_col(logic [2:0] kind, logic [3:0] rows, logic [63:0] data);
-    column_beat_t beat;
-    beat.kind = kind;
-    beat.rows = rows;
-    beat.data = data;
-    model.column_beat(kind, rows, data);
-    staged_col.push_back(beat);
+    stage.col(kind, rows, data);
   endtask
 
   task automatic stage_link(int direction, logic [31:0] word);
-    model.link_word(direction, word);
-    staged_link[direction].push_back(word);
+    stage.link(direction, word);
   endtask
 
   task automatic release_col(int count);
-    for (int i = 0; i < count && staged_col.size() > 0; i++) col_queue.push_back(staged_col.pop_front());
+    for (int i = 0; i < count && stage.beats.size() > 0; i++) col_queue.push_back(stage.beats.pop_front());
   endtask
 
   task automatic release_all();
-    while (staged_col.size() > 0) col_queue.push_back(staged_col.pop_front());
+    while (stage.beats.size() > 0) col_queue.push_back(stage.beats.pop_front());
     for (int d = 0; d < 4; d++) begin
-      while (staged_link[d].size() > 0) link_queue[d].push_back(staged_link[d].pop_front());
+      while (stage.words[d].size() > 0) link_queue[d].push_back(stage.words[d].pop_front());
     end
   endtask
 
   task automatic stage_write(logic [7:0] address, logic [31:0] value);
-    stage_col(KIND_CONFIG, own_rows(), config_data(address, tile_col, value));
+    stage.write(address, value);
   endtask
 
   task automatic stage_program(instr_t schedule [$], int iterations, bit wide);
-    foreach (schedule[slot]) begin
-      stage_write(ADDR_CTX + 8'(2 * slot), schedule[slot][31:0]);
-      stage_write(ADDR_CTX + 8'(2 * slot + 1), schedule[slot][63:32]);
-    end
-    stage_write(ADDR_II, 32'(schedule.size() - 1));
-    stage_write(ADDR_ITER, 32'(iterations));
-    stage_write(ADDR_MODE, 32'(wide));
+    stage.slots(schedule, iterations, wide);
   endtask
 
   task automatic stage_arm();
-    arm_position = staged_col.size();
-    stage_write(ADDR_ARM, $urandom);
+    stage.arm();
   endtask
 
   task automatic stage_registers(logic [31:0] values [RF_ENTRIES]);
-    for (int i = 0; i < RF_ENTRIES; i++) stage_write(ADDR_RF + 8'(i), values[i]);
+    stage.registers(values);
   endtask
 
   task automatic stage_random_registers();
-    logic [31:0] values [RF_ENTRIES];
-    foreach (values[i]) values[i] = random_word();
-    stage_registers(values);
+    stage.random_registers();
+  endtask
+
+  task automatic set_straps(int row, int column);
+    tile_row = 2'(row);
+    tile_col = 2'(column);
+    model.row = row;
+    model.column = column;
+    stage.own = 4'd1 << row;
+    stage.column = 2'(column);
   endtask
 
   task automatic expect_job();
@@ -416,7 +407,7 @@ module cgra_tile_tb;
   task automatic start_job(bit start_first);
     int after_arm;
     longint limit;
-    after_arm = staged_col.size() - arm_position - 1;
+    after_arm = stage.beats.size() - stage.arm_position - 1;
     if (start_first) begin
       start_level = 1;
       release_all();
@@ -448,6 +439,31 @@ module cgra_tile_tb;
     end
     if ($urandom_range(1)) start_level = 0;
     if (stat_error !== model.error) fail($sformatf("stat_error is %0b, expected %0b", stat_error, model.error));
+  endtask
+
+  // Jobs run in one engine process, so that the code that starts a job and waits for its end is built once
+  // and not copied into every test.
+  int job_requests;
+  int jobs_done;
+  bit job_start_first;
+  int job_timeout;
+
+  initial begin
+    job_requests = 0;
+    jobs_done = 0;
+    forever begin
+      wait (job_requests > jobs_done);
+      start_job(job_start_first);
+      wait_done(job_timeout);
+      jobs_done++;
+    end
+  end
+
+  task automatic launch(bit start_first, int timeout);
+    job_start_first = start_first;
+    job_timeout = timeout;
+    job_requests++;
+    wait (jobs_done == job_requests);
   endtask
 
   task automatic wait_idle(int cycles);
@@ -484,7 +500,7 @@ module cgra_tile_tb;
     bit allow_last;
   } style_t;
 
-  function automatic instr_t random_instr(style_t style);
+  function automatic instr_t random_instr(style_t style); /* verilator no_inline_task */
     instr_t instr;
     int choice;
     int pick;
@@ -543,7 +559,7 @@ module cgra_tile_tb;
   endfunction
 
   // The last reader of every input in a schedule consumes it, so a job leaves no word half used.
-  function automatic void close_reads(ref instr_t schedule [$]);
+  function automatic void close_reads(ref instr_t schedule [$]); /* verilator no_inline_task */
     int last;
     for (int source = 0; source < 5; source++) begin
       last = -1;
@@ -554,14 +570,14 @@ module cgra_tile_tb;
     end
   endfunction
 
-  function automatic int takes(instr_t schedule [$], int source);
+  function automatic int takes(instr_t schedule [$], int source); /* verilator no_inline_task */
     int count;
     count = 0;
     foreach (schedule[slot]) count += int'(schedule[slot].take[source]);
     return count;
   endfunction
 
-  function automatic int sparse_slots(instr_t schedule [$]);
+  function automatic int sparse_slots(instr_t schedule [$]); /* verilator no_inline_task */
     int count;
     count = 0;
     foreach (schedule[slot]) count += int'(schedule[slot].mac_op == MAC_SPARSE);
@@ -580,11 +596,11 @@ module cgra_tile_tb;
   localparam int PAIR_FEW = 8;
   localparam int PAIR_ANY = 9;
 
-  function automatic logic [63:0] random_map();
+  function automatic logic [63:0] random_map(); /* verilator no_inline_task */
     return {$urandom, $urandom};
   endfunction
 
-  function automatic logic [63:0] random_positions(int count, logic [63:0] excluded);
+  function automatic logic [63:0] random_positions(int count, logic [63:0] excluded); /* verilator no_inline_task */
     logic [63:0] map;
     int position;
     map = 64'd0;
@@ -598,7 +614,7 @@ module cgra_tile_tb;
     return map;
   endfunction
 
-  function automatic void make_maps(int category, output logic [63:0] a_map, output logic [63:0] b_map);
+  function automatic void make_maps(int category, output logic [63:0] a_map, output logic [63:0] b_map); /* verilator no_inline_task */
     logic [63:0] match_map;
     logic [63:0] extra;
     int count;
@@ -655,55 +671,128 @@ module cgra_tile_tb;
     endcase
   endfunction
 
+  // STAGED STIMULUS
+  // The inputs of the next job go to the model at once and to the drivers on release. The steps sit in a class
+  // because the simulator copies module tasks into every caller, which made the bench slow to build.
+  class stager;
+    tile_ref model;
+    logic [3:0] own;
+    logic [1:0] column;
+    column_beat_t beats [$];
+    logic [31:0] words [4][$];
+    int arm_position;
+
+    function new(tile_ref model);
+      this.model = model;
+    endfunction
+
+    function void col(logic [2:0] kind, logic [3:0] rows, logic [63:0] data);
+      column_beat_t beat;
+      beat.kind = kind;
+      beat.rows = rows;
+      beat.data = data;
+      model.column_beat(kind, rows, data);
+      beats.push_back(beat);
+    endfunction
+
+    function void link(int direction, logic [31:0] word);
+      model.link_word(direction, word);
+      words[direction].push_back(word);
+    endfunction
+
+    function void write(logic [7:0] address, logic [31:0] value);
+      col(KIND_CONFIG, own, config_data(address, column, value));
+    endfunction
+
+    function void slots(instr_t schedule [$], int iterations, bit wide);
+      foreach (schedule[slot]) begin
+        write(ADDR_CTX + 8'(2 * slot), schedule[slot][31:0]);
+        write(ADDR_CTX + 8'(2 * slot + 1), schedule[slot][63:32]);
+      end
+      write(ADDR_II, 32'(schedule.size() - 1));
+      write(ADDR_ITER, 32'(iterations));
+      write(ADDR_MODE, 32'(wide));
+    endfunction
+
+    function void arm();
+      arm_position = beats.size();
+      write(ADDR_ARM, $urandom);
+    endfunction
+
+    function void registers(logic [31:0] values [RF_ENTRIES]);
+      for (int i = 0; i < RF_ENTRIES; i++) write(ADDR_RF + 8'(i), values[i]);
+    endfunction
+
+    function void random_registers();
+      for (int i = 0; i < RF_ENTRIES; i++) write(ADDR_RF + 8'(i), random_word());
+    endfunction
+
+    function void pair(logic [63:0] a_map, logic [63:0] b_map, bit wide, logic [3:0] rows);
+      byte a_values [$];
+      byte b_values [$];
+      byte stream [$];
+      logic [63:0] value_beats [$];
+      logic [127:0] rounds [$];
+      for (int i = 0; i < popcount64(a_map); i++) a_values.push_back(random_value());
+      for (int i = 0; i < popcount64(b_map); i++) b_values.push_back(random_value());
+      merge_values(a_map, b_map, a_values, b_values, stream);
+      pack_values(wide, stream, value_beats, rounds);
+      col(KIND_BITMAP_A, rows, a_map);
+      col(KIND_BITMAP_B, rows, b_map);
+      foreach (value_beats[k]) col(KIND_VALUES, rows, value_beats[k]);
+      foreach (rounds[k]) begin
+        for (int d = 0; d < 4; d++) link(d, rounds[k][32 * d +: 32]);
+      end
+    endfunction
+
+    // A schedule, its ARM write and every input that it consumes
+    function void job(instr_t schedule [$], int iterations, bit wide, int pair_category);
+      logic [63:0] a_map;
+      logic [63:0] b_map;
+      slots(schedule, iterations, wide);
+      arm();
+      for (int k = 0; k < takes(schedule, 0) * iterations; k++) col(KIND_DENSE, own, {random_word(), random_word()});
+      for (int d = 0; d < 4; d++) begin
+        for (int k = 0; k < takes(schedule, 1 + d) * iterations; k++) link(d, random_word());
+      end
+      for (int k = 0; k < sparse_slots(schedule) * iterations; k++) begin
+        make_maps(pair_category, a_map, b_map);
+        pair(a_map, b_map, wide, own);
+      end
+    endfunction
+
+    // Every register-file entry out through read port 2
+    function void dump();
+      instr_t schedule [$];
+      instr_t instr;
+      int direction;
+      direction = $urandom_range(3);
+      for (int i = 0; i < RF_ENTRIES; i++) begin
+        instr = '0;
+        instr.mac_w = 4'(i);
+        schedule.push_back(set_output(instr, direction, OUT_RP2));
+      end
+      job(schedule, 1, 0, PAIR_ANY);
+    endfunction
+  endclass
+
+  stager stage;
+
   task automatic stage_pair(logic [63:0] a_map, logic [63:0] b_map, bit wide, logic [3:0] rows);
-    byte a_values [$];
-    byte b_values [$];
-    byte stream [$];
-    logic [63:0] beats [$];
-    logic [127:0] rounds [$];
-    for (int i = 0; i < popcount64(a_map); i++) a_values.push_back(random_value());
-    for (int i = 0; i < popcount64(b_map); i++) b_values.push_back(random_value());
-    merge_values(a_map, b_map, a_values, b_values, stream);
-    pack_values(wide, stream, beats, rounds);
-    stage_col(KIND_BITMAP_A, rows, a_map);
-    stage_col(KIND_BITMAP_B, rows, b_map);
-    foreach (beats[k]) stage_col(KIND_VALUES, rows, beats[k]);
-    foreach (rounds[k]) begin
-      for (int d = 0; d < 4; d++) stage_link(d, rounds[k][32 * d +: 32]);
-    end
+    stage.pair(a_map, b_map, wide, rows);
   endtask
 
   // JOBS
-  // Stages a schedule, its ARM write and every input that it consumes, then runs it against the model.
   task automatic run_program(instr_t schedule [$], int iterations, bit wide, int pair_category, int timeout = 20000);
-    logic [63:0] a_map;
-    logic [63:0] b_map;
-    stage_program(schedule, iterations, wide);
-    stage_arm();
-    for (int k = 0; k < takes(schedule, 0) * iterations; k++) stage_col(KIND_DENSE, own_rows(), {random_word(), random_word()});
-    for (int d = 0; d < 4; d++) begin
-      for (int k = 0; k < takes(schedule, 1 + d) * iterations; k++) stage_link(d, random_word());
-    end
-    for (int k = 0; k < sparse_slots(schedule) * iterations; k++) begin
-      make_maps(pair_category, a_map, b_map);
-      stage_pair(a_map, b_map, wide, own_rows());
-    end
+    stage.job(schedule, iterations, wide, pair_category);
     expect_job();
-    start_job(1'($urandom_range(1)));
-    wait_done(timeout);
+    launch(1'($urandom_range(1)), timeout);
   endtask
 
   task automatic dump_registers();
-    instr_t schedule [$];
-    instr_t instr;
-    int direction;
-    direction = $urandom_range(3);
-    for (int i = 0; i < RF_ENTRIES; i++) begin
-      instr = '0;
-      instr.mac_w = 4'(i);
-      schedule.push_back(set_output(instr, direction, OUT_RP2));
-    end
-    run_program(schedule, 1, 0, PAIR_ANY);
+    stage.dump();
+    expect_job();
+    launch(1'($urandom_range(1)), 20000);
   endtask
 
   task automatic random_jobs(int count, style_t style, int max_slots, int max_iterations, bit wide, int pair_category,
@@ -840,8 +929,7 @@ module cgra_tile_tb;
       // Port 0 reads of the accumulate in entry 6 at k = 1, 2 and 3 land in entries 7, 2 and 1.
       init = '{32'h0101_0101, 32'd60, 32'd50, 32'd24, 32'd24, 32'd7, 32'd70, 32'd50};
       expect_registers(init, "bypass and accumulate latency");
-      start_job(1'(pass));
-      wait_done(4000);
+      launch(1'(pass), 4000);
       dump_registers();
 
       // both write ports on one entry
@@ -874,8 +962,7 @@ module cgra_tile_tb;
       expect_job();
       words = '{32'd1010, 32'd1000, 32'd77, 32'd87, 32'd77, 32'd77};
       expect_words(SOUTH, words, "ALU port wins");
-      start_job(1'(pass));
-      wait_done(4000);
+      launch(1'(pass), 4000);
       dump_registers();
 
       // one-slot accumulate loop from both halves of the column operand
@@ -894,8 +981,7 @@ module cgra_tile_tb;
       expect_job();
       words = '{32'd4, 32'd8, 32'd12, 32'd16};
       expect_words(WEST, words, "accumulate loop");
-      start_job(1'(pass));
-      wait_done(4000);
+      launch(1'(pass), 4000);
     end
 
     // entries above the register file, by configuration
@@ -968,8 +1054,7 @@ module cgra_tile_tb;
     init[1] = 32'd3;
     init[2] = 32'd0;
     expect_registers(init, "instructions above the register file");
-    start_job(1);
-    wait_done(4000);
+    launch(1, 4000);
     dump_registers();
 
     // random hazards on four entries
@@ -1149,8 +1234,7 @@ module cgra_tile_tb;
         end
       end
       expect_job();
-      start_job(1'($urandom_range(1)));
-      wait_done(20000);
+      launch(1'($urandom_range(1)), 20000);
       for (int d = 0; d < 4; d++) begin
         assert (link_in_count[d] - in_before[d] == 300 && link_out_count[opposite(d)] - out_before[opposite(d)] == 300)
         else fail($sformatf("%s: %0d words in, %0d words out of %s", direction_name[d], link_in_count[d] - in_before[d],
@@ -1224,10 +1308,7 @@ module cgra_tile_tb;
       start_level = 0;
       reset_left = min_reset_cycles;
       wait (rst_n === 1'b0);
-      tile_row = 2'(row);
-      tile_col = 2'($urandom);
-      model.row = row;
-      model.column = int'(tile_col);
+      set_straps(row, $urandom_range(3));
       wait (rst_n === 1'b1);
       set_rates(30, 100);
       passed_before = col_out_count;
@@ -1275,8 +1356,7 @@ module cgra_tile_tb;
       stage_arm();
       for (int m = 0; m < 3; m++) stage_col(KIND_DENSE, masks[m] & (4'hF << row), {$urandom, $urandom});
       expect_job();
-      start_job(1'($urandom_range(1)));
-      wait_done(4000);
+      launch(1'($urandom_range(1)), 4000);
       dump_registers();
       $display("row %0d: %0d beats passed north", row, col_out_count - passed_before);
     end
@@ -1326,8 +1406,7 @@ module cgra_tile_tb;
     expect_job();
     bitmap_b_cycles = {};
     out_word_cycles[NORTH] = {};
-    start_job(1);
-    wait_done(20000);
+    launch(1, 20000);
     if (bitmap_b_cycles.size() != budgets.size()) fail($sformatf("%0d bitmap pairs accepted of %0d", bitmap_b_cycles.size(), budgets.size()));
 
     // Segment ratios leave out each segment's first four pairs, which the pair queue takes early.
@@ -1397,8 +1476,7 @@ module cgra_tile_tb;
         stage_pair(a_map, b_map, 1'(wide), own_rows());
       end
       expect_job();
-      start_job(1);
-      wait_done(4000);
+      launch(1, 4000);
       run_program(schedule, 6, 1'(wide), PAIR_HALF);
     end
 
@@ -1440,7 +1518,7 @@ module cgra_tile_tb;
       out_rate[NORTH] = 100;
       stage_program(schedule, pairs, 1'(wide));
       stage_arm();
-      release_col(staged_col.size());
+      release_col(stage.beats.size());
       start_level = 1;
       for (int k = 0; k < pairs; k++) begin
         make_maps(PAIR_FEW, a_map, b_map);
@@ -1568,8 +1646,7 @@ module cgra_tile_tb;
       stage_write(ADDR_ITER, 32'd0);
       stage_arm();
       expect_job();
-      start_job(1'($urandom_range(1)));
-      wait_done(2000);
+      launch(1'($urandom_range(1)), 2000);
       check_error(0, $sformatf("start after error case %0d", k));
     end
     dump_registers();
@@ -1639,8 +1716,7 @@ module cgra_tile_tb;
     stage_arm();
     for (int k = 0; k < 5; k++) stage_link(WEST, $urandom);
     expect_job();
-    start_job(1'($urandom_range(1)));
-    wait_done(4000);
+    launch(1'($urandom_range(1)), 4000);
 
     // a pair received before a stop is cleared with the sparse state
     make_maps(PAIR_HALF, a_map, b_map);
@@ -1663,8 +1739,7 @@ module cgra_tile_tb;
     stage_write(ADDR_ITER, 32'd0);
     stage_arm();
     expect_job();
-    start_job(0);
-    wait_done(200);
+    launch(0, 200);
     check_error(0, "empty job");
     dump_registers();
   endtask
@@ -1799,8 +1874,7 @@ module cgra_tile_tb;
       expect_job();
       words = {};
       for (int d = 0; d < 4; d++) expect_words(d, words, "cleared context store");
-      start_job(1'($urandom_range(1)));
-      wait_done(2000);
+      launch(1'($urandom_range(1)), 2000);
       dump_registers();
       random_jobs(2, style, 6, 8, 0, PAIR_ANY, 30, 100);
     end
@@ -1834,6 +1908,8 @@ module cgra_tile_tb;
     for (int d = 0; d < 4; d++) in_valid[d] = 1'b0;
     set_rates(100, 100);
     model = new(int'(tile_row), int'(tile_col));
+    stage = new(model);
+    set_straps(int'(tile_row), int'(tile_col));
     $display("test %s seed %0d row %0d column %0d period %0.3f ns reset %0d cycles", test_name, seed, tile_row, tile_col,
              period_ns, min_reset_cycles);
 

@@ -11,7 +11,7 @@ over one 128-bit port, and exchanges start, done and error with the SoC on a 200
 ![Placed top: 16 tiles and the south strip](runs/cgra_top_place.png)
 
 The design is **not signed off**. Both levels are placed at the 1.111 ns clock; the tile has been taken to
-GDS on an earlier RTL; the top stops at its clock tree. What is open is listed below and in
+GDS; the top stops at its clock tree. What is open is listed below and in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -20,8 +20,8 @@ GDS on an earlier RTL; the top stops at its clock tree. What is open is listed b
 |---|---|---|---|---|
 | Tile setup at SS, placed (5% OCV, 35 ps uncertainty, scan swapped) | WNS no worse than -56 ps | -4.4 ps, TNS -10.8 ps | 47f0ea7, r03 | met |
 | Top setup at SS, placed, tile as a macro from its placed views | WNS no worse than -56 ps | +37.2 ps, TNS 0 | 47f0ea7, r03 | met |
-| Tile setup and hold, routed | 0 ps at SS; hold at SS and FF | setup -109.7 ps, hold +29.1 ps (SS), +10.5 ps (FF) | 6576546, r04 | open (RTL since fixed, not rerouted) |
-| Tile routing | no violation, no overflow | 0 violations, 0 overflow | 6576546, r04 | met on that RTL |
+| Tile setup and hold, routed (flow's extraction) | 0 ps at SS; hold at SS and FF | setup +5.0 ps, hold +35.4 ps (SS), +12.1 ps (FF) | 47f0ea7, r06 | met in the flow; sign-off timing see below |
+| Tile routing | no violation, no overflow | 0 violations, 0 overflow, GDS written | 47f0ea7, r06 | met |
 | Top clock tree, route, GDS | routed and signed off | tree unbalanced, hold repair runs out of buffers | 6576546, r05 | open |
 | Dense rate | at least 64 MACs a cycle | 64.00 | 566fc47, sign-off bench, top `test=workload` | met |
 | Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9758 | 566fc47, sign-off bench, tile `test=sparse_rate` | met |
@@ -29,7 +29,7 @@ GDS on an earlier RTL; the top stops at its clock tree. What is open is listed b
 | Tile testbench | every run passes | 12 of 12 | 566fc47, sign-off bench | met |
 | Top testbench | every run passes | 12 of 12 | 566fc47, sign-off bench | met |
 | Mutants, tile | 26 of 30 and 14 of 20 caught | passed, 2 survivors | d4be191, CI dry run | met |
-| Mutants, top | 26 of 30 and 14 of 20 caught | one reference run fails on the Yosys reading | 47f0ea7 | open |
+| Mutants, top | 26 of 30 and 14 of 20 caught | 15 of 30 over all modules (control logic passed) | 3fb7525 working tree, sign-off mutants run | open, in `signoff/pending` |
 | Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 34,495 at `RF_ENTRIES` 8 (37,443 at 16) | ff0b484, r01 | `RF_ENTRIES` = 8 |
 | Top cells of its own (plan 14,000) | estimate | 16,365 | 47f0ea7, r03 | 17% over |
 | Tile starting utilization | 52% of the scan-swapped netlist | 51.9% (die 94.176 x 93.960 um) | 47f0ea7, r03 | met |
