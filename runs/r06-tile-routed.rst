@@ -42,4 +42,13 @@ extraction. A bare ``drt::check_drc`` after fill reports 163 markers (190 in r04
 real faults and the window-edge markers that sign-off's routing check leaves out. The picture
 ``cgra_tile_final.png`` is rendered from this database.
 
+Sign-off's timing group on this database (``signoff run signoff/cgra_tile.toml --only timing``, extracted
+afresh, every mode at SS and FF) passed all eight checks:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 109 s
+   PASS  clocks       15 of 15 items passed, 205 s
+   figures: period_ns=1.111 setup_slack_ns=0.005826 hold_slack_ns=0.012135 timed_endpoints=24294
+
 Not run on it: sign-off's DRC, LVS, IR drop, power and gate-level checks, and the top on this tile's views.

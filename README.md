@@ -20,7 +20,8 @@ GDS; the top stops at its clock tree. What is open is listed below and in
 |---|---|---|---|---|
 | Tile setup at SS, placed (5% OCV, 35 ps uncertainty, scan swapped) | WNS no worse than -56 ps | -4.4 ps, TNS -10.8 ps | 47f0ea7, r03 | met |
 | Top setup at SS, placed, tile as a macro from its placed views | WNS no worse than -56 ps | +37.2 ps, TNS 0 | 47f0ea7, r03 | met |
-| Tile setup and hold, routed (flow's extraction) | 0 ps at SS; hold at SS and FF | setup +5.0 ps, hold +35.4 ps (SS), +12.1 ps (FF) | 47f0ea7, r06 | met in the flow; sign-off timing see below |
+| Tile setup and hold, routed (flow's extraction) | 0 ps at SS; hold at SS and FF | setup +5.0 ps, hold +35.4 ps (SS), +12.1 ps (FF) | 47f0ea7, r06 | met |
+| Tile sign-off timing group (`--only timing`: slack, clocks, electrical, sdc, constrained, exceptions, corners, parasitics) | PASS in every mode at SS and FF | PASS, setup +5.8 ps, hold +12.1 ps | 47f0ea7, r06 | met |
 | Tile routing | no violation, no overflow | 0 violations, 0 overflow, GDS written | 47f0ea7, r06 | met |
 | Top clock tree, route, GDS | routed and signed off | tree unbalanced, hold repair runs out of buffers | 6576546, r05 | open |
 | Dense rate | at least 64 MACs a cycle | 64.00 | 566fc47, sign-off bench, top `test=workload` | met |
