@@ -443,8 +443,9 @@ Each slot holds a 64-bit instruction. Every field acts in the same issue.
 
 An issue reads an input when its ``in_src`` word is used (``mac_op`` dense, or ``alu_bsel`` 2), when an output
 passes it, or when its ``take`` bit is set. The issue waits until every input that it reads is valid, and until
-every output that it writes has room. While an issue waits, the whole datapath stalls and no state in it
-changes. An input whose ``take`` bit is clear is left in place for a later issue. A link input in wide value
+every output that it writes has room. While an issue waits for an input, no later issue enters stage R and
+the older issues complete behind it. An output without room stops the whole datapath through its clock gate.
+In both cases the result latencies below, counted in issues, stay as they are. An input whose ``take`` bit is clear is left in place for a later issue. A link input in wide value
 mode must not be read by instructions.
 
 Dense MAC: lane ``i`` (0 to 3) multiplies byte ``i`` of the read port 2 word by byte ``i`` of the input word.

@@ -76,9 +76,11 @@ and 1 serve the ALU, read port 2 the MAC weights or a link output, and read port
 Activations reach the lanes from a link input or the column operand register, never through a register-file
 port.
 
-One stall signal freezes the whole datapath through its clock gate. An issue waits in stage R for the inputs
-that it reads, and in stage A for room at the outputs that it writes. Because the whole pipeline stops
-together, the result latencies counted in issues never change with stalls. Tiles therefore step in lockstep
+An issue waits in stage R for the inputs that it reads, while the older issues drain, and an output without
+room stops the whole datapath through its clock gate. Register operands are sampled in an issue's first
+cycle in stage R, with the previous result bypassed there, and an accumulate that finishes while the next
+issue still waits is written one issue later, so the result latencies counted in issues never change with
+stalls. Tiles therefore step in lockstep
 while data flows, and fall out of step without loss when one waits.
 
 The accumulate loop (read port 3, adder, write port 1, entry flops) and the ALU bypass each close in one cycle.
