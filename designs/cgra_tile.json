@@ -1,6 +1,7 @@
 {
   "top": "cgra_tile",
   "files": [
+    "rtl/tile/tile_sparse_pkg.sv",
     "rtl/common/cgra_clock_gate.sv",
     "rtl/common/cgra_sync.sv",
     "rtl/tile/cgra_tile.sv",

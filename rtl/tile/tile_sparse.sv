@@ -1,5 +1,7 @@
 // Bitmap pair queue, block popcounts, prefix offsets and stream match masks.
-module tile_sparse (
+module tile_sparse
+  import tile_sparse_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         bitmap_valid,
@@ -115,22 +117,6 @@ module tile_sparse (
       local_bytes[b] = 6'(octet_bytes[2*b]) + 6'(octet_bytes[2*b+1]);
     end
   end
-
-  function automatic logic [4:0] count16(input logic [15:0] bits);
-    logic [1:0] two [0:7];
-    logic [2:0] four [0:3];
-    logic [3:0] eight [0:1];
-    for (int i = 0; i < 8; i++) begin
-      two[i] = 2'(bits[2*i]) + 2'(bits[2*i+1]);
-    end
-    for (int i = 0; i < 4; i++) begin
-      four[i] = 3'(two[2*i]) + 3'(two[2*i+1]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      eight[i] = 4'(four[2*i]) + 4'(four[2*i+1]);
-    end
-    return 5'(eight[0]) + 5'(eight[1]);
-  endfunction
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin

@@ -30,7 +30,7 @@ GDS; the top stops at its clock tree. What is open is listed below and in
 | Tile testbench | every run passes | 12 of 12 | 566fc47, sign-off bench | met |
 | Top testbench | every run passes | 12 of 12 | 566fc47, sign-off bench | met |
 | Mutants, tile | 26 of 30 and 14 of 20 caught | passed, 2 survivors | d4be191, CI dry run | met |
-| Mutants, top | 26 of 30 and 14 of 20 caught | 15 of 30 over all modules (control logic passed) | 3fb7525 working tree, sign-off mutants run | open, in `signoff/pending` |
+| Mutants, top | 26 of 30 and 14 of 20 caught | 16 of 30 over all modules (control logic passed) | sign-off mutants run on the commit after 1ee471d that adds tile_sparse_pkg | open, in `signoff/pending` |
 | Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 34,495 at `RF_ENTRIES` 8 (37,443 at 16) | ff0b484, r01 | `RF_ENTRIES` = 8 |
 | Top cells of its own (plan 14,000) | estimate | 16,365 | 47f0ea7, r03 | 17% over |
 | Tile starting utilization | 52% of the scan-swapped netlist | 51.9% (die 94.176 x 93.960 um) | 47f0ea7, r03 | met |
