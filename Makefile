@@ -20,7 +20,7 @@ COMMON := flow/platform.tcl flow/cell_count.tcl flow/common.tcl
 SDC := constraints/$(LEVEL).sdc
 
 .PHONY: all tile top synth floorplan pdn place cts route final gds abstract views check-floorplan check-floorplan-fault regfile-report ci-flow early clean
-.PHONY: ci xcheck signoff pictures picture-files scan-shift scan-shift-fault flat-timing flat-timing-fault check-targets check-targets-fault own-checks
+.PHONY: ci xcheck signoff power-sources pictures picture-files scan-shift scan-shift-fault flat-timing flat-timing-fault check-targets check-targets-fault own-checks
 
 all: top
 
@@ -60,7 +60,7 @@ STAGE_SCRIPTS := flow/scan.tcl flow/report_regfile.tcl $(COMMON) $(SDC) $(BLOCK_
 
 cts: place
 	$(STAGE) $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/5_cts.log \
-	    "flow/cts.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/4_place.odb" \
+	    "flow/cts.tcl flow/cts_cgra_top.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/4_place.odb" \
 	    "" \
 	    $(OPENROAD) flow/cts.tcl
 
@@ -218,6 +218,11 @@ signoff: top
 	signoff run signoff/cgra_top.toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# BUMPS
+# signoff/cgra_top_power.toml is generated from the top's grid and committed; rerun after a grid change.
+power-sources:
+	env BUILD_DIR=build/cgra_top $(OPENROAD) flow/power_sources.tcl
 
 # PICTURES
 PICTURE_LEFS = $(KIT_LEFS) $(if $(filter cgra_top,$(LEVEL)),build/cgra_tile/cgra_tile.lef)

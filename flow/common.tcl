@@ -165,6 +165,16 @@ set repair_ceiling [expr {$level eq "cgra_tile" ? 70 : 95}]
 # that a tile's registers lose in flat timing against the tile alone.
 set hold_margin 15
 
+# HOLD CELLS
+# The top's scratchpad inputs arrive on the port budget at the mean register latency, about 80 ps
+# before the strip's late registers at SS once the derates are counted, so several hundred paths
+# need a long hold delay. The kit's delay cells, which the *xp* pattern bars, serve there.
+proc allow_hold_cells {} {
+    if {$::level eq "cgra_top"} {
+        unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    }
+}
+
 # REPORTS
 proc report_timing_summary {path {corners SS}} {
     with_output_to_variable text {

@@ -8,11 +8,15 @@ set_placement_rc
 # CLOCK TREE
 # LVT buffers only, with the tree's wires estimated on M5. Levels are balanced across the clock
 # gates, so the gated datapath and the register file's entry gates sit on branches as deep as
-# the free clock's. At the top the tiles' clock pins are sinks with the insertion delay of the
-# tile's SS view, so the tree meets their registers, not their pins.
+# the free clock's. The top's tree is built by its own script, since the stock builder balanced
+# the tiles' registers against the strip's poorly (run r05).
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets
+if {$level eq "cgra_top"} {
+    source flow/cts_cgra_top.tcl
+} else {
+    clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+        -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -34,6 +38,7 @@ report_clock_latency -scenes SS -include_internal_latency -digits 1
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use_cells
 set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+allow_hold_cells
 repair_timing -setup -repair_tns 100 -max_utilization $repair_ceiling
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_ceiling
 detailed_placement

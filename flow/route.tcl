@@ -33,6 +33,7 @@ report_corners $build_dir/6_route_global_timing.rpt
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use_cells
 set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+allow_hold_cells
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization $repair_ceiling

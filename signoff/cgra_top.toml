@@ -1,4 +1,4 @@
-include = "signoff/cgra_top.limits.toml"
+include = ["signoff/cgra_top.limits.toml", "signoff/cgra_top_power.toml"]
 design = "design.json"
 patience = 4
 

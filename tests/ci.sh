@@ -49,9 +49,9 @@ step_fails() {
 
 # FUNCTION
 step tile-function "^SIGNOFF (PASS|OPEN|PARTIAL)" \
-  signoff run signoff/cgra_tile.toml --only lock,design,bench,mutants --out $out/signoff_tile_function
+  signoff run signoff/cgra_tile.toml --only lock,design,bench,mutants,coverage --out $out/signoff_tile_function
 step top-function "^SIGNOFF (PASS|OPEN|PARTIAL)" \
-  signoff run signoff/cgra_top.toml --only lock,design,bench,mutants --out $out/signoff_top_function
+  signoff run signoff/cgra_top.toml --only lock,design,bench,mutants,coverage --out $out/signoff_top_function
 
 # FOUR-STATE RESET CHECK
 step xcheck "^XCHECK PASS" make xcheck
