@@ -1846,6 +1846,62 @@ module cgra_tile_tb;
       dump_registers();
     end
 
+    // pairs held in the gather unit across a reset
+    // The first job after the reset ends on a pair whose unmatched tail is held back. The tile must wait for
+    // that tail, because pairs filled in before the reset no longer exist, and must flag no error when it comes.
+    for (int held = 0; held < 2; held++) begin
+      set_rates(40, 100);
+      col_rate = 100;
+      if (held == 0) begin
+        stage_write(ADDR_MODE, 32'd0);
+        for (int k = 0; k < 2; k++) begin
+          make_maps(PAIR_FEW, a_map, b_map);
+          stage_pair(a_map, b_map, 0, own_rows());
+        end
+        release_all();
+        wait_idle(20);
+      end else begin
+        schedule = {};
+        instr = '0;
+        instr.mac_op = MAC_SPARSE;
+        instr.mac_acc = 2;
+        schedule.push_back(set_output(instr, NORTH, OUT_ACC));
+        out_rate[NORTH] = 0;
+        stage.job(schedule, 8, 0, PAIR_FEW);
+        expect_job();
+        start_job(1);
+        repeat (120) @(posedge clk);
+        if (!stat_busy) fail("sparse job with a blocked output not busy before the reset");
+      end
+      do_reset(min_reset_cycles);
+
+      set_rates(40, 100);
+      col_rate = 100;
+      for (int d = 0; d < 4; d++) link_rate[d] = 100;
+      schedule = {};
+      instr = '0;
+      instr.mac_op = MAC_SPARSE;
+      instr.mac_clear = 1'b1;
+      instr.mac_acc = 5;
+      schedule.push_back(set_output(instr, EAST, OUT_ACC));
+      stage_program(schedule, 1, 1'(held));
+      stage_arm();
+      a_map = '1;
+      b_map = 64'($urandom_range(15));
+      stage_pair(a_map, b_map, 1'(held), own_rows());
+      expect_job();
+
+      // Matches all lie in the first chunk. Column mode holds back the beats after it, wide mode the rounds.
+      release_col(stage.beats.size() - (held == 0 ? value_beats(0, stream_length(a_map, b_map)) - 2 : 0));
+      start_level = 1;
+      repeat (40) @(posedge clk);
+      if (!stat_busy) fail("job ended before the unmatched tail of its pair came in");
+      release_all();
+      wait_done(2000);
+      check_error(0, "unmatched pair tail after a reset");
+      dump_registers();
+    end
+
     style = default_style();
     random_jobs(4, style, 4, 10, 0, PAIR_ANY, 30, 100);
   endtask
