@@ -19,7 +19,7 @@ STAGE := tclsh flow/run_stage.tcl
 COMMON := flow/platform.tcl flow/cell_count.tcl flow/common.tcl
 SDC := constraints/$(LEVEL).sdc
 
-.PHONY: all tile top synth floorplan pdn place cts route final gds abstract views check-floorplan check-floorplan-fault regfile-report ci-flow early clean
+.PHONY: all tile top synth floorplan pdn place cts route eco final gds abstract views check-floorplan check-floorplan-fault regfile-report ci-flow early clean
 .PHONY: ci xcheck signoff power-sources pictures picture-files scan-shift scan-shift-fault flat-timing flat-timing-fault check-targets check-targets-fault own-checks
 
 all: top
@@ -60,7 +60,7 @@ STAGE_SCRIPTS := flow/scan.tcl flow/report_regfile.tcl $(COMMON) $(SDC) $(BLOCK_
 
 cts: place
 	$(STAGE) $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/5_cts.log \
-	    "flow/cts.tcl flow/cts_cgra_top.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/4_place.odb" \
+	    "flow/cts.tcl flow/cts_cgra_top.tcl flow/clock_top.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/4_place.odb" \
 	    "" \
 	    $(OPENROAD) flow/cts.tcl
 
@@ -70,9 +70,15 @@ route: cts
 	    "" \
 	    $(OPENROAD) flow/route.tcl
 
-final: route
+eco: route
+	$(STAGE) $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco.log \
+	    "flow/eco.tcl flow/clock_top.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef" \
+	    "" \
+	    $(OPENROAD) flow/eco.tcl
+
+final: eco
 	$(STAGE) $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.log \
-	    "flow/final.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_route.odb" \
+	    "flow/final.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_eco.odb" \
 	    "" \
 	    $(OPENROAD) flow/final.tcl
 

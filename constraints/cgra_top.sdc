@@ -96,7 +96,12 @@ set_false_path -hold -from [get_ports {rst_n ev_rst_n}]
 # CLOCK CROSSINGS
 # clk and ev_clk are asynchronous and every crossing enters a cgra_sync handshake. Each
 # direction is bounded to one core period so that the handshake's latency holds, and has no hold check.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ev_clk]
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks ev_clk] -to [get_clocks clk]
+# In shift mode the tester drives both pins from one scan clock, so setup across them is timed as
+# synchronous, which covers chain 0's step into the event-clock flops and on to scan_out[0]. Hold on
+# that step is left to its lockup latch, which holds the data for half a period.
+if {$mode ne "shift"} {
+    set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ev_clk]
+    set_max_delay -ignore_clock_latency 1111 -from [get_clocks ev_clk] -to [get_clocks clk]
+}
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ev_clk]
 set_false_path -hold -from [get_clocks ev_clk] -to [get_clocks clk]

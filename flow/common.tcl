@@ -97,6 +97,19 @@ proc set_placement_rc {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# ROUTING LAYERS
+# M1 serves only pin access. The tile routes to M6; the top adds M7, and its M8 and M9 carry power alone.
+# M2 loses most of its tracks to the cells' pins and M3 to the vias down to them, so both are
+# held further below capacity than the layers above. The M5 and M6 straps take their own share.
+proc set_routing_resources {} {
+    set top_layer [expr {$::level eq "cgra_tile" ? "M6" : "M7"}]
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    foreach {layer adjustment} {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2} {
+        if {$layer eq "M7" && $top_layer eq "M6"} continue
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
 # SUPPLIES
 # Every supply pin of every instance is on a net of its kind, and each net passes check_power_grid.
 # Until the cells are legal the grid is checked alone, since only rows put cells on the rails.

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/scan.tcl
 source flow/report_regfile.tcl
-open_stage 6_route {SS FF}
+open_stage 6_eco {SS FF}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -16,7 +16,9 @@ set core_x [expr {3 * $pitch_x + $tile_x}]
 set core_y [expr {$strip_y + 3 * $pitch_y + $tile_y}]
 set die_area [list 0 0 [expr {$core_x + 2 * $margin_x}] [expr {$core_y + 2 * $margin_y}]]
 set core_area [list $margin_x $margin_y [expr {$core_x + $margin_x}] [expr {$core_y + $margin_y}]]
-set row_halo 0
+# Rows stop one row short of each tile, so that no follow-pin rail of the top lies on a tile's edge,
+# inside its obstruction.
+set row_halo 0.27
 puts [format "tile grid: tile %.3f x %.3f um, pitch %.3f x %.3f um, channels %.3f x %.3f um, strip %.2f um" \
     $tile_x $tile_y $pitch_x $pitch_y [expr {$pitch_x - $tile_x}] [expr {$pitch_y - $tile_y}] $strip_y]
 

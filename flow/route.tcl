@@ -7,18 +7,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_placement_rc
 
-# ROUTING LAYERS
-# M1 serves only pin access. The tile routes to M6; the top adds M7, and its M8 and M9 carry power alone.
-set top_layer [expr {$level eq "cgra_tile" ? "M6" : "M7"}]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-
-# M2 loses most of its tracks to the cells' pins and M3 to the vias down to them, so both are
-# held further below capacity than the layers above. The M5 and M6 straps take their own share.
-set adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-foreach {layer adjustment} $adjustments {
-    if {$layer eq "M7" && $top_layer eq "M6"} continue
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_resources
 
 # GLOBAL ROUTE
 set congestion_report $build_dir/6_route_congestion.rpt

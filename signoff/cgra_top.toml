@@ -42,6 +42,14 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# SCAN PORTS OUTSIDE SHIFT
+# In func and capture the scan pins reach only scan inputs; each side has a fifth of the period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.2222]
+output_ns = [0.0, 0.2222]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,107 @@
+source flow/common.tcl
+source flow/scan.tcl
+source flow/report_regfile.tcl
+open_stage 6_route {SS FF}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_placement_rc
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/6_route.spef }
+
+# TIMING ECO
+# The routed database is repaired against its own extracted wires, which the estimates of the
+# earlier stages miss by up to 30 ps of hold at the top. Only new and resized cells move, and only
+# their nets are routed again.
+set block [ord::get_db_block]
+set setup_misses [sta::endpoint_violation_count max]
+set hold_misses [sta::endpoint_violation_count min]
+puts "eco: $setup_misses setup and $hold_misses hold endpoints short before repair"
+set drc_count 0
+set congestion_report $build_dir/6_route_congestion.rpt
+
+if {$level eq "cgra_top" || $setup_misses || $hold_misses} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    global_route -start_incremental
+
+    # CLOCK BALANCE
+    # The top's trunk and taps are balanced again on the extracted wires. Estimates before routing
+    # put the rows of tiles up to 110 ps apart (run r08).
+    set touched_nets {}
+    if {$level eq "cgra_top"} {
+        source flow/clock_top.tcl
+        set arrival_wires extracted
+        load_insertion
+        load_taps
+        report_arrivals "as routed"
+        balance [dict keys $taps]
+        report_arrivals "after the clock ECO, new nets unextracted"
+    }
+
+    unset_dont_use {*_ASAP7_75t_SL}
+    set_dont_use $dont_use_cells
+    set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+    allow_hold_cells
+    repair_design
+    repair_timing -setup -repair_tns 100 -max_utilization $repair_ceiling
+    repair_timing -hold -hold_margin 5 -max_utilization $repair_ceiling
+
+    # Unchanged cells are locked while the new and resized ones are legalised.
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    # Every net of a new, resized or moved cell, and every net whose pins the clock ECO changed,
+    # loses its wires and is routed again.
+    set nets {}
+    foreach name $touched_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set nets $name $net }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set moved [expr {![dict exists $before $name] || [lrange [dict get $before $name] 1 2] ne [$inst getLocation]}]
+        if {!$moved && $inst ni $changed} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+    set congestion_report $build_dir/6_eco_congestion.rpt
+    file delete -force $congestion_report
+    global_route -end_incremental -congestion_report_file $congestion_report
+    global_connect
+    check_supplies 1
+
+    set drc_report $build_dir/6_eco_drc.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    set drc_count [drt::detailed_route_num_drvs]
+    if {$drc_count} { error "$drc_count routing violations remain after the ECO, see $drc_report" }
+}
+
+save_stage 6_eco
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/6_eco.spef }
+report_stage 6_eco [congestion_markers $congestion_report] $drc_count
