@@ -56,11 +56,12 @@ place: pdn
 	    "PLACE_DENSITY=$(PLACE_DENSITY) SETUP_REPAIR=$(SETUP_REPAIR)" \
 	    $(OPENROAD) flow/place.tcl
 
+TOP_CLOCK := $(if $(filter cgra_top,$(LEVEL)),flow/cts_cgra_top.tcl flow/clock_top.tcl)
 STAGE_SCRIPTS := flow/scan.tcl flow/report_regfile.tcl $(COMMON) $(SDC) $(BLOCK_VIEWS)
 
 cts: place
 	$(STAGE) $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/5_cts.log \
-	    "flow/cts.tcl flow/cts_cgra_top.tcl flow/clock_top.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/4_place.odb" \
+	    "flow/cts.tcl $(TOP_CLOCK) $(STAGE_SCRIPTS) $(BUILD_DIR)/4_place.odb" \
 	    "" \
 	    $(OPENROAD) flow/cts.tcl
 
@@ -72,7 +73,7 @@ route: cts
 
 eco: route
 	$(STAGE) $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco.log \
-	    "flow/eco.tcl flow/clock_top.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef" \
+	    "flow/eco.tcl $(TOP_CLOCK) $(STAGE_SCRIPTS) $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef" \
 	    "" \
 	    $(OPENROAD) flow/eco.tcl
 

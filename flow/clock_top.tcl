@@ -40,7 +40,8 @@ proc clock_buffer {name master x y input} {
 proc output_net {inst} { return [[$inst findITerm Y] getNet] }
 
 # DELAY CHAINS
-# A chain grows or shrinks at its tap end, so that the buffers that stay keep their names and places.
+# A chain grows or shrinks at its tap end, so that the buffers that stay keep their names and places,
+# and a new buffer never takes the name of one removed.
 # The nets whose pins change are kept in touched_nets for the ECO.
 set delay_serial 0
 set touched_nets {}
@@ -64,6 +65,7 @@ proc set_delays {group count} {
         $tap_input disconnect
         while {[$::block findInst clk_delay_${group}_$::delay_serial] ne "NULL"} { incr ::delay_serial }
         set inst [clock_buffer clk_delay_${group}_$::delay_serial $::delay_buffer [dict get $tap x] [dict get $tap y] $input]
+        incr ::delay_serial
         $tap_input connect [output_net $inst]
         lappend ::touched_nets [$input getName] [[output_net $inst] getName]
         lappend delays $inst

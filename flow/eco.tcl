@@ -48,12 +48,12 @@ if {$level eq "cgra_top" || $setup_misses || $hold_misses} {
     repair_timing -setup -repair_tns 100 -max_utilization $repair_ceiling
     repair_timing -hold -hold_margin 5 -max_utilization $repair_ceiling
 
-    # Unchanged cells are locked while the new and resized ones are legalised.
+    # Unchanged cells are locked while the new, resized and moved ones are legalised.
     set changed {}
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
             lappend changed $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED

@@ -53,6 +53,43 @@ foreach delay {max min} {
     report_checks -path_delay $delay -group_path_count 5 -digits 1 > $out/worst_$delay.rpt
 }
 
+# REGISTER FILE OF EACH TILE COPY
+# The tile's netlist keeps the register file's cells under names that begin u_regfile/. Read paths
+# start at its entry flops, write paths end at them or at its clock gates' enables.
+set regfile_cells {}
+foreach cell [get_cells -hierarchical *] {
+    set full [get_full_name $cell]
+    set split [string first /u_regfile/ $full]
+    if {$split > 0} { dict lappend regfile_cells [string range $full 0 [expr {$split - 1}]] $cell }
+}
+foreach tile $tiles {
+    set name [get_full_name $tile]
+    if {![regexp {g_row\\?\[(\d+)\\?\]\.g_column\\?\[(\d+)\\?\]} $name -> row column]} { error "no grid place in $name" }
+    if {![dict exists $regfile_cells $name]} { error "no register-file cells in $name" }
+    set area 0.0
+    set outputs {}
+    set targets {}
+    foreach cell [dict get $regfile_cells $name] {
+        set local [string range [get_full_name $cell] [string length $name/] end]
+        set area [expr {$area + [get_property [get_lib_cells -of_objects $cell] area]}]
+        if {[string match u_regfile/entry* $local]} {
+            lappend outputs [sta::find_pin [get_full_name $cell]/QN]
+            lappend targets [sta::find_pin [get_full_name $cell]/D]
+        } elseif {[string match ICG* [get_property $cell ref_name]]} {
+            lappend targets [sta::find_pin [get_full_name $cell]/ENA]
+        }
+    }
+    if {![llength $outputs] || "NULL" in $outputs || "NULL" in $targets} { error "register-file cells of $name not found whole" }
+
+    # A pin's slack_max is the worst setup slack of the paths through it.
+    set read [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+    set write [tcl::mathfunc::min {*}[lmap pin $targets { get_property $pin slack_max }]]
+    figure regfile_${row}_${column}_entries [llength $outputs]
+    figure regfile_${row}_${column}_area_um2 [format %.2f $area]
+    figure regfile_${row}_${column}_read_ps [format %.1f $read]
+    figure regfile_${row}_${column}_write_ps [format %.1f $write]
+}
+
 # CLOCK ARRIVAL AT EVERY REGISTER
 # Registers inside the tiles count with the top's own, so the spread is the skew that the design
 # sees. Rising edges only, since every register and clock gate takes the rising edge.

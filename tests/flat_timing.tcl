@@ -37,6 +37,38 @@ foreach mode {func shift capture} {
         }
     }
 }
+# REGISTER FILE OF EACH TILE COPY, FUNCTIONAL MODE AT SS
+set path $flat_dir/func_SS/figures.txt
+if {[file exists $path]} {
+    set channel [open $path]
+    set figures [dict create {*}[read $channel]]
+    close $channel
+    puts [format "%-10s %8s %12s %16s %17s" "tile copy" entries "area (um2)" "read slack (ps)" "write slack (ps)"]
+    for {set row 0} {$row < 4} {incr row} {
+        for {set column 0} {$column < 4} {incr column} {
+            set values {}
+            foreach name {entries area_um2 read_ps write_ps} {
+                set key regfile_${row}_${column}_$name
+                if {![dict exists $figures $key]} {
+                    puts "FAIL func SS gives no $key"
+                    incr faults
+                    lappend values -
+                } else {
+                    lappend values [dict get $figures $key]
+                }
+            }
+            puts [format "%-10s %8s %12s %16s %17s" "($row,$column)" {*}$values]
+            lassign $values - - read write
+            foreach {kind slack} [list read $read write $write] {
+                if {[string is double -strict $slack] && $slack < 0} {
+                    puts "FAIL register file of tile ($row,$column) misses $kind setup by $slack ps"
+                    incr faults
+                }
+            }
+        }
+    }
+}
+
 if {$faults} {
     puts "FLAT TIMING FAIL: $faults faults"
     exit 1
