@@ -92,8 +92,18 @@ if {$level eq "cgra_top" || $setup_misses || $hold_misses} {
     global_connect
     check_supplies 1
 
+    # The router can stop on a pin without an access point (DRT-1231), on a net that the ECO left
+    # alone. Every signal wire is then removed and routed again on the same guides.
     set drc_report $build_dir/6_eco_drc.rpt
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+        puts "eco: detailed routing stopped ($message); every signal net is routed again"
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    }
     set drc_count [drt::detailed_route_num_drvs]
     if {$drc_count} { error "$drc_count routing violations remain after the ECO, see $drc_report" }
 }
