@@ -38,9 +38,10 @@ report_clock_latency -scenes SS -include_internal_latency -digits 1
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use_cells
 set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
-allow_hold_cells
 repair_timing -setup -repair_tns 100 -max_utilization $repair_ceiling
+allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_ceiling
+set_dont_use $dont_use_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -43,10 +43,11 @@ if {$level eq "cgra_top" || $setup_misses || $hold_misses} {
     unset_dont_use {*_ASAP7_75t_SL}
     set_dont_use $dont_use_cells
     set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
-    allow_hold_cells
     repair_design
     repair_timing -setup -repair_tns 100 -max_utilization $repair_ceiling
+    allow_hold_cells
     repair_timing -hold -hold_margin 5 -max_utilization $repair_ceiling
+    set_dont_use $dont_use_cells
 
     # Unchanged cells are locked while the new, resized and moved ones are legalised.
     set changed {}

@@ -22,11 +22,12 @@ report_corners $build_dir/6_route_global_timing.rpt
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use_cells
 set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
-allow_hold_cells
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization $repair_ceiling
+allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_ceiling
+set_dont_use $dont_use_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 set overflow [congestion_markers $congestion_report]
