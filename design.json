@@ -65,7 +65,7 @@
       "+test=columns +seed=1",
       "+test=rowmask",
       "+test=chain",
-      "+test=stale",
+      "+test=mesh +seed=1",
       "+test=reset_traffic",
       "+test=reset_random +seed=1 +order=together +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_random +seed=2 +order=alone +verilator+rand+reset+2 +verilator+seed+2",

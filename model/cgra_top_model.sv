@@ -51,8 +51,6 @@ package cgra_top_model;
   localparam int STREAM_DEPTH = 4096;
   localparam int DESC_DEPTH = 64;
   localparam int READ_DEPTH = STREAM_DEPTH + DESC_DEPTH + 1;
-  localparam int TILE_DEPTH = 2048;
-  localparam int PAIR_DEPTH = 256;
   localparam int WORD_DEPTH = 4096;
   localparam int LINE_DEPTH = 1024;
 
@@ -142,21 +140,6 @@ package cgra_top_model;
   // Loops over bitmap positions use a variable bound, so the simulator does not unroll them.
   int positions;
 
-  function automatic logic [31:0] dot4(input logic [31:0] weights, input logic [31:0] inputs);
-    logic signed [7:0] a;
-    logic signed [7:0] b;
-    logic signed [31:0] product;
-    logic [31:0] sum;
-    sum = 32'd0;
-    for (int i = 0; i < 4; i++) begin
-      a = weights[8*i +: 8];
-      b = inputs[8*i +: 8];
-      product = a * b;
-      sum = sum + product;
-    end
-    return sum;
-  endfunction
-
   // SCRATCHPAD IMAGE
   logic [63:0] memory [0:65535];
   int memory_owner [0:65535];
@@ -171,27 +154,11 @@ package cgra_top_model;
   logic [15:0] reg_desc_addr;
 
   // TILE STATE
-  // Tile index is 4 * row + column.
-  logic [31:0] tile_rf [0:15][0:15];
-  logic [63:0] tile_ctx [0:15][0:15];
-  int tile_ii [0:15];
-  int tile_iter [0:15];
-  int tile_mode [0:15];
-  bit tile_armed [0:15];
-
-  // DELIVERED OPERANDS
-  logic [63:0] tile_dense [0:15][0:TILE_DEPTH-1];
-  int tile_dense_count [0:15];
-  logic [63:0] tile_bitmap_a [0:15][0:PAIR_DEPTH-1];
-  logic [63:0] tile_bitmap_b [0:15][0:PAIR_DEPTH-1];
-  int tile_pairs [0:15];
-  bit tile_pending_a [0:15];
-  logic [63:0] tile_value [0:15][0:TILE_DEPTH-1];
-  int tile_value_count [0:15];
-  int tile_value_head [0:15];
-  logic [31:0] tile_output [0:15][0:WORD_DEPTH-1];
-  int tile_output_count [0:15];
+  // Tile index is 4 * row + column. Each tile keeps its registers, context and link buffers from job to job.
+  cgra_tile_model::tile_ref tiles [0:15];
   bit tile_ran [0:15];
+  int tile_pairs [0:15];                // complete bitmap pairs delivered in this job
+  int tile_errors [0:15];
 
   // JOB UNDER CONSTRUCTION
   logic [63:0] desc_payload [0:DESC_DEPTH-1];
@@ -229,14 +196,10 @@ package cgra_top_model;
     end
     reg_desc_addr = 16'd0;
     for (int t = 0; t < 16; t++) begin
-      for (int e = 0; e < 16; e++) begin
-        tile_rf[t][e] = 32'd0;
-        tile_ctx[t][e] = 64'd0;
-      end
-      tile_ii[t] = 0;
-      tile_iter[t] = 0;
-      tile_mode[t] = 0;
-      tile_armed[t] = 1'b0;
+      if (tiles[t] == null)
+        tiles[t] = new(t / 4, t % 4);
+      else
+        tiles[t].reset();
     end
   endfunction
 
@@ -419,63 +382,21 @@ package cgra_top_model;
   endfunction
 
   // COLUMN DELIVERY
-  function automatic void apply_tile_config(input int t, input int k, input logic [63:0] beat);
-    int address;
-    logic [31:0] value;
-    address = int'(beat[39:32]);
-    value = beat[31:0];
-    if (int'(beat[41:40]) != k) begin
-      expect_error = 1'b1;
-      return;
-    end
-    if (tile_armed[t]) begin
-      model_fault($sformatf("configuration of tile %0d after ARM is not modelled", t));
-      return;
-    end
-    if (address < 'h20) begin
-      if (address % 2 == 0)
-        tile_ctx[t][address / 2][31:0] = value;
-      else
-        tile_ctx[t][address / 2][63:32] = value;
-    end else if (address < 'h30)
-      tile_rf[t][address - 'h20] = value;
-    else if (address == TILE_II)
-      tile_ii[t] = int'(value[3:0]);
-    else if (address == TILE_ITER)
-      tile_iter[t] = int'(value[15:0]);
-    else if (address == TILE_MODE)
-      tile_mode[t] = int'(value[0]);
-    else if (address == TILE_ARM)
-      tile_armed[t] = 1'b1;
-    else
-      expect_error = 1'b1;
-  endfunction
-
+  // Each tile model takes its kept beats in column order and counts its own errors.
   function automatic void deliver_beat(input int k, input int kind, input int rows, input logic [63:0] beat);
     int t;
+    int errors;
     for (int r = 0; r < 4; r++) begin
       if (rows[r]) begin
         t = 4 * r + k;
-        if (kind == KIND_TILE_CONFIG)
-          apply_tile_config(t, k, beat);
-        else if (!tile_armed[t])
+        if (kind == KIND_TILE_CONFIG && tiles[t].armed)
+          model_fault($sformatf("configuration of tile %0d after ARM is not modelled", t));
+        if (kind == KIND_DENSE && !tiles[t].armed)
           model_fault($sformatf("operand beat for unarmed tile %0d", t));
-        else if (kind == KIND_DENSE) begin
-          tile_dense[t][tile_dense_count[t]] = beat;
-          tile_dense_count[t] = tile_dense_count[t] + 1;
-        end else if (kind == KIND_BITMAP_A) begin
-          tile_bitmap_a[t][tile_pairs[t]] = beat;
-          tile_pending_a[t] = 1'b1;
-        end else if (kind == KIND_BITMAP_B) begin
-          if (!tile_pending_a[t])
-            model_fault("bitmap B without bitmap A");
-          tile_bitmap_b[t][tile_pairs[t]] = beat;
-          tile_pending_a[t] = 1'b0;
+        errors = tiles[t].error_count;
+        tiles[t].keep_beat(3'(kind), beat);
+        if (kind == KIND_BITMAP_B && tiles[t].error_count == errors)
           tile_pairs[t] = tile_pairs[t] + 1;
-        end else begin
-          tile_value[t][tile_value_count[t]] = beat;
-          tile_value_count[t] = tile_value_count[t] + 1;
-        end
       end
     end
   endfunction
@@ -512,154 +433,113 @@ package cgra_top_model;
   endfunction
 
   // TILE EVALUATION
-  function automatic logic [31:0] sparse_sum(input int t, input int pair);
-    logic [63:0] a;
-    logic [63:0] b;
-    logic [1023:0] merged;
-    logic signed [7:0] value_a;
-    logic signed [7:0] value_b;
-    logic signed [31:0] product;
-    logic [31:0] sum;
-    int length;
-    int beats;
-    int index;
-    a = tile_bitmap_a[t][pair];
-    b = tile_bitmap_b[t][pair];
-    length = popcount(a) + popcount(b);
-    beats = (length + 7) / 8;
-    if (beats < 2)
-      beats = 2;
-    if (tile_value_head[t] + beats > tile_value_count[t]) begin
-      model_fault($sformatf("tile %0d pair %0d has too few value beats", t, pair));
-      return 32'd0;
-    end
-    merged = '0;
-    for (int i = 0; i < beats; i++)
-      merged[64*i +: 64] = tile_value[t][tile_value_head[t] + i];
-    tile_value_head[t] = tile_value_head[t] + beats;
-    sum = 32'd0;
-    index = 0;
-    value_a = 8'sd0;
-    for (int p = 0; p < positions; p++) begin
-      if (a[p]) begin
-        value_a = merged[8*index +: 8];
-        index = index + 1;
-      end
-      if (b[p]) begin
-        value_b = merged[8*index +: 8];
-        index = index + 1;
-        if (a[p]) begin
-          product = value_a * value_b;
-          sum = sum + product;
-        end
-      end
-    end
-    return sum;
+  // Link d of a tile faces north, east, south and west for d = 0 to 3, and output d of one tile feeds input d ^ 2
+  // of its neighbour.
+  function automatic int neighbour(input int t, input int direction);
+    case (direction)
+      0: return (t / 4 < 3) ? t + 4 : -1;
+      1: return (t % 4 < 3) ? t + 1 : -1;
+      2: return (t / 4 > 0) ? t - 4 : -1;
+      default: return (t % 4 > 0) ? t - 1 : -1;
+    endcase
   endfunction
 
-  // Issue-level run of one tile for the instruction subset that the tests use.
-  function automatic void evaluate_tile(input int t);
-    int row;
-    int north;
-    int north_head;
-    int dense_head;
-    int pair_head;
-    int ii;
+  function automatic bit sends(input int t, input int direction);
     logic [63:0] word;
-    logic [63:0] operand;
-    logic [31:0] input_word;
-    logic [31:0] result;
-    int mac_op;
-    int in_src;
-    int take;
-    int out_south;
-    bit act;
-    row = t / 4;
-    north = (row < 3) ? t + 4 : -1;
-    north_head = 0;
-    dense_head = 0;
-    pair_head = 0;
-    tile_value_head[t] = 0;
-    tile_output_count[t] = 0;
-    ii = tile_ii[t] + 1;
-    if (tile_mode[t] != 0)
-      model_fault("wide value mode is not modelled");
-    for (int iteration = 0; iteration < tile_iter[t]; iteration++) begin
-      for (int slot = 0; slot < ii; slot++) begin
-        word = tile_ctx[t][slot];
-        mac_op = int'(word[27:26]);
-        in_src = int'(word[39:37]);
-        take = int'(word[44:40]);
-        out_south = int'(word[50:49]);
-        act = !word[53] || iteration == tile_iter[t] - 1;
-        if (word[3:0] != 4'd0 || word[46:45] != 2'd0 || word[48:47] != 2'd0 || word[52:51] != 2'd0
-            || word[63:54] != 10'd0 || (take & 5'b11100) != 0 || (out_south == OUT_PORT2 && mac_op != MAC_NONE))
-          model_fault($sformatf("tile %0d slot %0d uses fields that are not modelled", t, slot));
-        result = 32'd0;
-        if (mac_op == MAC_DENSE) begin
-          if (dense_head >= tile_dense_count[t]) begin
-            model_fault($sformatf("tile %0d runs out of operand beats", t));
-            return;
-          end
-          operand = tile_dense[t][dense_head];
-          if (in_src == SRC_LOW)
-            input_word = operand[31:0];
-          else if (in_src == SRC_HIGH)
-            input_word = operand[63:32];
-          else begin
-            model_fault("dense issue without a column operand");
-            input_word = 32'd0;
-          end
-          result = (word[28] && iteration == 0) ? 32'd0 : tile_rf[t][word[32:29]];
-          result = result + dot4(tile_rf[t][word[36:33]], input_word);
-          tile_rf[t][word[32:29]] = result;
-        end else if (mac_op == MAC_SPARSE) begin
-          if (pair_head >= tile_pairs[t]) begin
-            model_fault($sformatf("tile %0d runs out of bitmap pairs", t));
-            return;
-          end
-          result = (word[28] && iteration == 0) ? 32'd0 : tile_rf[t][word[32:29]];
-          result = result + sparse_sum(t, pair_head);
-          pair_head = pair_head + 1;
-          tile_rf[t][word[32:29]] = result;
+    for (int slot = 0; slot <= int'(tiles[t].interval); slot++) begin
+      word = tiles[t].context_store[slot];
+      if (word[45 + 2 * direction +: 2] != 2'd0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Sparse issues of a job, one for each pair
+  function automatic int sparse_slots(input int t);
+    logic [63:0] word;
+    int count;
+    count = 0;
+    for (int slot = 0; slot <= int'(tiles[t].interval); slot++) begin
+      word = tiles[t].context_store[slot];
+      if (word[27:26] == 2'(MAC_SPARSE))
+        count = count + 1;
+    end
+    return count * int'(tiles[t].iterations);
+  endfunction
+
+  // A tile runs once every tile that sends to it has run, so its link inputs are complete. The words it sends
+  // go to its neighbours, and those of the bottom row's south output to the writer.
+  function automatic void run_tile(input int t);
+    int target;
+    logic [31:0] word;
+    if (tile_pairs[t] != sparse_slots(t))
+      model_fault($sformatf("tile %0d gets %0d bitmap pairs for %0d sparse issues", t, tile_pairs[t], sparse_slots(t)));
+    if (!tiles[t].run_job())
+      model_fault($sformatf("tile %0d waits for an input that never comes", t));
+    tile_ran[t] = 1'b1;
+    if (tiles[t].operands.size() != 0)
+      model_fault($sformatf("tile %0d leaves %0d operand beats", t, tiles[t].operands.size()));
+    tiles[t].operands = {};
+    for (int d = 0; d < 4; d++) begin
+      target = neighbour(t, d);
+      if (target < 0 && d == 2) begin
+        for (int i = 0; i < tiles[t].link_out[d].size(); i++) begin
+          expected_word[t][expected_words[t]] = tiles[t].link_out[d][i];
+          expected_words[t] = expected_words[t] + 1;
         end
-        if (take & TAKE_COLUMN) begin
-          if (dense_head >= tile_dense_count[t]) begin
-            model_fault($sformatf("tile %0d takes a missing operand beat", t));
-            return;
-          end
-          dense_head = dense_head + 1;
+      end else if (target >= 0 && tiles[t].link_out[d].size() > 0) begin
+        if (!tiles[target].armed && !tile_ran[target])
+          model_fault($sformatf("tile %0d sends to idle tile %0d", t, target));
+        foreach (tiles[t].link_out[d][i]) begin
+          word = tiles[t].link_out[d][i];
+          tiles[target].link_word(d ^ 2, word);
         end
-        if (out_south == OUT_PASS && !(take & TAKE_NORTH))
-          model_fault("pass without take is not modelled");
-        if (take & TAKE_NORTH) begin
-          if (north < 0 || north_head >= tile_output_count[north]) begin
-            model_fault($sformatf("tile %0d waits for a north word that never comes", t));
-            return;
+      end
+      tiles[t].link_out[d] = {};
+    end
+  endfunction
+
+  function automatic void run_tiles();
+    bit ready;
+    bit progress;
+    int source;
+    progress = 1'b1;
+    while (progress) begin
+      progress = 1'b0;
+      for (int t = 0; t < 16; t++) begin
+        if (tiles[t].armed) begin
+          ready = 1'b1;
+          for (int d = 0; d < 4; d++) begin
+            source = neighbour(t, d);
+            if (source >= 0 && tiles[source].armed && sends(source, d ^ 2))
+              ready = 1'b0;
           end
-          if (out_south == OUT_PASS && act) begin
-            tile_output[t][tile_output_count[t]] = tile_output[north][north_head];
-            tile_output_count[t] = tile_output_count[t] + 1;
+          if (ready) begin
+            run_tile(t);
+            progress = 1'b1;
           end
-          north_head = north_head + 1;
-        end
-        // Read port 2 is used only in issues without a MAC, so no write of this job is in flight.
-        if (out_south == OUT_PORT2 && act) begin
-          tile_output[t][tile_output_count[t]] = tile_rf[t][word[36:33]];
-          tile_output_count[t] = tile_output_count[t] + 1;
-        end
-        if (out_south == OUT_RESULT && act) begin
-          tile_output[t][tile_output_count[t]] = result;
-          tile_output_count[t] = tile_output_count[t] + 1;
         end
       end
     end
-    if (dense_head != tile_dense_count[t])
-      model_fault($sformatf("tile %0d leaves %0d operand beats", t, tile_dense_count[t] - dense_head));
-    if (pair_head != tile_pairs[t] || tile_value_head[t] != tile_value_count[t])
-      model_fault($sformatf("tile %0d leaves sparse operands", t));
-    if (north >= 0 && north_head != tile_output_count[north])
-      model_fault($sformatf("tile %0d leaves %0d north words", t, tile_output_count[north] - north_head));
+    for (int t = 0; t < 16; t++) begin
+      if (tiles[t].armed)
+        model_fault($sformatf("tile %0d sits in a loop of links", t));
+      for (int d = 0; d < 4; d++)
+        if (tiles[t].link_in[d].size() != 0)
+          model_fault($sformatf("tile %0d leaves %0d words on link input %0d", t, tiles[t].link_in[d].size(), d));
+    end
+  endfunction
+
+  // An aborted job stops every tile. The error tests send no link words, so the link queues are emptied too.
+  function automatic void stop_tiles();
+    for (int t = 0; t < 16; t++) begin
+      tiles[t].stop();
+      tiles[t].operands = {};
+      for (int d = 0; d < 4; d++) begin
+        tiles[t].link_in[d] = {};
+        tiles[t].link_out[d] = {};
+      end
+    end
   endfunction
 
   // JOB PLACEMENT, DELIVERY AND EXPECTED LINES
@@ -668,7 +548,6 @@ package cgra_top_model;
     int total;
     int reads;
     int address;
-    int t;
     bit registers_good;
     logic [127:0] line;
     for (int k = 0; k < 4; k++)
@@ -701,6 +580,7 @@ package cgra_top_model;
       expected_lines[k] = 0;
     end
     if (!registers_good) begin
+      stop_tiles();
       expect_error = 1'b1;
       error_stream = 0;
       error_read = descriptor_reads - 1;
@@ -709,12 +589,9 @@ package cgra_top_model;
 
     // streams
     for (int t2 = 0; t2 < 16; t2++) begin
-      tile_dense_count[t2] = 0;
       tile_pairs[t2] = 0;
-      tile_pending_a[t2] = 1'b0;
-      tile_value_count[t2] = 0;
-      tile_output_count[t2] = 0;
       tile_ran[t2] = 1'b0;
+      tile_errors[t2] = tiles[t2].error_count;
     end
     for (int k = 0; k < 4; k++) begin
       total = int'(reg_inner[k]) * int'(reg_outer[k]);
@@ -741,26 +618,15 @@ package cgra_top_model;
       deliver_stream(k, total, reads);
     end
 
-    // tiles, from the north row down
-    model_quiet = expect_error;
-    for (int k = 0; k < 4; k++) begin
-      for (int r = 3; r >= 0; r--) begin
-        t = 4 * r + k;
-        if (tile_armed[t]) begin
-          evaluate_tile(t);
-          tile_ran[t] = 1'b1;
-          tile_armed[t] = 1'b0;
-        end else if (r < 3 && tile_output_count[t + 4] > 0)
-          model_fault($sformatf("tile %0d sends south into an idle tile", t + 4));
-      end
-      t = k;
-      if (tile_ran[t]) begin
-        expected_words[k] = tile_output_count[t];
-        for (int i = 0; i < expected_words[k]; i++)
-          expected_word[k][i] = tile_output[t][i];
-      end
-    end
+    for (int t2 = 0; t2 < 16; t2++)
+      if (tiles[t2].error_count != tile_errors[t2])
+        expect_error = 1'b1;
 
+    // tiles
+    model_quiet = expect_error;
+    run_tiles();
+    if (expect_error)
+      stop_tiles();
     model_quiet = 1'b0;
 
     // lines

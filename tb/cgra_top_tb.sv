@@ -68,6 +68,7 @@ module cgra_top_tb;
   bit random_starts;
   bit hold_write;
   int keep_stale;                       // stream whose oldest outstanding read survives a core reset
+  int hold_read [0:3];                  // responses stop before this read, or -1
   bit free_running;
   longint job_timeout;
 
@@ -279,7 +280,8 @@ module cgra_top_tb;
           offering_stale[k] = 1'b1;
           sp_rd_valid[k] <= 1'b1;
           sp_rd_data[64*k +: 64] <= stale_data[k];
-        end else if (queue_count[k] > 0 && queue_due[k][queue_head[k]] <= cycle + 1 && !random_chance(gap_percent[k])) begin
+        end else if (queue_count[k] > 0 && queue_due[k][queue_head[k]] <= cycle + 1 && !(hold_read[k] >= 0 && data_index[k] >= hold_read[k])
+                     && !random_chance(gap_percent[k])) begin
           sp_rd_valid[k] <= 1'b1;
           sp_rd_data[64*k +: 64] <= memory[queue_address[k][queue_head[k]]];
         end else begin
@@ -431,6 +433,8 @@ module cgra_top_tb;
       fail($sformatf("unknown event output: event_done %b event_error %b", event_done, event_error));
     if (ev_reset_edges >= 4 && (event_done !== 1'b0 || event_error !== 1'b0))
       fail("event output high in event reset");
+    if (test_mode === 1'b1 && ev_reset_edges >= 2 && (event_done !== 1'b0 || event_error !== 1'b0))
+      fail("event output high after the first edge of an event reset in test mode");
     if (done_now) begin
       done_pulses = done_pulses + 1;
       if ($test$plusargs("verbose"))
@@ -757,10 +761,25 @@ module cgra_top_tb;
     return values;
   endfunction
 
-  // Row 0 alone, one sparse slot, the running sum out after every pair.
-  task automatic sparse_column(input int k, input int pairs, output int most);
+  // Pair number p of a sequence: full, dense against random, complementary, dense or sparse random, and few
+  // positions.
+  task automatic random_pair(input int k, input int rows, input int p, output int matched);
     logic [63:0] a;
     logic [63:0] b;
+    case (p % 6)
+      0: begin a = '1; b = '1; end
+      1: begin a = '1; b = random_bitmap(2); end
+      2: begin a = random_bitmap(2); b = ~a; end
+      3: begin a = random_bitmap(4); b = random_bitmap(4); end
+      4: begin a = random_bitmap(5); b = random_bitmap(random_range(0, 5)); end
+      default: begin a = random_bitmap(random_range(0, 5)); b = random_bitmap(random_range(0, 5)); end
+    endcase
+    matched = popcount(a & b);
+    put_pair(k, rows, a, b, random_values(), random_values());
+  endtask
+
+  // Row 0 alone, one sparse slot, the running sum out after every pair.
+  task automatic sparse_column(input int k, input int pairs, output int most);
     int matched;
     most = 0;
     put_slot(k, 1, 0, instruction(MAC_SPARSE, 1, 0, 0, SRC_NONE, 0, OUT_RESULT, 0));
@@ -769,18 +788,39 @@ module cgra_top_tb;
     put_config(k, 1, TILE_MODE, 0);
     put_config(k, 1, TILE_ARM, 1);
     for (int p = 0; p < pairs; p++) begin
-      case (p % 6)
-        0: begin a = '1; b = '1; end
-        1: begin a = '1; b = random_bitmap(2); end
-        2: begin a = random_bitmap(2); b = ~a; end
-        3: begin a = random_bitmap(4); b = random_bitmap(4); end
-        4: begin a = random_bitmap(5); b = random_bitmap(random_range(0, 5)); end
-        default: begin a = random_bitmap(random_range(0, 5)); b = random_bitmap(random_range(0, 5)); end
-      endcase
-      matched = popcount(a & b);
+      random_pair(k, 1, p, matched);
       if (matched > most)
         most = matched;
-      put_pair(k, 1, a, b, random_values(), random_values());
+    end
+  endtask
+
+  // Every tile of a column runs one sparse slot and sends its running sum south, and each row passes the sums of
+  // the rows above it. A pair goes to one row or, now and then, to all four, and the rows take turns on the column.
+  task automatic sparse_stack(input int k, input int pairs, output int most);
+    int matched;
+    int order;
+    most = 0;
+    for (int r = 0; r < 4; r++) begin
+      put_slot(k, 1 << r, 0, instruction(MAC_SPARSE, 1, random_range(0, 7), 0, SRC_NONE, 0, OUT_RESULT, 0));
+      for (int s = 1; s <= 3 - r; s++)
+        put_slot(k, 1 << r, s, instruction(MAC_NONE, 0, 0, 0, SRC_NONE, TAKE_NORTH, OUT_PASS, 0));
+      put_config(k, 1 << r, TILE_II, 3 - r);
+    end
+    put_config(k, 4'b1111, TILE_ITER, pairs);
+    put_config(k, 4'b1111, TILE_MODE, 0);
+    put_config(k, 4'b1111, TILE_ARM, 1);
+    order = random_range(0, 5);
+    for (int p = 0; p < pairs; p++) begin
+      if (random_chance(20)) begin
+        random_pair(k, 4'b1111, p + order, matched);
+        if (matched > most)
+          most = matched;
+      end else
+        for (int r = 0; r < 4; r++) begin
+          random_pair(k, 1 << r, p + order + r, matched);
+          if (matched > most)
+            most = matched;
+        end
     end
   endtask
 
@@ -909,13 +949,14 @@ module cgra_top_tb;
   endtask
 
   // JOB LAYOUT
-  // Stream k of job n sits in its own region, contiguous, and column k writes from 0x8000 + 0x800 k.
+  // Stream k of job n sits in its own region, contiguous, and column k writes from about 0x8000 + 0x800 k. The
+  // low address bits are random.
   task automatic layout(input int next_desc);
     int region;
     region = 'h0100 + (job_number % 4) * 'h1000;
     for (int k = 0; k < 4; k++) begin
-      put_registers(k, region + k * 'h0c00, 64, 64);
-      put_desc(REG_PSUM_BASE + k, 'h8000 + k * 'h0800 + (job_number % 2) * 'h0400);
+      put_registers(k, region + k * 'h0c00 + random_range(0, 63), 64, 64);
+      put_desc(REG_PSUM_BASE + k, 'h8000 + k * 'h0800 + (job_number % 2) * 'h0400 + random_range(0, 15));
     end
     put_desc(REG_DESC_ADDR, next_desc);
   endtask
@@ -1234,6 +1275,14 @@ module cgra_top_tb;
       fail("third descriptor not at DESC_ADDR");
     run_job("third job");
 
+    // fourth job with an empty descriptor, so every register keeps its value
+    begin_job();
+    chain_run(3, 4'b1001, 7);
+    build_job();
+    if (expected_address[0][0] != 16'h0000 || descriptor_reads != 1)
+      fail("empty descriptor not at DESC_ADDR");
+    run_job("job with an empty descriptor");
+
     // A long chain on every tile. Each row lags the one above it while it passes that row's sums, and the
     // column lets it lead by one operand beat only, so this job runs well below the dense rate.
     begin_job();
@@ -1285,6 +1334,7 @@ module cgra_top_tb;
 
     // stale beat after reset
     mark_events();
+    stale_taken = 0;
     stale_offer[1] = 1'b1;
     wait_cycles(64);
     if (stale_taken != 1)
@@ -1303,6 +1353,99 @@ module cgra_top_tb;
     layout('h0000);
     build_job();
     run_job("stale: job after the stale beat");
+  endtask
+
+  // Core reset while every column is inside the values of a pair. Stream k stops in a value packet of row
+  // (k + turn) % 4, after its first three beats, so that tile holds part of a pair when the reset comes. The
+  // next sparse job on all tiles must be exact.
+  task automatic sparse_reset(input int turn);
+    int matched;
+    int row;
+    int offset;
+    logic [63:0] beat;
+    bit held;
+    longint limit;
+    begin_job();
+    for (int k = 0; k < 4; k++)
+      sparse_stack(k, 8, matched);
+    layout('h0000);
+    build_job();
+    for (int k = 0; k < 4; k++) begin
+      row = (k + turn) % 4;
+      offset = (k == 0) ? descriptor_reads : 0;
+      hold_read[k] = -1;
+      for (int n = 0; n < stream_length[k] && hold_read[k] < 0; n++) begin
+        beat = stream_beat[k][n];
+        if (stream_class[k][n] == CLASS_HEADER && beat[2:0] == 3'(KIND_VALUES) && beat[6:3] == 4'(1 << row)
+            && beat[31:16] >= 16'd6)
+          hold_read[k] = offset + n + 4;
+      end
+      if (hold_read[k] < 0)
+        fail($sformatf("sparse reset: no long value packet for row %0d on stream %0d", row, k));
+    end
+    start_job();
+    limit = cycle + job_timeout;
+    held = 1'b0;
+    while (!held && cycle < limit) begin
+      @(posedge clk);
+      held = job_open;
+      for (int k = 0; k < 4; k++)
+        if (data_index[k] < hold_read[k])
+          held = 1'b0;
+    end
+    if (!held)
+      fail("sparse reset: streams never reached their stop");
+    wait_cycles(60);
+    mark_events();
+    core_reset_pulse(RESET_NS);
+    for (int k = 0; k < 4; k++)
+      hold_read[k] = -1;
+    wait_ev(20);
+    if (done_pulses != done_mark || error_pulses != error_mark)
+      fail("sparse reset: event pulse after the core reset");
+
+    begin_job();
+    for (int k = 0; k < 4; k++)
+      sparse_stack(k, 4, matched);
+    layout('h0000);
+    build_job();
+    run_job($sformatf("sparse reset %0d: next job", turn));
+  endtask
+
+  // In test mode the reset pins act at the next edge. An event reset is asserted every second clk cycle over
+  // the 22 ns before event_done, and the event outputs must be low from the second edge of the reset on.
+  task automatic test_mode_done();
+    bit complete;
+    real end_time;
+    real done_latency;
+    int first;
+    int last;
+    test_mode = 1'b1;
+    small_job(0, 4, 'h0000);
+    run_job("test mode: reference job");
+    done_latency = last_done_time - ((last_write_time > last_read_time) ? last_write_time : last_read_time);
+    first = int'((done_latency - 22.0) / period_ns);
+    last = int'(done_latency / period_ns);
+    if (first < 0)
+      first = 0;
+    for (int offset = first; offset <= last; offset += 2) begin
+      small_job(0, 4, 'h0000);
+      start_job();
+      wait_complete(complete);
+      if (!complete)
+        fail("test mode: job did not complete");
+      end_time = (last_write_time > last_read_time) ? last_write_time : last_read_time;
+      wait_until(end_time + 0.05 + offset * period_ns);
+      event_reset_pulse(RESET_NS);
+      wait_ev(12);
+      if (done_pulses > done_mark + 1 || error_pulses != error_mark)
+        fail($sformatf("test mode: event reset at +%0d: %0d event_done and %0d event_error pulses", offset,
+                       done_pulses - done_mark, error_pulses - error_mark));
+      close_job();
+    end
+    small_job(1, 3, 'h0000);
+    run_job("test mode: job after the event resets");
+    test_mode = 1'b0;
   endtask
 
   task automatic test_reset_traffic();
@@ -1415,6 +1558,10 @@ module cgra_top_tb;
     finish_job("reset: start after both resets");
     if (done_pulses != done_mark + 1 || error_pulses != error_mark)
       fail("reset: wrong event pulses around both resets");
+
+    for (int turn = 0; turn < 4; turn++)
+      sparse_reset(turn);
+    test_mode_done();
   endtask
 
   // Starting in a random state: random inputs, then the resets at their minimum length.
@@ -1433,6 +1580,26 @@ module cgra_top_tb;
     event_start = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
+  endtask
+
+  // After a reset every context slot, register entry and tile register reads zero. Each tile runs all 16 slots
+  // with only the first few written, and then the register files are drained.
+  task automatic cleared_state_jobs(input string name);
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        put_slot(k, 1 << r, 0, instruction(MAC_NONE, 0, 0, 0, SRC_NONE, 0, OUT_PORT2, 0));
+        for (int s = 1; s <= 3 - r; s++)
+          put_slot(k, 1 << r, s, instruction(MAC_NONE, 0, 0, 0, SRC_NONE, TAKE_NORTH, OUT_PASS, 0));
+      end
+      put_config(k, 4'b1111, TILE_II, 15);
+      put_config(k, 4'b1111, TILE_ITER, 2);
+      put_config(k, 4'b1111, TILE_ARM, 1);
+    end
+    layout('h0000);
+    build_job();
+    run_job($sformatf("%s: cleared schedules", name));
+    mesh_drain($sformatf("%s: cleared register files", name));
   endtask
 
   task automatic test_reset_random();
@@ -1460,6 +1627,7 @@ module cgra_top_tb;
       x_check = 1'b1;
       wait_ev(3);
       expect_quiet("both resets from a random state", 40);
+      cleared_state_jobs("random start, both resets");
       small_job(0, 5, 'h0000);
       run_job("random start, both resets");
 
@@ -1506,6 +1674,7 @@ module cgra_top_tb;
       x_check = 1'b1;
       wait_ev(3);
       expect_quiet("resets one after the other from a random state", 40);
+      cleared_state_jobs("random start, resets one after the other");
     end
     small_job(2, 7, 'h0000);
     mark_events();
@@ -1763,6 +1932,36 @@ module cgra_top_tb;
     run_job("errors: last good job");
   endtask
 
+  // One row of each column takes pairs slower than the column delivers them, so its pair queue fills and later
+  // bitmaps wait. Column k uses row (k + turn) % 4, and the rows below it pass its sums south.
+  task automatic sparse_backlog(input string name, input int turn);
+    int row;
+    int pairs;
+    int matched;
+    begin_job();
+    pairs = 12;
+    for (int k = 0; k < 4; k++) begin
+      row = (k + turn) % 4;
+      put_slot(k, 1 << row, 0, instruction(MAC_SPARSE, 1, random_range(0, 7), 0, SRC_NONE, 0, OUT_RESULT, 0));
+      for (int s = 1; s < 16; s++)
+        put_slot(k, 1 << row, s, instruction(MAC_NONE, 0, 0, 0, SRC_NONE, 0, OUT_NONE, 0));
+      put_config(k, 1 << row, TILE_II, 15);
+      for (int r = 0; r < row; r++) begin
+        put_slot(k, 1 << r, 0, instruction(MAC_NONE, 0, 0, 0, SRC_NONE, TAKE_NORTH, OUT_PASS, 0));
+        put_config(k, 1 << r, TILE_II, 0);
+      end
+      put_config(k, (2 << row) - 1, TILE_ITER, pairs);
+      put_config(k, (2 << row) - 1, TILE_MODE, 0);
+      put_config(k, (2 << row) - 1, TILE_ARM, 1);
+      for (int p = 0; p < pairs; p++)
+        put_pair(k, 1 << row, random_bitmap(3 + 2 * (p % 2)), random_bitmap(3 + 2 * ((p / 2) % 2)), random_values(),
+                 random_values());
+    end
+    layout('h0000);
+    build_job();
+    run_job(name);
+  endtask
+
   task automatic test_sparse();
     int most;
     int matched;
@@ -1773,6 +1972,21 @@ module cgra_top_tb;
     end
     request_ready_percent = 90;
     write_ready_percent = 60;
+
+    // all sixteen tiles, first job after reset
+    begin_job();
+    most = 0;
+    for (int k = 0; k < 4; k++) begin
+      sparse_stack(k, 10, matched);
+      if (matched > most)
+        most = matched;
+    end
+    layout('h0000);
+    build_job();
+    $display("sparse array job: up to %0d matches in a pair", most);
+    run_job("sparse array job");
+
+    // row 0 with long pair sequences
     for (int pass = 0; pass < 2; pass++) begin
       begin_job();
       most = 0;
@@ -1784,15 +1998,524 @@ module cgra_top_tb;
       layout('h0000);
       build_job();
       $display("sparse job %0d: up to %0d matches in a pair", pass + 1, most);
-      if ($test$plusargs("verbose"))
-        for (int k = 0; k < 4; k++)
-          for (int p = 0; p < tile_pairs[k]; p++)
-            $display("sparse job %0d column %0d pair %0d: A %0d B %0d matches %0d, A %h B %h", pass + 1, k, p,
-                     popcount(tile_bitmap_a[k][p]), popcount(tile_bitmap_b[k][p]),
-                     popcount(tile_bitmap_a[k][p] & tile_bitmap_b[k][p]), tile_bitmap_a[k][p], tile_bitmap_b[k][p]);
       if (most <= 16)
         fail("sparse: no pair with more than 16 matches");
       run_job($sformatf("sparse job %0d", pass + 1));
+    end
+
+    // bitmap B with no bitmap A before it
+    begin_job();
+    single_column(0, 2, 6);
+    put_packet_begin(2, KIND_BITMAP_B, 4'b0100);
+    put_packet_beat(2, random_bitmap(2), CLASS_OTHER);
+    put_packet_end(2);
+    layout('h0000);
+    error_job("sparse: bitmap B alone");
+
+    // value beat with no pair waiting
+    begin_job();
+    single_column(0, 2, 6);
+    put_packet_begin(1, KIND_VALUES, 4'b1000);
+    put_packet_beat(1, {random_word(), random_word()}, CLASS_OTHER);
+    put_packet_end(1);
+    layout('h0000);
+    error_job("sparse: value beat with no pair");
+
+    for (int turn = 0; turn < 4; turn++)
+      sparse_backlog($sformatf("sparse: full pair queues, turn %0d", turn), turn);
+
+    // a slow stream, so the tiles often wait for their next pair
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 4;
+      latency_max[k] = 14;
+      gap_percent[k] = 50;
+    end
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      sparse_stack(k, 6, matched);
+    end
+    layout('h0000);
+    build_job();
+    run_job("sparse array job after the errors, slow streams");
+  endtask
+
+  // MESH PROGRAMS
+  // Every tile runs a random schedule of ALU, MAC and link work over the whole register file. The links form one
+  // of four layouts with no loop, and each link carries the same number of words in every iteration, so that the
+  // receiver takes exactly what the sender sends.
+  int mesh_links [0:15];                // bit d: output d feeds a neighbour or the writer
+  int mesh_order [0:15];
+  int mesh_inputs [0:15][0:3];          // words per iteration on each input
+  int mesh_outputs [0:15][0:3];
+  int mesh_slots [0:15];
+  int mesh_takes [0:15];                // column operand beats per iteration
+  logic [63:0] mesh_program [0:15][0:15];
+
+  // Columns flow south and rows east (0) or west (1). In layouts 2 and 3, one column of each pair climbs and
+  // the next descends, joined along the top row.
+  function automatic void mesh_layout(input int layout_kind);
+    int r;
+    int c;
+    int indegree [0:15];
+    int placed;
+    int target;
+    bit taken [0:15];
+    for (int t = 0; t < 16; t++) begin
+      r = t / 4;
+      c = t % 4;
+      mesh_links[t] = (r == 0) ? 4 : 0;
+      case (layout_kind)
+        0: mesh_links[t] = mesh_links[t] | ((r > 0) ? 4 : 0) | ((c < 3) ? 2 : 0);
+        1: mesh_links[t] = mesh_links[t] | ((r > 0) ? 4 : 0) | ((c > 0) ? 8 : 0);
+        2: if (c % 2 == 0)
+             mesh_links[t] = mesh_links[t] | ((r < 3) ? 1 : 2);
+           else if (r > 0)
+             mesh_links[t] = mesh_links[t] | 4;
+        default: if (c % 2 == 1)
+             mesh_links[t] = mesh_links[t] | ((r < 3) ? 1 : 8);
+           else if (r > 0)
+             mesh_links[t] = mesh_links[t] | 4;
+      endcase
+    end
+
+    // order of evaluation, senders first
+    for (int t = 0; t < 16; t++) begin
+      indegree[t] = 0;
+      taken[t] = 1'b0;
+    end
+    for (int t = 0; t < 16; t++)
+      for (int d = 0; d < 4; d++)
+        if (mesh_links[t][d] && neighbour(t, d) >= 0)
+          indegree[neighbour(t, d)] = indegree[neighbour(t, d)] + 1;
+    placed = 0;
+    while (placed < 16) begin
+      for (int t = 0; t < 16; t++)
+        if (!taken[t] && indegree[t] == 0) begin
+          taken[t] = 1'b1;
+          mesh_order[placed] = t;
+          placed = placed + 1;
+          for (int d = 0; d < 4; d++) begin
+            target = neighbour(t, d);
+            if (mesh_links[t][d] && target >= 0)
+              indegree[target] = indegree[target] - 1;
+          end
+        end
+    end
+    for (int t = 0; t < 16; t++)
+      for (int d = 0; d < 4; d++)
+        mesh_inputs[t][d] = 0;
+  endfunction
+
+  function automatic int mesh_entry();
+    return random_chance(90) ? random_range(0, 7) : random_range(8, 15);
+  endfunction
+
+  // A free slot for one event, searched from a random start.
+  function automatic int mesh_free(input int slots, input int used [0:15]);
+    int start;
+    start = random_range(0, slots - 1);
+    for (int i = 0; i < slots; i++)
+      if (used[(start + i) % slots] == 0)
+        return (start + i) % slots;
+    return -1;
+  endfunction
+
+  task automatic mesh_tile(input int t);
+    int own [0:3];
+    bit pass [0:3];
+    int needed;
+    int slots;
+    int slot;
+    int select [0:3][0:15];
+    int take [0:4][0:15];
+    int sources [0:4];
+    int source_count;
+    int source;
+    bit later;
+    bit writer_only;
+    bit port2_out;
+    logic [3:0] destination [0:15];
+    logic [63:0] word;
+
+    // words on each output: own words, then the passed words of the opposite input
+    for (int d = 0; d < 4; d++)
+      pass[d] = mesh_inputs[t][d] > 0 && mesh_links[t][d ^ 2] && random_chance(70);
+    for (int e = 0; e < 4; e++) begin
+      own[e] = 0;
+      if (mesh_links[t][e])
+        own[e] = random_range(1, 2);
+      else if (neighbour(t, e) < 0 && random_chance(15))
+        own[e] = 1;
+      mesh_outputs[t][e] = own[e] + (pass[e ^ 2] ? mesh_inputs[t][e ^ 2] : 0);
+    end
+    mesh_takes[t] = random_range(0, 2);
+    needed = 5;
+    for (int d = 0; d < 4; d++) begin
+      if (mesh_outputs[t][d] > needed)
+        needed = mesh_outputs[t][d];
+      if (mesh_inputs[t][d] > needed)
+        needed = mesh_inputs[t][d];
+    end
+    if (needed > 16)
+      fail($sformatf("mesh: tile %0d needs %0d slots", t, needed));
+    slots = random_chance(50) ? random_range(needed, 16) : random_range(needed, needed + 3);
+    if (slots > 16)
+      slots = 16;
+    mesh_slots[t] = slots;
+    for (int s = 0; s < 16; s++) begin
+      for (int d = 0; d < 4; d++)
+        select[d][s] = 0;
+      for (int d = 0; d < 5; d++)
+        take[d][s] = 0;
+    end
+
+    // passes, takes of consumed inputs, own words and column takes
+    for (int d = 0; d < 4; d++)
+      for (int i = 0; i < mesh_inputs[t][d]; i++) begin
+        if (pass[d]) begin
+          slot = -1;
+          for (int tries = 0; tries < 64 && slot < 0; tries++) begin
+            slot = mesh_free(slots, select[d ^ 2]);
+            if (slot >= 0 && take[d + 1][slot] != 0)
+              slot = -1;
+          end
+          if (slot < 0)
+            for (int s = 0; s < slots && slot < 0; s++)
+              if (select[d ^ 2][s] == 0 && take[d + 1][s] == 0)
+                slot = s;
+          if (slot < 0) begin
+            fail($sformatf("mesh: no slot for a pass on tile %0d", t));
+            return;
+          end
+          select[d ^ 2][slot] = OUT_PASS;
+        end else
+          slot = mesh_free(slots, take[d + 1]);
+        take[d + 1][slot] = 1;
+      end
+    for (int e = 0; e < 4; e++)
+      for (int i = 0; i < own[e]; i++) begin
+        slot = mesh_free(slots, select[e]);
+        select[e][slot] = random_chance(50) ? OUT_RESULT : OUT_PORT2;
+      end
+    for (int i = 0; i < mesh_takes[t]; i++) begin
+      slot = mesh_free(slots, take[0]);
+      take[0][slot] = 1;
+    end
+
+    // the other fields
+    for (int s = 0; s < slots; s++) begin
+      word = 64'd0;
+
+      // An issue may read an input word only if a take of that input follows in the same iteration.
+      source_count = 0;
+      for (int d = 0; d < 5; d++) begin
+        later = 1'b0;
+        for (int s2 = s; s2 < slots; s2++)
+          if (take[d][s2] != 0)
+            later = 1'b1;
+        if (later) begin
+          sources[source_count] = d;
+          source_count = source_count + 1;
+        end
+      end
+      word[39:37] = 3'(random_range(6, 7));
+      source = -1;
+      if (source_count > 0 && random_chance(75)) begin
+        source = sources[random_range(0, source_count - 1)];
+        word[39:37] = (source == 0) ? 3'(random_range(0, 1)) : 3'(source + 1);
+      end
+
+      word[3:0] = random_chance(85) ? 4'(random_range(1, 11)) : 4'(random_range(12, 16));
+      word[7:4] = 4'(mesh_entry());
+      word[11:8] = 4'(mesh_entry());
+      word[15:12] = 4'(mesh_entry());
+      word[17:16] = 2'(random_range(0, 3));
+      if (word[17:16] == 2'd2 && source < 0)
+        word[17:16] = 2'd1;
+      word[25:18] = 8'(random_word());
+      if (word[3:0] >= 4'd6 && word[3:0] <= 4'd8 && random_chance(50))
+        word[25:18] = 8'(random_range(0, 3));
+      word[27:26] = (source >= 0 && random_chance(60)) ? 2'(MAC_DENSE) : 2'(MAC_NONE);
+      word[28] = random_chance(30);
+      word[32:29] = 4'(mesh_entry());
+      word[36:33] = 4'(mesh_entry());
+      for (int d = 0; d < 5; d++)
+        word[40 + d] = take[d][s] != 0;
+      for (int e = 0; e < 4; e++)
+        word[45 + 2 * e +: 2] = 2'(select[e][s]);
+
+      // Chain the ALU results and send them out, so that few of them are lost to later writes.
+      port2_out = 1'b0;
+      for (int e = 0; e < 4; e++)
+        if (select[e][s] == OUT_PORT2)
+          port2_out = 1'b1;
+      if (s >= 1 && random_chance(30))
+        word[11:8] = destination[s - 1];
+      if (s >= 2 && port2_out && random_chance(70))
+        word[36:33] = destination[s - 2];
+      destination[s] = (word[3:0] >= 4'd1 && word[3:0] <= 4'd11) ? word[7:4] : 4'(mesh_entry());
+
+      // Only writer words may skip iterations, because a neighbour takes a fixed count in each.
+      writer_only = t < 4 && select[2][s] != 0;
+      for (int e = 0; e < 4; e++)
+        if (e != 2 && select[e][s] != 0)
+          writer_only = 1'b0;
+      word[53] = writer_only && random_chance(25);
+      mesh_program[t][s] = word;
+    end
+
+    for (int e = 0; e < 4; e++)
+      if (mesh_links[t][e] && neighbour(t, e) >= 0)
+        mesh_inputs[neighbour(t, e)][e ^ 2] = mesh_outputs[t][e];
+  endtask
+
+  // A new layout and schedules, or the schedules and registers of the last mesh job run again.
+  task automatic mesh_job(input string name, input int layout_kind, input int iterations, input bit reload);
+    int t;
+    begin_job();
+    if (reload) begin
+      mesh_layout(layout_kind);
+      for (int i = 0; i < 16; i++)
+        mesh_tile(mesh_order[i]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (reload)
+        for (int r = 0; r < 4; r++) begin
+          t = 4 * r + k;
+          for (int s = 0; s < mesh_slots[t]; s++)
+            put_slot(k, 1 << r, s, mesh_program[t][s]);
+          for (int e = 0; e < 8; e++)
+            put_config(k, 1 << r, TILE_RF + e, random_word());
+          put_config(k, 1 << r, TILE_II, mesh_slots[t] - 1);
+        end
+      put_config(k, 4'b1111, TILE_ITER, iterations);
+      put_config(k, 4'b1111, TILE_MODE, 0);
+      put_config(k, 4'b1111, TILE_ARM, 1);
+
+      // Operand beats follow the link order within each iteration, so no beat waits behind one that a later
+      // tile cannot take yet.
+      for (int i = 0; i < iterations; i++)
+        for (int n = 0; n < 16; n++) begin
+          t = mesh_order[n];
+          if (t % 4 == k)
+            for (int b = 0; b < mesh_takes[t]; b++)
+              put_dense(k, 1 << (t / 4), {random_word(), random_word()});
+        end
+    end
+    layout('h0000);
+    build_job();
+    run_job(name);
+  endtask
+
+  // Every tile sends its eight entries south, entry 0 first, and shifts the others down one entry in each
+  // iteration. The rows below pass them on, so each column writes eight lines.
+  task automatic mesh_drain(input string name);
+    logic [63:0] word;
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        for (int s = 0; s < 7; s++) begin
+          word = instruction(MAC_NONE, 0, 0, 0, SRC_NONE, (s >= 1 && s <= 3 - r) ? TAKE_NORTH : 0,
+                             (s == 0) ? OUT_PORT2 : (s <= 3 - r) ? OUT_PASS : OUT_NONE, 0);
+          word[3:0] = 4'd11;
+          word[7:4] = 4'(s);
+          word[15:12] = 4'(s + 1);
+          put_slot(k, 1 << r, s, word);
+        end
+        put_config(k, 1 << r, TILE_II, 6);
+      end
+      put_config(k, 4'b1111, TILE_ITER, 8);
+      put_config(k, 4'b1111, TILE_MODE, 0);
+      put_config(k, 4'b1111, TILE_ARM, 1);
+    end
+    layout('h0000);
+    build_job();
+    run_job(name);
+  endtask
+
+  // ALU issues that read the column operand without taking it, on every tile, while the stream is slow. Each
+  // issue must wait for its beat. Row r passes the words of the rows above it.
+  task automatic operand_wait_job(input string name, input int iterations);
+    logic [63:0] word;
+    int slots;
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        slots = (r == 3) ? 2 : 4 - r;
+        for (int s = 0; s < slots; s++) begin
+          word = instruction(MAC_NONE, 0, 0, 1, (s == 0) ? SRC_LOW : SRC_HIGH,
+                             ((s == 1) ? TAKE_COLUMN : 0) | ((s >= 1 && s <= 3 - r) ? TAKE_NORTH : 0),
+                             (s == 0) ? OUT_PORT2 : (s <= 3 - r) ? OUT_PASS : OUT_NONE, 0);
+          if (s <= 1) begin
+            word[3:0] = (s == 0) ? 4'd1 : 4'd5;
+            word[7:4] = 4'(s + 1);
+            word[11:8] = 4'(s + 1);
+            word[17:16] = 2'd2;
+          end
+          put_slot(k, 1 << r, s, word);
+        end
+        put_config(k, 1 << r, TILE_II, slots - 1);
+      end
+      put_config(k, 4'b1111, TILE_ITER, iterations);
+      put_config(k, 4'b1111, TILE_MODE, 0);
+      put_config(k, 4'b1111, TILE_ARM, 1);
+      for (int i = 0; i < iterations; i++)
+        for (int r = 3; r >= 0; r--)
+          put_dense(k, 1 << r, {random_word(), random_word()});
+    end
+    layout('h0000);
+    build_job();
+    run_job(name);
+  endtask
+
+  // Words flow one hop in one direction across the whole array, and every sender waits for a slow column operand
+  // before it sends, so the receivers wait on empty link buffers. A sender adds its operand into entry 3 and sends
+  // it; a receiver folds each word into entries 4 and 5. The register drain that follows shows the results.
+  task automatic link_wait_job(input string name, input int flow, input int iterations);
+    logic [63:0] word;
+    bit sender;
+    bit receiver;
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        sender = neighbour(4 * r + k, flow) >= 0 || (flow == 2 && r == 0);
+        receiver = neighbour(4 * r + k, flow ^ 2) >= 0;
+        for (int s = 0; s < 3; s++) begin
+          word = instruction(MAC_NONE, 0, 0, 3, SRC_NONE, 0, OUT_NONE, 0);
+          if (s == 0 && sender) begin
+            word[3:0] = 4'd1;
+            word[7:4] = 4'd3;
+            word[11:8] = 4'd3;
+            word[17:16] = 2'd2;
+            word[39:37] = 3'(SRC_LOW);
+            word[40] = 1'b1;
+          end
+          if (s == 1 && receiver) begin
+            word[3:0] = 4'd5;
+            word[7:4] = 4'd4;
+            word[11:8] = 4'd4;
+            word[17:16] = 2'd2;
+            word[39:37] = 3'((flow ^ 2) + 2);
+            word[41 + (flow ^ 2)] = 1'b1;
+          end
+          if (s == 2 && receiver) begin
+            word[3:0] = 4'd1;
+            word[7:4] = 4'd5;
+            word[11:8] = 4'd5;
+            word[15:12] = 4'd4;
+          end
+          if (s == 2 && sender)
+            word[45 + 2 * flow +: 2] = 2'(OUT_PORT2);
+          put_slot(k, 1 << r, s, word);
+        end
+      end
+      put_config(k, 4'b1111, TILE_II, 2);
+      put_config(k, 4'b1111, TILE_ITER, iterations);
+      put_config(k, 4'b1111, TILE_MODE, 0);
+      put_config(k, 4'b1111, TILE_ARM, 1);
+      for (int i = 0; i < iterations; i++)
+        for (int r = 0; r < 4; r++)
+          if (neighbour(4 * r + k, flow) >= 0 || (flow == 2 && r == 0))
+            put_dense(k, 1 << r, {random_word(), random_word()});
+    end
+    layout('h0000);
+    build_job();
+    run_job(name);
+  endtask
+
+  // Words flow one hop in one direction, from the tiles whose coordinate along it has the given parity. The
+  // senders send two words in every iteration at once, and the receivers wait for a slow column operand before
+  // they take them, so the link outputs fill and stall the senders.
+  task automatic link_push_job(input string name, input int flow, input int parity, input int iterations);
+    logic [63:0] word;
+    int t;
+    int place;
+    bit sender;
+    bit receiver;
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        t = 4 * r + k;
+        place = (flow % 2 == 0) ? r : k;
+        sender = place % 2 == parity && (neighbour(t, flow) >= 0 || (flow == 2 && r == 0));
+        receiver = neighbour(t, flow ^ 2) >= 0 && place % 2 != parity;
+        for (int s = 0; s < 3; s++) begin
+          word = instruction(MAC_NONE, 0, 0, (s == 0) ? 6 : 3, SRC_NONE, 0, OUT_NONE, 0);
+          if (sender && s < 2) begin
+            word[3:0] = (s == 0) ? 4'd1 : 4'd5;
+            word[7:4] = (s == 0) ? 4'd3 : 4'd6;
+            word[11:8] = (s == 0) ? 4'd3 : 4'd6;
+            word[15:12] = (s == 0) ? 4'd7 : 4'd3;
+            word[45 + 2 * flow +: 2] = 2'(OUT_PORT2);
+          end
+          if (receiver) begin
+            word[3:0] = (s == 1) ? 4'd5 : 4'd1;
+            word[7:4] = 4'(s + 3);
+            word[11:8] = 4'(s + 3);
+            word[17:16] = 2'd2;
+            word[39:37] = (s == 0) ? 3'(SRC_LOW) : 3'((flow ^ 2) + 2);
+            word[40] = s == 0;
+            word[41 + (flow ^ 2)] = s != 0;
+          end
+          put_slot(k, 1 << r, s, word);
+        end
+      end
+      put_config(k, 4'b1111, TILE_II, 2);
+      put_config(k, 4'b1111, TILE_ITER, iterations);
+      put_config(k, 4'b1111, TILE_MODE, 0);
+      put_config(k, 4'b1111, TILE_ARM, 1);
+      for (int i = 0; i < iterations; i++)
+        for (int r = 0; r < 4; r++) begin
+          t = 4 * r + k;
+          place = (flow % 2 == 0) ? r : k;
+          if (neighbour(t, flow ^ 2) >= 0 && place % 2 != parity)
+            put_dense(k, 1 << r, {random_word(), random_word()});
+        end
+    end
+    layout('h0000);
+    build_job();
+    run_job(name);
+  endtask
+
+  function automatic string direction_name(input int direction);
+    string names [0:3];
+    names = '{"north", "east", "south", "west"};
+    return names[direction];
+  endfunction
+
+  task automatic test_mesh();
+    int iterations;
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 1;
+      latency_max[k] = 8;
+      gap_percent[k] = 25;
+    end
+    request_ready_percent = 80;
+    write_ready_percent = 70;
+    for (int round = 0; round < 2; round++)
+      for (int layout_kind = 0; layout_kind < 4; layout_kind++) begin
+        iterations = random_range(2, 5);
+        mesh_job($sformatf("mesh layout %0d, round %0d", layout_kind, round + 1), layout_kind, iterations, 1'b1);
+        if (layout_kind != 3)
+          mesh_drain("mesh: register files");
+      end
+    mesh_job("mesh: last schedules again", 3, iterations, 1'b0);
+    mesh_drain("mesh: register files at the end");
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = 4;
+      latency_max[k] = 12;
+      gap_percent[k] = 50;
+    end
+    operand_wait_job("mesh: ALU reads of late column operands", 12);
+    for (int flow = 0; flow < 4; flow++) begin
+      link_wait_job($sformatf("mesh: link words to the %s behind slow senders", direction_name(flow)), flow, 8);
+      mesh_drain("mesh: register files after the link words");
+    end
+    for (int flow = 0; flow < 4; flow++) begin
+      for (int parity = 0; parity < 2; parity++)
+        link_push_job($sformatf("mesh: link words to the %s into slow receivers, parity %0d", direction_name(flow),
+                                parity), flow, parity, 10);
+      mesh_drain("mesh: register files after the pushed words");
     end
   endtask
 
@@ -1855,15 +2578,23 @@ module cgra_top_tb;
     test_finished = 1'b1;
   end
 
+  // Stale read data ends the error run, because it needs a core reset in the middle of a job.
   initial begin : run_errors
     wait (selected_test == 10);
     test_errors();
+    test_stale();
     test_finished = 1'b1;
   end
 
   initial begin : run_sparse
     wait (selected_test == 11);
     test_sparse();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_mesh
+    wait (selected_test == 12);
+    test_mesh();
     test_finished = 1'b1;
   end
 
@@ -1890,6 +2621,8 @@ module cgra_top_tb;
       return 10;
     if (name == "sparse")
       return 11;
+    if (name == "mesh")
+      return 12;
     return 0;
   endfunction
 
@@ -1936,6 +2669,7 @@ module cgra_top_tb;
       stale_held[k] = 1'b0;
       stale_offer[k] = 1'b0;
       offering_stale[k] = 1'b0;
+      hold_read[k] = -1;
       latency_min[k] = 1;
       latency_max[k] = 4;
       gap_percent[k] = 0;
