@@ -58,6 +58,11 @@ modes = ["func"]
 reason = "each reset pin is released through a two-flop synchronizer in each clock domain"
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_ev_clk"]
+reason = "lockup latch of chain 0, open while clk is low, between the core-clock flops and the event-clock flops"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
