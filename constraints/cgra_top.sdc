@@ -69,11 +69,16 @@ set_output_delay {*}$event -min 0 [get_ports {event_done event_error}]
 # SCAN AND TEST PINS ON CLK
 # Chains shift at 100 MHz with 3 ns on each side. In the other modes the scan pins only reach
 # scan inputs, and a fifth of the period each side leaves the rest to the long return wire.
+# Chain 0 ends in the event-clock flops, so scan_out[0] is timed on ev_clk.
 set scan_delay [expr {$mode eq "shift" ? 3000.0 : 0.2 * $core_period}]
+set core_scan_outputs {}
+for {set chain 1} {$chain < 32} {incr chain} { lappend core_scan_outputs [get_ports "scan_out\[$chain\]"] }
 set_input_delay {*}$core -max $scan_delay [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
-set_output_delay {*}$core -max $scan_delay [get_ports scan_out]
-set_output_delay {*}$core -min 0 [get_ports scan_out]
+set_output_delay {*}$core -max $scan_delay $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_output_delay {*}$event -max $scan_delay [get_ports {scan_out[0]}]
+set_output_delay {*}$event -min 0 [get_ports {scan_out[0]}]
 # scan_en and test_mode fan out to all sixteen tiles, which take them at 60% of the period.
 set_input_delay {*}$core -max [expr {0.2 * $core_period}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]

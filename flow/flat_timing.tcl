@@ -97,12 +97,22 @@ foreach clock {clk ev_clk} {
     set pins [all_registers -clock_pins -clock $clock]
     set early {}
     set late {}
+    set untimed 0
     foreach pin $pins {
-        lappend early [get_property $pin arrival_min_rise]
-        lappend late [get_property $pin arrival_max_rise]
+        set low [get_property $pin arrival_min_rise]
+        set high [get_property $pin arrival_max_rise]
+        # A clock pin that the mode's case analysis leaves without an arrival reads as infinite.
+        if {![string is double -strict $low] || ![string is double -strict $high] || abs($low) > 1e6 || abs($high) > 1e6} {
+            incr untimed
+            continue
+        }
+        lappend early $low
+        lappend late $high
     }
-    set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $pins])}]
-    figure ${clock}_registers [llength $pins]
+    if {![llength $early]} { error "no register of $clock has a clock arrival" }
+    set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $early])}]
+    figure ${clock}_registers [llength $early]
+    figure ${clock}_registers_without_arrival $untimed
     figure ${clock}_insertion_min_ps [format %.1f [tcl::mathfunc::min {*}$early]]
     figure ${clock}_insertion_mean_ps [format %.1f $mean]
     figure ${clock}_insertion_max_ps [format %.1f [tcl::mathfunc::max {*}$late]]

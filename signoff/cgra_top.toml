@@ -52,10 +52,31 @@ output_ns = [0.0, 0.2222]
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ev_rst_n"]
+modes = ["capture"]
+reason = "in capture mode test_mode bypasses the reset synchronizers and the tester holds each reset pin steady around the capture pulse"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "ev_rst_n"]
 modes = ["func"]
 reason = "each reset pin is released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_sync.done_ack", "u_event_sync.done_request", "u_event_sync.error_ack", "u_event_sync.error_request", "u_event_sync.start_ack", "u_event_sync.start_request"]
+reason = "request and acknowledge levels of the start, done and error handshakes, each through cgra_sync in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.released_n", "u_reset_event.released_n"]
+reason = "each domain's released reset enters the other domain only through a reset synchronizer, so either side holds its end of the handshakes in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_sync.done_flag"]
+reason = "the done-with-error bit is written with done_request and held until its acknowledge; the event side reads it only while the synchronized done request is high"
 
 # SCAN
 [[allow]]
