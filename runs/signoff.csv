@@ -12,3 +12,20 @@ cgra_tile,setup_slack_ns,0.005826
 cgra_tile,synth_cells,34701
 cgra_tile,timed_endpoints,24294
 cgra_tile,wire_length_um,179858
+cgra_top,bench_cycles,2181
+cgra_top,bench_dense_macs_per_cycle,64
+cgra_top,bench_dense_window_end_ns,1840.9
+cgra_top,bench_dense_window_start_ns,506.5
+cgra_top,cell_area_um2,3059.02
+cgra_top,core_area_um2,178297
+cgra_top,die_area_um2,185671
+cgra_top,excepted_endpoints,5316
+cgra_top,exceptions,12
+cgra_top,hold_slack_ns,0.003553
+cgra_top,max_delays_ns,1.111
+cgra_top,period_ns,1.111
+cgra_top,power_mw,154.461
+cgra_top,setup_slack_ns,0.019297
+cgra_top,synth_cells,16501
+cgra_top,timed_endpoints,32102
+cgra_top,wire_length_um,254021
