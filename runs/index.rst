@@ -107,6 +107,52 @@ routing.
      - 0
      -
      -
+   * - r07
+     - 8d8c49f
+     - tile
+     - GDS, whole sign-off
+     - +5.0
+     - 0
+     - +35.4 / +12.1
+     - 0
+     - 0
+     - 4,745
+     - 37,827
+   * - r08
+     - 251eadf
+     - top
+     - routed ECO trial, sign-off
+     - -1.0
+     - -1.0
+     - +5.4 / -11.9
+     - 0
+     - 0
+     - 144,669 with tiles
+     - 21,318
+   * - r09
+     - 5a6c92b
+     - top
+     - routed ECO with clock balance
+     - -221.7
+     - -75,756
+     - +16.6 / +5.9
+     - 0
+     - 0
+     - 144,625 with tiles
+     - 20,890
+   * - r10
+     - b0bf029, e0a5bb5
+     - tile, top
+     - GDS, sign-off, own checks
+     - tile +5.0, top +16.1
+     - 0, 0
+     - tile +35.4 / +12.1, top +16.3 / +3.6
+     - 0, 0
+     - 0, 0
+     - 4,745, 144,639 with tiles
+     - 37,827, 20,897
 
 Records: r01 first synthesis and the register-file depth, r02 placed tile timing, r03 both levels placed,
-r04 the tile to GDS on an earlier RTL, r05 the top's clock tree, r06 the tile to GDS on 47f0ea7.
+r04 the tile to GDS on an earlier RTL, r05 the top's clock tree, r06 the tile to GDS on 47f0ea7, r07 the tile's
+whole sign-off, r08 the top's first route and sign-off, r09 the top's clock ECO, r10 the release build of both
+levels from one clean export with sign-off and the own checks.
