@@ -106,4 +106,19 @@ and leaves them out of the clock figures. The flat-timing and target fault cases
 Full sign-off on the final configuration
 ----------------------------------------
 
-@FINALRUN@
+With the configuration and SDC of aabe4d0 and the pending rows of the commit after it, ``signoff run
+signoff/cgra_top.toml`` ran whole again on the same build:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, placement, bench (16 of 16), grid, parasitics, slack (45 of 45),
+         corners, macros, coverage, power, clocks (24 of 24), exceptions, constrained, sdc, routing, lvs,
+         mutants, levels, goals
+   OPEN  gatesim, electrical, crossings, equiv, ir, rtl, drc (each item under its signoff/pending row)
+   FAIL  record       18 of 19 items passed
+         fail excepted_endpoints: 5311, recorded as 5316
+   SIGNOFF FAIL cgra_top (not signed off): 22 passed; failed: record; open: gatesim, equiv, rtl, crossings, ir, drc, electrical
+
+The recorded figure came from the first run, before scan_out[0] moved to ev_clk, which took five endpoints
+out of the clock-crossing exceptions. A third whole run with ``--record`` was started to write the figures
+of the final configuration.
