@@ -101,7 +101,11 @@ to ``g_stream[1].u_ingress.entry_data[1][37]``, -6.5 ps, through two HB4 hold ce
 counts from the mean arrival over all 66,535 registers, the tiles' included, where sign-off counts from the
 top's own registers, and the two references differ by 25.9 ps at SS (552.9 ps at sign-off's reference register, 578.8 ps flat). In shift mode OpenSTA leaves the registers
 behind clock gates whose test pin is held high without a clock arrival (29,168 at SS); flat timing counts them
-and leaves them out of the clock figures. The flat-timing and target fault cases were not run in r10.
+and leaves them out of the clock figures. Fault cases on r10: ``make check-targets-fault`` swapped 13,750 of the tile's 27,501 logic cells to SLVT and
+the check failed as it must (36.9% SLVT). ``make flat-timing-fault`` gave every tile copy twenty times its
+wire resistance and the check failed as it must, at setup -2,831.0 ps and hold -331.5 ps at SS in func mode,
+against -6.5 ps and +16.3 ps on the real parasitics (the real run fails too, so the fault case shows the size
+of the response rather than a pass turning into a fail).
 
 Full sign-off on the final configuration
 ----------------------------------------
