@@ -124,5 +124,9 @@ signoff/cgra_top.toml`` ran whole again on the same build:
    SIGNOFF FAIL cgra_top (not signed off): 22 passed; failed: record; open: gatesim, equiv, rtl, crossings, ir, drc, electrical
 
 The recorded figure came from the first run, before scan_out[0] moved to ev_clk, which took five endpoints
-out of the clock-crossing exceptions. A third whole run with ``--record`` was started to write the figures
-of the final configuration.
+out of the clock-crossing exceptions. A third whole run, ``signoff run signoff/cgra_top.toml --record``, wrote the figures of the final
+configuration into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cgra_top (not signed off): 22 passed; open: gatesim, equiv, rtl, crossings, ir, drc, electrical; not applicable: frozen, antenna, rebuilt, faults, record

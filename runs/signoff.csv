@@ -19,7 +19,7 @@ cgra_top,bench_dense_window_start_ns,506.5
 cgra_top,cell_area_um2,3059.02
 cgra_top,core_area_um2,178297
 cgra_top,die_area_um2,185671
-cgra_top,excepted_endpoints,5316
+cgra_top,excepted_endpoints,5311
 cgra_top,exceptions,12
 cgra_top,hold_slack_ns,0.003553
 cgra_top,max_delays_ns,1.111
