@@ -11,8 +11,8 @@ over one 128-bit port, and exchanges start, done and error with the SoC on a 200
 ![Routed top: 16 tiles and the south strip](runs/cgra_top_final.png)
 
 The design is **not signed off**. Both levels were built to GDS from one clean export in run r10.
-`cgra_tile` passes the whole `signoff` (SIGNOFF PASS, every mode and corner). `cgra_top` misses sign-off on
-the items listed in `signoff/pending`: V6 spacing in its power grid's via stacks (DRC), 2.26% of static VDD drop
+`cgra_tile` passes the whole `signoff` (SIGNOFF PASS, every mode and corner). `cgra_top` is SIGNOFF OPEN, with
+these items open in `signoff/pending`: V6 spacing in its power grid's via stacks (DRC), 2.26% of static VDD drop
 against 2%, 15 pins over the slew limit, a scan chain that ends on a reset synchronizer's first stage, the
 tiles' rewired scan inputs in the equivalence checks, and one gate-level run. Its timing, routing, LVS, power,
 coverage, mutant and bench checks pass (run r10, `runs/r10-release-build.rst`).
