@@ -1010,6 +1010,18 @@ module cgra_top_tb;
   endtask
 
   // TESTS
+  // Same read latency and gaps on all four streams, and the two ready rates
+  task automatic set_traffic(input int latency_low, input int latency_high, input int gap,
+                             input int request_ready, input int write_ready);
+    for (int k = 0; k < 4; k++) begin
+      latency_min[k] = latency_low;
+      latency_max[k] = latency_high;
+      gap_percent[k] = gap;
+    end
+    request_ready_percent = request_ready;
+    write_ready_percent = write_ready;
+  endtask
+
   task automatic test_workload();
     longint beats_start;
     longint beats_end;
@@ -1020,13 +1032,7 @@ module cgra_top_tb;
     real rate;
     int iterations;
     iterations = 500;
-    for (int k = 0; k < 4; k++) begin
-      latency_min[k] = 1;
-      latency_max[k] = 5;
-      gap_percent[k] = 5;
-    end
-    request_ready_percent = 90;
-    write_ready_percent = 80;
+    set_traffic(1, 5, 5, 90, 80);
 
     for (int pass = 0; pass < 2; pass++) begin
       // Dense MACs on all 16 tiles, weights from tile configuration, operands broadcast to four rows,
@@ -1154,13 +1160,7 @@ module cgra_top_tb;
   // and a drain job reads every accumulator back.
   task automatic test_rowmask();
     int mac_rows [0:3];
-    for (int k = 0; k < 4; k++) begin
-      latency_min[k] = 1;
-      latency_max[k] = 6;
-      gap_percent[k] = 20;
-    end
-    request_ready_percent = 80;
-    write_ready_percent = 70;
+    set_traffic(1, 6, 20, 80, 70);
     for (int pass = 0; pass < 2; pass++) begin
       for (int k = 0; k < 4; k++)
         mac_rows[k] = (pass == 0) ? ((k == 0) ? 4'b1111 : (k == 1) ? 4'b1010 : (k == 2) ? 4'b1000 : 4'b0101)
@@ -1195,13 +1195,7 @@ module cgra_top_tb;
   endtask
 
   task automatic test_chain();
-    for (int k = 0; k < 4; k++) begin
-      latency_min[k] = 1;
-      latency_max[k] = 8;
-      gap_percent[k] = 15;
-    end
-    request_ready_percent = 75;
-    write_ready_percent = 60;
+    set_traffic(1, 8, 15, 75, 60);
 
     // boot job from address 0, with strides, a single-beat inner count and a zero-beat packet
     begin_job();
@@ -1299,13 +1293,7 @@ module cgra_top_tb;
   // Core reset in the middle of a packet with reads outstanding, then one stale beat.
   task automatic test_stale();
     bit taken;
-    for (int k = 0; k < 4; k++) begin
-      latency_min[k] = 6;
-      latency_max[k] = 14;
-      gap_percent[k] = 20;
-    end
-    request_ready_percent = 90;
-    write_ready_percent = 70;
+    set_traffic(6, 14, 20, 90, 70);
 
     // Every payload beat of this packet also reads as a header of kind 4, rows 1111 and one beat.
     begin_job();
@@ -1451,13 +1439,7 @@ module cgra_top_tb;
   task automatic test_reset_traffic();
     bit complete;
     int accepted;
-    for (int k = 0; k < 4; k++) begin
-      latency_min[k] = 1;
-      latency_max[k] = 6;
-      gap_percent[k] = 10;
-    end
-    request_ready_percent = 85;
-    write_ready_percent = 60;
+    set_traffic(1, 6, 10, 85, 60);
 
     // core reset in mid-traffic, then a read beat in the first cycle after it ends
     traffic_job(80, 'h1234);
@@ -1606,13 +1588,7 @@ module cgra_top_tb;
     string order;
     if (!$value$plusargs("order=%s", order))
       order = "together";
-    for (int k = 0; k < 4; k++) begin
-      latency_min[k] = 1;
-      latency_max[k] = 6;
-      gap_percent[k] = 10;
-    end
-    request_ready_percent = 85;
-    write_ready_percent = 70;
+    set_traffic(1, 6, 10, 85, 70);
 
     if (order == "together") begin
       // both together from the random start
@@ -1700,13 +1676,7 @@ module cgra_top_tb;
     real release_time;
     real request_latency;
     string where;
-    for (int k = 0; k < 4; k++) begin
-      latency_min[k] = 1;
-      latency_max[k] = 3;
-      gap_percent[k] = 0;
-    end
-    request_ready_percent = 100;
-    write_ready_percent = 100;
+    set_traffic(1, 3, 0, 100, 100);
     small_job(0, 3, 'h0000);
     run_job("start transfer, reference job");
     request_latency = job_open_time - start_drive_time;
@@ -1778,13 +1748,7 @@ module cgra_top_tb;
     real end_time;
     real done_latency;
     string where;
-    for (int k = 0; k < 4; k++) begin
-      latency_min[k] = 1;
-      latency_max[k] = 3;
-      gap_percent[k] = 0;
-    end
-    request_ready_percent = 100;
-    write_ready_percent = 100;
+    set_traffic(1, 3, 0, 100, 100);
     small_job(0, 4, 'h0000);
     run_job("done transfer, reference job");
     done_latency = last_done_time - ((last_write_time > last_read_time) ? last_write_time : last_read_time);
@@ -1831,13 +1795,7 @@ module cgra_top_tb;
   endtask
 
   task automatic test_errors();
-    for (int k = 0; k < 4; k++) begin
-      latency_min[k] = 1;
-      latency_max[k] = 4;
-      gap_percent[k] = 10;
-    end
-    request_ready_percent = 85;
-    write_ready_percent = 80;
+    set_traffic(1, 4, 10, 85, 80);
 
     small_job(0, 6, 'h0000);
     run_job("errors: good job");
@@ -1965,13 +1923,7 @@ module cgra_top_tb;
   task automatic test_sparse();
     int most;
     int matched;
-    for (int k = 0; k < 4; k++) begin
-      latency_min[k] = 1;
-      latency_max[k] = 5;
-      gap_percent[k] = 10;
-    end
-    request_ready_percent = 90;
-    write_ready_percent = 60;
+    set_traffic(1, 5, 10, 90, 60);
 
     // all sixteen tiles, first job after reset
     begin_job();
@@ -2485,13 +2437,7 @@ module cgra_top_tb;
 
   task automatic test_mesh();
     int iterations;
-    for (int k = 0; k < 4; k++) begin
-      latency_min[k] = 1;
-      latency_max[k] = 8;
-      gap_percent[k] = 25;
-    end
-    request_ready_percent = 80;
-    write_ready_percent = 70;
+    set_traffic(1, 8, 25, 80, 70);
     for (int round = 0; round < 2; round++)
       for (int layout_kind = 0; layout_kind < 4; layout_kind++) begin
         iterations = random_range(2, 5);
