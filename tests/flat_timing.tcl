@@ -1,6 +1,28 @@
 # tclsh tests/flat_timing.tcl FLAT_DIR
 lassign $argv flat_dir
 set faults 0
+
+# The named figures of one session, or - with a FAIL where one is missing
+proc read_figures {path} {
+    set channel [open $path]
+    set figures [dict create {*}[read $channel]]
+    close $channel
+    return $figures
+}
+
+proc figure_row {figures names label} {
+    set row {}
+    foreach name $names {
+        if {![dict exists $figures $name]} {
+            puts "FAIL $label gives no $name"
+            incr ::faults
+            lappend row -
+        } else {
+            lappend row [dict get $figures $name]
+        }
+    }
+    return $row
+}
 puts [format "%-8s %-6s %10s %12s %10s %12s %14s %14s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "boundary setup" "boundary hold"]
 foreach mode {func shift capture} {
     foreach corner {SS FF} {
@@ -10,19 +32,7 @@ foreach mode {func shift capture} {
             incr faults
             continue
         }
-        set channel [open $path]
-        set figures [dict create {*}[read $channel]]
-        close $channel
-        set row {}
-        foreach name {max_wns_ps max_tns_ps min_wns_ps min_tns_ps max_boundary_wns_ps min_boundary_wns_ps} {
-            if {![dict exists $figures $name]} {
-                puts "FAIL $mode $corner gives no $name"
-                incr faults
-                lappend row -
-            } else {
-                lappend row [dict get $figures $name]
-            }
-        }
+        set row [figure_row [read_figures $path] {max_wns_ps max_tns_ps min_wns_ps min_tns_ps max_boundary_wns_ps min_boundary_wns_ps} "$mode $corner"]
         puts [format "%-8s %-6s %10s %12s %10s %12s %14s %14s" $mode $corner {*}$row]
 
         # Setup is signed off at SS, hold at both corners.
@@ -40,23 +50,11 @@ foreach mode {func shift capture} {
 # REGISTER FILE OF EACH TILE COPY, FUNCTIONAL MODE AT SS
 set path $flat_dir/func_SS/figures.txt
 if {[file exists $path]} {
-    set channel [open $path]
-    set figures [dict create {*}[read $channel]]
-    close $channel
+    set figures [read_figures $path]
     puts [format "%-10s %8s %12s %16s %17s" "tile copy" entries "area (um2)" "read slack (ps)" "write slack (ps)"]
     for {set row 0} {$row < 4} {incr row} {
         for {set column 0} {$column < 4} {incr column} {
-            set values {}
-            foreach name {entries area_um2 read_ps write_ps} {
-                set key regfile_${row}_${column}_$name
-                if {![dict exists $figures $key]} {
-                    puts "FAIL func SS gives no $key"
-                    incr faults
-                    lappend values -
-                } else {
-                    lappend values [dict get $figures $key]
-                }
-            }
+            set values [figure_row $figures [lmap name {entries area_um2 read_ps write_ps} { string cat regfile_${row}_${column}_$name }] "func SS"]
             puts [format "%-10s %8s %12s %16s %17s" "($row,$column)" {*}$values]
             lassign $values - - read write
             foreach {kind slack} [list read $read write $write] {
