@@ -499,24 +499,31 @@ module cgra_top_tb;
     repeat (count) @(posedge ev_clk);
   endtask
 
-  // Raises event_start for one ev_clk cycle, at least twelve cycles after the last pulse.
   // The request is set just after an edge, so the driver takes it at the next edge without a race.
-  task automatic pulse_start();
-    @(posedge ev_clk);
-    while (ev_cycle < last_start_ev + 12)
-      @(posedge ev_clk);
+  task automatic raise_start();
     #(0.01);
     start_request = 1'b1;
     wait (!start_request);
+  endtask
+
+  // Returns at the ev_clk edge that drives event_start high, at least twelve cycles after the last pulse.
+  task automatic request_start();
+    @(posedge ev_clk);
+    while (ev_cycle < last_start_ev + 12)
+      @(posedge ev_clk);
+    raise_start();
+  endtask
+
+  // Raises event_start for one ev_clk cycle, at least twelve cycles after the last pulse.
+  task automatic pulse_start();
+    request_start();
     @(posedge ev_clk);
   endtask
 
   // Pulse sampled by the design at the edge-th ev_clk edge from now.
   task automatic pulse_start_after(input int edge_count);
     repeat (edge_count - 2) @(posedge ev_clk);
-    #(0.01);
-    start_request = 1'b1;
-    wait (!start_request);
+    raise_start();
     @(posedge ev_clk);
   endtask
 
@@ -551,6 +558,33 @@ module cgra_top_tb;
     pulse_start();
   endtask
 
+  task automatic start_job_edge(output longint sampled);
+    mark_events();
+    start_allowed = 1'b1;
+    pulse_start_edge(sampled);
+  endtask
+
+  // Starts the job with a pulse sampled at the given ev_clk edge from now and runs it to its end.
+  task automatic run_job_at_edge(input string name, input int edge_count);
+    start_allowed = 1'b1;
+    pulse_start_after(edge_count);
+    finish_job(name);
+  endtask
+
+  // Waits up to job_timeout cycles for an event_done after the mark.
+  task automatic wait_done();
+    longint limit;
+    limit = cycle + job_timeout;
+    while (done_pulses == done_mark && cycle < limit)
+      @(posedge clk);
+  endtask
+
+  task automatic check_pulses(input string name, input int done_count, input int error_count);
+    if (done_pulses != done_mark + done_count || error_pulses != error_mark + error_count)
+      fail($sformatf("%s: %0d event_done and %0d event_error pulses, expected %0d and %0d", name,
+                     done_pulses - done_mark, error_pulses - error_mark, done_count, error_count));
+  endtask
+
   task automatic check_job(input string name);
     if (!job_open) begin
       fail($sformatf("%s: no descriptor read", name));
@@ -580,10 +614,7 @@ module cgra_top_tb;
   endtask
 
   task automatic finish_job(input string name);
-    longint limit;
-    limit = cycle + job_timeout;
-    while (done_pulses == done_mark && cycle < limit)
-      @(posedge clk);
+    wait_done();
     if (done_pulses == done_mark) begin
       fail($sformatf("%s: no event_done after %0d cycles (reads %0d/%0d %0d/%0d %0d/%0d %0d/%0d, lines %0d of %0d)",
                      name, job_timeout, read_index[0], expected_reads[0], read_index[1], expected_reads[1],
@@ -612,9 +643,7 @@ module cgra_top_tb;
   task automatic expect_quiet(input string name, input int ev_cycles);
     mark_events();
     wait_ev(ev_cycles);
-    if (done_pulses != done_mark || error_pulses != error_mark)
-      fail($sformatf("%s: %0d event_done and %0d event_error pulses while idle", name,
-                     done_pulses - done_mark, error_pulses - error_mark));
+    check_pulses($sformatf("%s, idle", name), 0, 0);
   endtask
 
   // RESETS
@@ -1256,7 +1285,6 @@ module cgra_top_tb;
     longint first_edge;
     longint second_edge;
     longint target;
-    longint limit;
     int span;
     int offset;
     bit complete;
@@ -1264,16 +1292,12 @@ module cgra_top_tb;
     string where;
     set_traffic(2, 2, 0, 100, 100);
     small_job(0, 3, 'h0000);
-    mark_events();
-    start_allowed = 1'b1;
-    pulse_start_edge(first_edge);
+    start_job_edge(first_edge);
     finish_job("start at the end, reference job");
     span = int'(last_done_ev - first_edge);
     for (int ahead = 7; ahead >= -2; ahead--) begin
       small_job(0, 3, 'h0300);
-      mark_events();
-      start_allowed = 1'b1;
-      pulse_start_edge(first_edge);
+      start_job_edge(first_edge);
       target = first_edge + span - ahead;
       fork
         begin
@@ -1288,14 +1312,10 @@ module cgra_top_tb;
           start_allowed = 1'b1;
         end
       join
-      limit = cycle + job_timeout;
-      while (done_pulses == done_mark && cycle < limit)
-        @(posedge clk);
+      wait_done();
       offset = int'(second_edge - last_done_ev);
       where = $sformatf("start at the end, %0d edges from event_done", offset);
-      if (done_pulses != done_mark + 1 || error_pulses != error_mark)
-        fail($sformatf("%s: %0d event_done and %0d event_error pulses for the first job", where,
-                       done_pulses - done_mark, error_pulses - error_mark));
+      check_pulses($sformatf("%s, first job", where), 1, 0);
       mark_events();
       wait_ev(12);
       taken = job_open;
@@ -1330,7 +1350,6 @@ module cgra_top_tb;
     longint first_edge;
     longint second_edge;
     longint target;
-    longint limit;
     longint first_done;
     int span;
     int offset;
@@ -1348,16 +1367,12 @@ module cgra_top_tb;
     run_job("done behind done: counts cleared");
 
     quick_job(1'b1);
-    mark_events();
-    start_allowed = 1'b1;
-    pulse_start_edge(first_edge);
+    start_job_edge(first_edge);
     finish_job("done behind done, reference job");
     span = int'(last_done_ev - first_edge);
     for (int ahead = 4; ahead >= 0; ahead--) begin
       quick_job(1'b1);
-      mark_events();
-      start_allowed = 1'b1;
-      pulse_start_edge(first_edge);
+      start_job_edge(first_edge);
       target = first_edge + span - ahead;
       if (target < first_edge + 12)
         fail($sformatf("done behind done: starts only %0d edges apart", target - first_edge));
@@ -1374,16 +1389,12 @@ module cgra_top_tb;
           start_allowed = 1'b1;
         end
       join
-      limit = cycle + job_timeout;
-      while (done_pulses == done_mark && cycle < limit)
-        @(posedge clk);
+      wait_done();
       first_done = last_done_ev;
       offset = int'(second_edge - first_done);
       where = $sformatf("done behind done, start %0d edges from event_done", offset);
       wait_ev(4);
-      if (done_pulses != done_mark + 1 || error_pulses != error_mark)
-        fail($sformatf("%s: %0d event_done and %0d event_error pulses for the first job", where,
-                       done_pulses - done_mark, error_pulses - error_mark));
+      check_pulses($sformatf("%s, first job", where), 1, 0);
       taken = job_open;
       if (!taken && offset >= -3)
         fail($sformatf("%s: the start was ignored", where));
@@ -1501,9 +1512,7 @@ module cgra_top_tb;
     mark_events();
     start_allowed = 1'b1;
     pulse_start();
-    #(0.01);
-    start_request = 1'b1;
-    wait (!start_request);
+    raise_start();
     finish_job("two starts two edges apart");
     expect_quiet("after two starts two edges apart", 30);
 
@@ -1537,8 +1546,7 @@ module cgra_top_tb;
     if (!stale_held[1])
       fail("stale: no outstanding read was kept");
     wait_cycles(20);
-    if (done_pulses != done_mark || error_pulses != error_mark)
-      fail("stale: event pulse after the core reset");
+    check_pulses("stale: after the core reset", 0, 0);
 
     // stale beat after reset
     mark_events();
@@ -1548,10 +1556,7 @@ module cgra_top_tb;
     if (stale_taken != 1)
       fail("stale: the stale beat was not taken within 64 cycles");
     wait_ev(40);
-    if (error_pulses != error_mark + 1)
-      fail($sformatf("stale: %0d event_error pulses for the stale beat, expected one", error_pulses - error_mark));
-    if (done_pulses != done_mark)
-      fail("stale: event_done for the stale beat");
+    check_pulses("stale: stale beat", 0, 1);
     expect_quiet("stale: after the stale beat", 20);
 
     // next job after reset starts from address 0 and is exact
@@ -1609,8 +1614,7 @@ module cgra_top_tb;
     for (int k = 0; k < 4; k++)
       hold_read[k] = -1;
     wait_ev(20);
-    if (done_pulses != done_mark || error_pulses != error_mark)
-      fail("sparse reset: event pulse after the core reset");
+    check_pulses("sparse reset: after the core reset", 0, 0);
 
     begin_job();
     for (int k = 0; k < 4; k++)
@@ -1620,35 +1624,50 @@ module cgra_top_tb;
     run_job($sformatf("sparse reset %0d: next job", turn));
   endtask
 
+  // The later of the last line and the last read beat
+  function automatic real job_end_time();
+    return (last_write_time > last_read_time) ? last_write_time : last_read_time;
+  endfunction
+
+  // Undisturbed job on tile (0, 0) and the time from its end to its event_done
+  task automatic measure_done_latency(input string name, output real latency);
+    small_job(0, 4, 'h0000);
+    run_job(name);
+    latency = last_done_time - job_end_time();
+  endtask
+
+  // The same job with the given reset asserted offset clk cycles after its end
+  task automatic reset_after_end(input string where, input int which, input int offset);
+    bit complete;
+    small_job(0, 4, 'h0000);
+    start_job();
+    wait_complete(complete);
+    if (!complete)
+      fail($sformatf("%s: job did not complete", where));
+    wait_until(job_end_time() + 0.05 + offset * period_ns);
+    reset_pulse(which, RESET_NS);
+  endtask
+
   // In test mode the reset pins act at the next edge. An event reset is asserted every second clk cycle over
   // the 22 ns before event_done, and the event outputs must be low from the second edge of the reset on.
   task automatic test_mode_done();
-    bit complete;
-    real end_time;
     real done_latency;
     int first;
     int last;
+    string where;
     test_mode = 1'b1;
-    small_job(0, 4, 'h0000);
-    run_job("test mode: reference job");
-    done_latency = last_done_time - ((last_write_time > last_read_time) ? last_write_time : last_read_time);
+    measure_done_latency("test mode: reference job", done_latency);
     first = int'((done_latency - 22.0) / period_ns);
     last = int'(done_latency / period_ns);
     if (first < 0)
       first = 0;
     for (int offset = first; offset <= last; offset += 2) begin
-      small_job(0, 4, 'h0000);
-      start_job();
-      wait_complete(complete);
-      if (!complete)
-        fail("test mode: job did not complete");
-      end_time = (last_write_time > last_read_time) ? last_write_time : last_read_time;
-      wait_until(end_time + 0.05 + offset * period_ns);
-      event_reset_pulse(RESET_NS);
+      where = $sformatf("test mode: event reset at +%0d", offset);
+      reset_after_end(where, 1, offset);
       wait_ev(12);
       if (done_pulses > done_mark + 1 || error_pulses != error_mark)
-        fail($sformatf("test mode: event reset at +%0d: %0d event_done and %0d event_error pulses", offset,
-                       done_pulses - done_mark, error_pulses - error_mark));
+        fail($sformatf("%s: %0d event_done and %0d event_error pulses", where, done_pulses - done_mark,
+                       error_pulses - error_mark));
       close_job();
     end
     small_job(1, 3, 'h0000);
@@ -1715,54 +1734,56 @@ module cgra_top_tb;
       end
   endtask
 
-  task automatic test_reset_traffic();
-    bit complete;
-    int accepted;
-    set_traffic(1, 6, 10, 85, 60);
-
-    // core reset in mid-traffic, then a read beat in the first cycle after it ends
-    traffic_job(80, 'h1234);
+  // Chain jobs on all columns, run until the given number of lines is written
+  task automatic start_traffic(input int iterations, input int next_desc, input int lines);
+    traffic_job(iterations, next_desc);
     start_job();
-    wait_lines(20);
-    mark_events();
-    stale_data[2] = 64'h0000_0000_0001_007b;
-    core_reset_pulse(RESET_NS);
-    stale_offer[2] = 1'b1;
+    wait_lines(lines);
+  endtask
+
+  // An unrequested read beat offered from the release on, which the read port must take within eight cycles
+  task automatic beat_after_reset(input int which, input int k, input logic [63:0] data);
+    int accepted;
+    stale_data[k] = data;
+    stale_taken = 0;
+    reset_pulse(which, RESET_NS);
+    stale_offer[k] = 1'b1;
     accepted = 0;
     while (stale_taken == 0 && accepted < 64) begin
       @(posedge clk);
       accepted = accepted + 1;
     end
-    $display("reset: read beat offered in the first cycle after rst_n taken after %0d cycles", accepted);
+    $display("reset: read beat offered in the first cycle after %s taken after %0d cycles", reset_phrase(which),
+             accepted);
     if (stale_taken == 0)
-      fail("reset: read port never took a beat after the core reset");
+      fail($sformatf("reset: read port never took a beat after %s", reset_phrase(which)));
     else if (accepted > 8)
-      fail($sformatf("reset: read port took %0d cycles to leave reset", accepted));
+      fail($sformatf("reset: read port took %0d cycles to leave %s", accepted, reset_phrase(which)));
+  endtask
+
+  task automatic test_reset_traffic();
+    bit complete;
+    set_traffic(1, 6, 10, 85, 60);
+
+    // core reset in mid-traffic, then a read beat in the first cycle after it ends
+    start_traffic(80, 'h1234, 20);
+    mark_events();
+    beat_after_reset(0, 2, 64'h0000_0000_0001_007b);
     wait_ev(40);
-    if (done_pulses != done_mark)
-      fail("reset: event_done after a core reset aborted the job");
-    if (error_pulses != error_mark + 1)
-      fail($sformatf("reset: %0d event_error pulses for the unrequested beat", error_pulses - error_mark));
+    check_pulses("reset: aborted job and the unrequested beat after it", 0, 1);
     small_job(1, 6, 0);
     run_job("reset: job after core reset");
 
     // core reset in mid-traffic, then event_start 8 ev_clk cycles after it ends
-    traffic_job(80, 'h1234);
-    start_job();
-    wait_lines(30);
+    start_traffic(80, 'h1234, 30);
     mark_events();
     core_reset_pulse(RESET_NS);
     small_job(2, 9, 0);
-    start_allowed = 1'b1;
-    pulse_start_after(9);
-    finish_job("reset: start 8 ev_clk cycles after rst_n");
-    if (error_pulses != error_mark || done_pulses != done_mark + 1)
-      fail("reset: wrong event pulses around the aborted job");
+    run_job_at_edge("reset: start 8 ev_clk cycles after rst_n", 9);
+    check_pulses("reset: around the aborted job", 1, 0);
 
     // event reset in mid-traffic: the job runs on and its event_done arrives
-    traffic_job(120, 'h0000);
-    start_job();
-    wait_lines(10);
+    start_traffic(120, 'h0000, 10);
     event_reset_pulse(RESET_NS);
     if (lines_total >= lines_expected)
       fail("reset: job ended inside the event reset, test too short");
@@ -1772,14 +1793,10 @@ module cgra_top_tb;
     small_job(3, 5, 'h0400);
     event_reset_pulse(RESET_NS);
     mark_events();
-    start_allowed = 1'b1;
-    pulse_start_after(9);
-    finish_job("reset: start 8 ev_clk cycles after ev_rst_n");
+    run_job_at_edge("reset: start 8 ev_clk cycles after ev_rst_n", 9);
 
     // event reset over the end of a job drops its event_done
-    traffic_job(60, 'h0000);
-    start_job();
-    wait_lines(10);
+    start_traffic(60, 'h0000, 10);
     ev_rst_n = 1'b0;
     wait_complete(complete);
     if (!complete)
@@ -1787,10 +1804,7 @@ module cgra_top_tb;
     wait_cycles(150);
     ev_rst_n = 1'b1;
     wait_ev(60);
-    if (done_pulses != done_mark)
-      fail("reset: event_done of a job that ended in event reset");
-    if (error_pulses != error_mark)
-      fail("reset: event_error around the event reset");
+    check_pulses("reset: job that ended in event reset", 0, 0);
     close_job();
     small_job(0, 4, 'h0000);
     run_job("reset: job after a dropped event_done");
@@ -1808,39 +1822,19 @@ module cgra_top_tb;
     run_job("reset: job after dropped starts");
 
     // both resets together in mid-traffic
-    traffic_job(80, 'h0000);
-    start_job();
-    wait_lines(15);
+    start_traffic(80, 'h0000, 15);
     mark_events();
     both_reset_pulse(RESET_NS);
     small_job(3, 7, 'h0000);
-    start_allowed = 1'b1;
-    pulse_start_after(9);
-    finish_job("reset: start after both resets");
-    if (done_pulses != done_mark + 1 || error_pulses != error_mark)
-      fail("reset: wrong event pulses around both resets");
+    run_job_at_edge("reset: start after both resets", 9);
+    check_pulses("reset: around both resets", 1, 0);
 
     // both resets in mid-traffic, then a read beat in the first cycle after they end
     // The core end of the error handshake leaves reset only when the event reset's copy reaches the core, so the
     // beat's error may be dropped. It must not be reported twice, and no event_done may follow.
-    traffic_job(80, 'h0000);
-    start_job();
-    wait_lines(15);
+    start_traffic(80, 'h0000, 15);
     mark_events();
-    stale_data[1] = 64'h0000_0000_0001_0022;
-    stale_taken = 0;
-    both_reset_pulse(RESET_NS);
-    stale_offer[1] = 1'b1;
-    accepted = 0;
-    while (stale_taken == 0 && accepted < 64) begin
-      @(posedge clk);
-      accepted = accepted + 1;
-    end
-    $display("reset: read beat offered in the first cycle after both resets taken after %0d cycles", accepted);
-    if (stale_taken == 0)
-      fail("reset: read port never took a beat after both resets");
-    else if (accepted > 8)
-      fail($sformatf("reset: read port took %0d cycles to leave both resets", accepted));
+    beat_after_reset(2, 1, 64'h0000_0000_0001_0022);
     wait_ev(40);
     if (done_pulses != done_mark || error_pulses > error_mark + 1)
       fail($sformatf("reset: %0d event_done and %0d event_error pulses for a beat after both resets",
@@ -1893,6 +1887,29 @@ module cgra_top_tb;
     mesh_drain($sformatf("%s: cleared register files", name));
   endtask
 
+  // Reset of the given kind at its minimum length, with the inputs quiet from the fall of the pins
+  task automatic quiet_reset(input int which);
+    if (which != 1)
+      rst_n = 1'b0;
+    if (which != 0)
+      ev_rst_n = 1'b0;
+    quiet_inputs();
+    #(RESET_NS);
+    if (which != 1)
+      rst_n = 1'b1;
+    if (which != 0)
+      ev_rst_n = 1'b1;
+  endtask
+
+  // Outputs known and quiet after the last reset, then every slot and register reads zero
+  task automatic check_cleared(input string quiet_name, input string jobs_name);
+    wait_cycles(12);
+    x_check = 1'b1;
+    wait_ev(3);
+    expect_quiet(quiet_name, 40);
+    cleared_state_jobs(jobs_name);
+  endtask
+
   task automatic test_reset_random();
     string order;
     if (!$value$plusargs("order=%s", order))
@@ -1902,31 +1919,17 @@ module cgra_top_tb;
     if (order == "together") begin
       // both together from the random start
       random_inputs(60.0, 1'b1);
-      rst_n = 1'b0;
-      ev_rst_n = 1'b0;
-      quiet_inputs();
-      #(RESET_NS);
-      rst_n = 1'b1;
-      ev_rst_n = 1'b1;
-      wait_cycles(12);
-      x_check = 1'b1;
-      wait_ev(3);
-      expect_quiet("both resets from a random state", 40);
-      cleared_state_jobs("random start, both resets");
+      quiet_reset(2);
+      check_cleared("both resets from a random state", "random start, both resets");
       small_job(0, 5, 'h0000);
       run_job("random start, both resets");
 
       // core reset alone after random traffic on every input
       random_inputs(120.0, 1'b1);
-      rst_n = 1'b0;
-      quiet_inputs();
-      #(RESET_NS);
-      rst_n = 1'b1;
+      quiet_reset(0);
       small_job(1, 6, 'h0200);
       mark_events();
-      start_allowed = 1'b1;
-      pulse_start_after(9);
-      finish_job("random traffic, core reset alone");
+      run_job_at_edge("random traffic, core reset alone", 9);
 
       // event reset alone after random starts of an empty job
       begin_job();
@@ -1935,11 +1938,7 @@ module cgra_top_tb;
       start_allowed = 1'b1;
       free_running = 1'b1;
       random_inputs(150.0, 1'b0);
-      ev_rst_n = 1'b0;
-      random_starts = 1'b0;
-      event_start = 1'b0;
-      #(RESET_NS);
-      ev_rst_n = 1'b1;
+      quiet_reset(1);
       close_job();
       free_running = 1'b0;
       wait_ev(3);
@@ -1947,43 +1946,23 @@ module cgra_top_tb;
     end else if (order == "event") begin
       // event reset alone from the random start, with the core left as it started, then core reset alone
       random_inputs(60.0, 1'b1);
-      ev_rst_n = 1'b0;
-      #(RESET_NS);
-      ev_rst_n = 1'b1;
+      event_reset_pulse(RESET_NS);
       random_starts = 1'b0;
       event_start = 1'b0;
       wait_ev(10);
-      rst_n = 1'b0;
-      quiet_inputs();
-      #(RESET_NS);
-      rst_n = 1'b1;
-      wait_cycles(12);
-      x_check = 1'b1;
-      wait_ev(3);
-      expect_quiet("event reset, then core reset, from a random state", 40);
-      cleared_state_jobs("random start, event reset first");
+      quiet_reset(0);
+      check_cleared("event reset, then core reset, from a random state", "random start, event reset first");
     end else begin
       // core reset alone from the random start, then event reset alone
       random_inputs(60.0, 1'b1);
-      rst_n = 1'b0;
-      quiet_inputs();
-      #(RESET_NS);
-      rst_n = 1'b1;
+      quiet_reset(0);
       wait_ev(30);
-      ev_rst_n = 1'b0;
-      #(RESET_NS);
-      ev_rst_n = 1'b1;
-      wait_cycles(12);
-      x_check = 1'b1;
-      wait_ev(3);
-      expect_quiet("resets one after the other from a random state", 40);
-      cleared_state_jobs("random start, resets one after the other");
+      event_reset_pulse(RESET_NS);
+      check_cleared("resets one after the other from a random state", "random start, resets one after the other");
     end
     small_job(2, 7, 'h0000);
     mark_events();
-    start_allowed = 1'b1;
-    pulse_start_after(9);
-    finish_job("random start, start after the last reset");
+    run_job_at_edge("random start, start after the last reset", 9);
     small_job(3, 4, 'h0000);
     run_job("random start, last job");
   endtask
@@ -2015,20 +1994,12 @@ module cgra_top_tb;
         small_job(0, (which == 1) ? 120 : 4, 'h0000);
         mark_events();
         start_allowed = 1'b1;
-        @(posedge ev_clk);
-        while (ev_cycle < last_start_ev + 12)
-          @(posedge ev_clk);
-        #(0.01);
-        start_request = 1'b1;
-        wait (!start_request);
+        request_start();
         wait_until(start_drive_time + 0.05 + offset * period_ns);
-        started = 1'b1;
         if (which != 1) begin
           reset_pulse(which, RESET_NS);
           wait_ev(33);
-          if (done_pulses != done_mark || error_pulses != error_mark)
-            fail($sformatf("%s: %0d event_done and %0d event_error pulses", where, done_pulses - done_mark,
-                           error_pulses - error_mark));
+          check_pulses(where, 0, 0);
           started = 1'b0;
         end else begin
           event_reset_pulse(RESET_NS);
@@ -2040,6 +2011,8 @@ module cgra_top_tb;
             if (job_open_time > release_time)
               fail($sformatf("%s: job started after the reset", where));
             wait_complete(complete);
+            if (!complete)
+              fail($sformatf("%s: the job did not complete", where));
             wait_ev(20);
             if (last_write_time > release_time + 3 * EV_PERIOD_NS) begin
               if (done_pulses != done_mark + 1)
@@ -2052,8 +2025,7 @@ module cgra_top_tb;
           end else begin
             close_job();
             wait_ev(30);
-            if (done_pulses != done_mark || error_pulses != error_mark)
-              fail($sformatf("%s: event pulses with no job", where));
+            check_pulses($sformatf("%s, no job", where), 0, 0);
           end
         end
         if (offset % 4 == 0 || offset == points - 1)
@@ -2070,29 +2042,18 @@ module cgra_top_tb;
   // event_done of an undisturbed job. The end is the later of the last line and the last read beat. No event_done
   // of the job may follow the reset.
   task automatic test_cdc_done();
-    bit complete;
     int points;
     int done_seen;
-    real end_time;
     real done_latency;
     string where;
     set_traffic(1, 3, 0, 100, 100);
-    small_job(0, 4, 'h0000);
-    run_job("done transfer, reference job");
-    done_latency = last_done_time - ((last_write_time > last_read_time) ? last_write_time : last_read_time);
+    measure_done_latency("done transfer, reference job", done_latency);
     points = int'((done_latency + 20.0) / period_ns) + 1;
     $display("done transfer: event_done %0.1f ns after the end of the job, %0d points", done_latency, points);
     for (int which = 0; which < 3; which++) begin
       for (int offset = 0; offset < points; offset++) begin
         where = $sformatf("done transfer, %s at +%0d", reset_name(which), offset);
-        small_job(0, 4, 'h0000);
-        start_job();
-        wait_complete(complete);
-        if (!complete)
-          fail($sformatf("%s: job did not complete", where));
-        end_time = (last_write_time > last_read_time) ? last_write_time : last_read_time;
-        wait_until(end_time + 0.05 + offset * period_ns);
-        reset_pulse(which, RESET_NS);
+        reset_after_end(where, which, offset);
         done_seen = done_pulses;
         wait_ev(40);
         if (done_pulses > done_mark + 1)
@@ -2111,6 +2072,11 @@ module cgra_top_tb;
     end
   endtask
 
+  task automatic put_padding(input int k, input int count);
+    for (int i = 0; i < count; i++)
+      put_raw(k, 64'd0, CLASS_PAD, 0);
+  endtask
+
   task automatic error_job(input string name);
     build_job();
     if (!expect_error)
@@ -2125,8 +2091,7 @@ module cgra_top_tb;
     single_column(0, 1, 4);
     if (with_error) begin
       put_raw(2, header(6, 4'b0001, 0), CLASS_OTHER, 0);
-      for (int i = 0; i < 4; i++)
-        put_raw(2, 64'd0, CLASS_PAD, 0);
+      put_padding(2, 4);
     end
     for (int k = 0; k < 4; k++) begin
       if (k == 0 || (k == 2 && with_error))
@@ -2163,7 +2128,6 @@ module cgra_top_tb;
     int points;
     int together;
     int separate;
-    longint limit;
     string kind;
     string where;
     kind = with_error ? "failed job" : "clean job";
@@ -2181,9 +2145,7 @@ module cgra_top_tb;
       wait_until(start_drive_time + done_latency - 25.0 + offset * period_ns);
       offer_stale();
       wait_stale_taken(where);
-      limit = cycle + job_timeout;
-      while (done_pulses == done_mark && cycle < limit)
-        @(posedge clk);
+      wait_done();
       wait_ev(8);
       if (done_pulses != done_mark + 1)
         fail($sformatf("%s: %0d event_done pulses", where, done_pulses - done_mark));
@@ -2256,7 +2218,6 @@ module cgra_top_tb;
   endtask
 
   task automatic test_errors();
-    longint limit;
     set_traffic(1, 4, 10, 85, 80);
 
     small_job(0, 6, 'h0000);
@@ -2268,8 +2229,7 @@ module cgra_top_tb;
     put_config(2, 1, TILE_RF + 4, 32'h0102_0304);
     put_packet_end(2);
     put_raw(2, header(6, 4'b0001, 0), CLASS_OTHER, 0);
-    for (int i = 0; i < 60; i++)
-      put_raw(2, 64'd0, CLASS_PAD, 0);
+    put_padding(2, 60);
     layout('h0000);
     error_job("errors: header kind 6");
 
@@ -2278,10 +2238,7 @@ module cgra_top_tb;
     single_column(0, 1, 8);
     put_packet_end(0);
     put_raw(0, header(7, 4'b1111, 2), CLASS_OTHER, 0);
-    put_raw(0, 64'd0, CLASS_PAD, 0);
-    put_raw(0, 64'd0, CLASS_PAD, 0);
-    for (int i = 0; i < 40; i++)
-      put_raw(0, 64'd0, CLASS_PAD, 0);
+    put_padding(0, 2 + 40);                 // the header's two beats, then padding
     single_column(3, 2, 30);
     layout('h0000);
     error_job("errors: header kind 7");
@@ -2295,8 +2252,7 @@ module cgra_top_tb;
     put_packet_begin(1, KIND_TOP_CONFIG, 0);
     put_packet_beat(1, top_write(REG_DESC_ADDR, 'h0777), CLASS_OTHER);
     put_packet_end(1);
-    for (int i = 0; i < 20; i++)
-      put_raw(1, 64'd0, CLASS_PAD, 0);
+    put_padding(1, 20);
     layout('h0000);
     error_job("errors: top configuration in a data stream");
     if (reg_desc_addr != 16'h0000)
@@ -2344,8 +2300,7 @@ module cgra_top_tb;
     put_config(1, 4'b0001, TILE_II, 0);
     flush_operations();
     stream_beat[1][stream_length[1] - 1][41:40] = 2'd3;
-    for (int i = 0; i < 20; i++)
-      put_raw(1, 64'd0, CLASS_PAD, 0);
+    put_padding(1, 20);
     layout('h0000);
     error_job("errors: configuration beat for another column");
 
@@ -2364,13 +2319,9 @@ module cgra_top_tb;
     layout('h0000);
     build_job();
     start_job();
-    limit = cycle + job_timeout;
-    while (done_pulses == done_mark && cycle < limit)
-      @(posedge clk);
+    wait_done();
     wait_ev(8);
-    if (done_pulses != done_mark + 1 || error_pulses != error_mark)
-      fail($sformatf("errors: second error in one tile: %0d event_done and %0d event_error pulses",
-                     done_pulses - done_mark, error_pulses - error_mark));
+    check_pulses("errors: second error in one tile", 1, 0);
     if (lines_total != lines_expected)
       fail($sformatf("errors: second error in one tile: %0d of %0d lines", lines_total, lines_expected));
     $display("errors: second error in one tile: done after %0d cycles, %0d lines, no event_error",
@@ -2379,15 +2330,12 @@ module cgra_top_tb;
 
     // unrequested read beat outside a job
     mark_events();
-    stale_data[3] = 64'h0000_0000_0003_0024;
-    stale_offer[3] = 1'b1;
+    offer_stale();
     wait_cycles(64);
     if (stale_taken != 1)
       fail("errors: unrequested beat not taken");
     wait_ev(40);
-    if (error_pulses != error_mark + 1 || done_pulses != done_mark)
-      fail($sformatf("errors: unrequested beat gave %0d event_error and %0d event_done pulses",
-                     error_pulses - error_mark, done_pulses - done_mark));
+    check_pulses("errors: unrequested beat", 0, 1);
 
     error_at_end(1'b0);
     error_at_end(1'b1);
@@ -2532,8 +2480,7 @@ module cgra_top_tb;
     end
     flush_operations();
     for (int k = 1; k <= 2; k++) begin
-      for (int n = stream_length[k]; n < INNER; n++)
-        put_raw(k, 64'd0, CLASS_PAD, 0);
+      put_padding(k, INNER - stream_length[k]);
       for (int p = 0; p < 4; p++)
         put_pair(k, 1, map_a[p], map_b[p], values_a[p], values_b[p]);
       twin_bitmaps(k, map_a[4], map_b[4]);
@@ -3319,11 +3266,7 @@ module cgra_top_tb;
       selected_test = test_number(test_name);
       wait (test_finished);
     end else begin
-      rst_n = 1'b0;
-      ev_rst_n = 1'b0;
-      #(100.0);
-      rst_n = 1'b1;
-      ev_rst_n = 1'b1;
+      both_reset_pulse(100.0);
       wait_cycles(12);
       x_check = 1'b1;
       wait_ev(10);
