@@ -74,11 +74,16 @@ route: cts
 	    "" \
 	    $(OPENROAD) flow/route.tcl
 
+# The ECO's edits, then its detailed route in a session of its own.
 eco: route
-	$(STAGE) $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco.log \
+	$(STAGE) $(BUILD_DIR)/6_eco_placed.odb $(BUILD_DIR)/6_eco.log \
 	    "flow/eco.tcl $(TOP_CLOCK) $(STAGE_SCRIPTS) $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef" \
 	    "" \
 	    $(OPENROAD) flow/eco.tcl
+	$(STAGE) $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco_route.log \
+	    "flow/eco_route.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_eco_placed.odb" \
+	    "" \
+	    $(OPENROAD) flow/eco_route.tcl
 
 final: eco
 	$(STAGE) $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.log \
@@ -241,7 +246,7 @@ HANDOFF = env VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEW_THREADS) openroad -no_init -
 HANDOFF_INPUTS = flow/handoff.tcl $(COMMON) $(FINAL).odb $(BLOCK_VIEWS) $(if $(BLOCK_VIEWS),build/cgra_tile/cgra_tile_tt.lib)
 VIEW_BLOCK_GDS = $(if $(filter cgra_top,$(LEVEL)),$(VIEWS_DIR)/cgra_tile/cgra_tile.gds)
 
-views:
+views: top
 	$(MAKE) LEVEL=cgra_tile level-views
 	$(MAKE) LEVEL=cgra_top level-views
 
@@ -297,11 +302,21 @@ views-clock:
 
 # SIGN-OFF
 # Both levels from their checkouts to GDS and views, then the command on each and the own checks.
-signoff: top views
+# The tile's sign-off runs beside the top's build.
+.PHONY: signoff-tile signoff-top
+TILE_SIGNOFF_CORES ?= 4
+TOP_SIGNOFF_CORES ?= 8
+
+signoff-tile: tile
+	signoff run signoff/cgra_tile.toml -j $(TILE_SIGNOFF_CORES)
+
+signoff-top: views
+	signoff run signoff/cgra_top.toml -j $(TOP_SIGNOFF_CORES)
+
+signoff:
 	status=0; \
-	signoff run signoff/cgra_tile.toml || status=1; \
-	signoff run signoff/cgra_top.toml || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k -j2 signoff-tile signoff-top || status=1; \
+	$(MAKE) -k own-checks views-check || status=1; \
 	exit $$status
 
 # BUMPS

@@ -188,6 +188,59 @@ proc allow_hold_cells {} {
     }
 }
 
+# HOLD AT LOAD PINS
+# repair_timing -hold buffers at drivers only, and leaves an endpoint whose every driver also leads to
+# a tight setup path (RSZ-0064). In run r13 sp_wr_ready reached 17 address registers through one
+# buffer whose other loads missed setup, while each register's own input pin had 150 ps to spare.
+# Such an endpoint gets a delay cell ahead of the load pin on its hold path with the most setup
+# slack: the longest cell where that slack is at least 120 ps, the shortest where it is at least 60.
+proc repair_hold_at_loads {margin {rounds 3}} {
+    set block [ord::get_db_block]
+    set serial 0
+    set inserted 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths {}
+        foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+            set names {}
+            foreach pin [[$end path] pins] {
+                if {[$pin is_load] && ![$pin is_top_level_port]} { lappend names [get_full_name $pin] }
+            }
+            lappend paths $names
+        }
+        set chosen {}
+        set stuck {}
+        foreach names $paths {
+            set best ""
+            set best_slack -1e9
+            foreach name $names {
+                set pin [get_pins $name]
+                if {[get_property $pin is_register_clock]} continue
+                set slack [get_property $pin slack_max]
+                if {$slack > $best_slack} {
+                    set best $name
+                    set best_slack $slack
+                }
+            }
+            if {$best_slack >= 120} {
+                dict set chosen $best HB4xp67_ASAP7_75t_L
+            } elseif {$best_slack >= 60} {
+                if {![dict exists $chosen $best]} { dict set chosen $best HB1xp67_ASAP7_75t_L }
+            } else {
+                lappend stuck [lindex $names 0]
+            }
+        }
+        puts "hold at load pins, round $round: [llength $paths] endpoints within $margin ps, [dict size $chosen] delay cells"
+        if {[llength $stuck]} { puts "hold at load pins: no pin with 60 ps of setup slack on the hold paths to [join $stuck {, }]" }
+        if {![dict size $chosen]} break
+        dict for {name cell} $chosen {
+            while {[$block findInst hold_load_$serial] ne "NULL"} { incr serial }
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name hold_load_$serial -net_name hold_load_net_$serial
+            incr inserted
+        }
+    }
+    return $inserted
+}
+
 # REPORTS
 proc report_timing_summary {path {corners SS}} {
     with_output_to_variable text {

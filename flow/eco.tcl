@@ -10,14 +10,6 @@ proc destroy_wires {nets} {
     }
 }
 
-proc route_every_signal_net {drc_report} {
-    set signal_nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { lappend signal_nets $net }
-    }
-    destroy_wires $signal_nets
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-}
 open_stage 6_route {SS FF}
 set ::clock_tree_built 1
 read_constraints
@@ -33,8 +25,7 @@ set block [ord::get_db_block]
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses [sta::endpoint_violation_count min]
 puts "eco: $setup_misses setup and $hold_misses hold endpoints short before repair"
-set drc_count 0
-set congestion_report $build_dir/6_route_congestion.rpt
+file delete -force $build_dir/6_eco_congestion.rpt
 
 if {$level eq "cgra_top" || $setup_misses || $hold_misses} {
     set before {}
@@ -60,10 +51,19 @@ if {$level eq "cgra_top" || $setup_misses || $hold_misses} {
     unset_dont_use {*_ASAP7_75t_SL}
     set_dont_use $dont_use_cells
     set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
-    repair_design {*}[expr {$level eq "cgra_top" ? {-max_wire_length 60} : {}}]
-    repair_timing -setup -repair_tns 100 -max_utilization $repair_ceiling
+    # No wire length limit here: the route stage has cut the top's long wires where rows allow, and
+    # the rest cross a row of tiles in its 4 um edge corridor or a channel. In run r13 the limit
+    # put 324 more buffers at the corridors' mouths, and their nets did not route (364 violations).
+    # Slew and capacitance are still repaired on the extracted wires.
+    repair_design
+    # 5 ps each way covers the step from this session's estimates of the new nets to extraction.
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $repair_ceiling
+    # At the top, delay cells go at load pins first. In run r15 repair_timing -hold put one HB4xp67
+    # behind sp_rd_req_ready[0] for 8 address registers, 117 ps once extracted, and setup missed by 30 ps.
+    # What is left it may repair only where 40 ps of setup slack stay.
     allow_hold_cells
-    repair_timing -hold -hold_margin 5 -max_utilization $repair_ceiling
+    if {$level eq "cgra_top"} { puts "eco: [repair_hold_at_loads 5] delay cells at load pins" }
+    repair_timing -hold -hold_margin 5 -setup_margin 40 -max_utilization $repair_ceiling
     set_dont_use $dont_use_cells
 
     # Unchanged cells are locked while the new, resized and moved ones are legalised.
@@ -100,62 +100,23 @@ if {$level eq "cgra_top" || $setup_misses || $hold_misses} {
         }
     }
     destroy_wires [dict values $nets]
-    puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+    puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again globally"
     set congestion_report $build_dir/6_eco_congestion.rpt
-    file delete -force $congestion_report
     global_route -end_incremental -congestion_report_file $congestion_report
     global_connect
     check_supplies 1
 
-    # The router can stop on a pin without an access point (DRT-1231). In run r12 the pins were SE pins
-    # of flops that the ECO neither moved nor touched, on scan_en branches that it did not route
-    # again, and a new session's pin access found access points for every pin of the routed database.
-    # So the named pins' nets lose their wires too and the route runs again; after three such rounds
-    # every signal net is routed again on the same guides.
-    set ::drc_report $build_dir/6_eco_drc.rpt
-    set drc_report $::drc_report
-    set full_route 0
-    for {set round 1} {1} {incr round} {
-        # The router's lines are caught so that the pins it names can be read back.
-        with_output_to_variable route_log {
-            set ::route_failed [catch {detailed_route -output_drc $::drc_report -droute_end_iter 64 -verbose 1} ::route_message]
-        }
-        puts $route_log
-        set message $::route_message
-        if {!$::route_failed} break
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-        set stopped {}
-        foreach {match pin} $pins {
-            regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} continue
-            set net [[$inst findITerm $term_name] getNet]
-            if {$net ne "NULL"} { dict set stopped [$net getName] $net }
-        }
-        if {$round > 3 || ![dict size $stopped]} {
-            puts "eco: detailed routing stopped ($message); every signal net is routed again"
-            route_every_signal_net $drc_report
-            set full_route 1
-            break
-        }
-        puts "eco: round $round stopped on [expr {[llength $pins] / 2}] pins without an access point, nets [dict keys $stopped] routed again"
-        destroy_wires [dict values $stopped]
+    # Every signal net is routed again, on these guides, by the next stage in a session of its own.
+    # Routed incrementally here, the ECO met pins whose access points the wires left in place block:
+    # DRT-1231 on SE pins of untouched flops in runs r12 to r14, and in run r14, once their nets were
+    # free, 7 violations at three OA211 and AO21 cells that no later round or reroute in this session
+    # cleared. A new session with no signal wire in place finds the pins' access afresh and routed the
+    # same database clean.
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { lappend signal_nets $net }
     }
-    set drc_count [drt::detailed_route_num_drvs]
-    if {$drc_count && $round > 1 && !$full_route} {
-        # In run r13 the second round left 364 violations on the ECO's nets between fixed wires at the
-        # die's west edge, so the search and repair needs every signal net free.
-        puts "eco: $drc_count violations after round $round; every signal net is routed again"
-        route_every_signal_net $drc_report
-        set drc_count [drt::detailed_route_num_drvs]
-    }
-    if {$drc_count} { error "$drc_count routing violations remain after the ECO, see $drc_report" }
+    destroy_wires $signal_nets
 }
 
-save_stage 6_eco
-
-# EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
-foreach corner {SS FF} { read_spef -corner $corner $build_dir/6_eco.spef }
-report_stage 6_eco [congestion_markers $congestion_report] $drc_count
+save_stage 6_eco_placed

@@ -332,6 +332,12 @@ proc stitch_top_chains {} {
         set net [$port getNet]
         if {$net eq "NULL"} { error "scan_out\[$chain\] is not driven by the tiles' chain" }
         $port disconnect
+        # The tiles' end of the chain keeps no port's name: a reader of the netlist takes a net named
+        # scan_out[N] for the port, and in run r13 the crossing check so read chain 0's clk-domain
+        # tile output as the ev_clk port.
+        if {[$net getName] eq [$port getName] && ![$net rename "scan_tiles_out_$chain"]} {
+            error "chain $chain: net [$net getName] cannot be renamed"
+        }
         set net [chain_through $net $share]
         set length [llength $share]
         if {$chain == 0 && [llength $event_flops]} {
