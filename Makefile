@@ -74,16 +74,20 @@ route: cts
 	    "" \
 	    $(OPENROAD) flow/route.tcl
 
-# The ECO's edits, then its detailed route in a session of its own.
+# The ECO's edits, its detailed route in a session of its own, then Vt swaps on the routed database.
 eco: route
 	$(STAGE) $(BUILD_DIR)/6_eco_placed.odb $(BUILD_DIR)/6_eco.log \
 	    "flow/eco.tcl $(TOP_CLOCK) $(STAGE_SCRIPTS) $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef" \
 	    "" \
 	    $(OPENROAD) flow/eco.tcl
-	$(STAGE) $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco_route.log \
+	$(STAGE) $(BUILD_DIR)/6_eco_routed.odb $(BUILD_DIR)/6_eco_route.log \
 	    "flow/eco_route.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_eco_placed.odb" \
 	    "" \
 	    $(OPENROAD) flow/eco_route.tcl
+	$(STAGE) $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco_vt.log \
+	    "flow/eco_vt.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_eco_routed.odb $(BUILD_DIR)/6_eco.spef" \
+	    "" \
+	    $(OPENROAD) flow/eco_vt.tcl
 
 final: eco
 	$(STAGE) $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.log \
