@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements
-and the plan alone. A second reading of the plan and the requirements added the cases DR-12 to DR-16; nothing
-was run for it. Each row gives the failing case, its severity, the fix now in the specification and the
-interface note, and the test or run that covers it. A row whose test has not run yet says so.
+The table lists the faults found in the plan and the requirements before design work (DR-1 to DR-16) and
+the faults of the design or of its checks that came to light later in runs r10 to r14 (DR-17 onward). Each
+row gives the failing case, its severity, the fix and the test or run that covers it. A row whose test or run
+has not given a result yet says so, and a fault that is still open is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,115 @@ interface note, and the test or run that covers it. A row whose test has not run
      - Every job begins with a descriptor fetch on stream 0 from ``DESC_ADDR``, which is 0 after reset, with its
        length taken from the header.
      - Top bench ``test=chain`` (boot from address 0, then a chained descriptor)
+   * - DR-17
+     - The top's power grid broke V6 spacing in its via stacks (V6.S.1-2-3, 25,898 markers), and the static
+       VDD drop was 2.26% (15.8 mV) against the top's share of 2%, in run r10.
+     - serious
+     - An M8 and M9 mesh of 1.6 um straps on a 10 um pitch, via stacks at a cut pitch of 0.078 um from M2 to
+       M7 and 0.114 um from M8 to M9, and bump rows starting over the middle of the strip, with 72 bumps and 216
+       feed points a rail.
+     - Run r13, stand-in sign-off on the routed top before its ECO. drc passes (3 of 3, on 387 of 1,935
+       windows) and ir gives VDD 0.693% (4.85 mV) and VSS 0.889% (6.22 mV). Run r15 on the final top: drc and ir
+       pass with the same drops.
+   * - DR-18
+     - Fifteen pins of the top were over the 320 ps slew limit at SS in run r10 (worst 444 ps). Extracted slew
+       on long strip and channel wires was up to four times the flow's estimate, because coupling and detours
+       are missing from the estimate (net1951, 103 um, 384 ps extracted against 145 ps estimated, run r12).
+     - serious
+     - At the top, the place and route stages repair long wires with a limit of 60 um and keep 20% margin on
+       slew and load.
+     - Run r13 stand-in, electrical passes with 0 pins over and a worst slew of 270.9 ps. Run r15 on the
+       final top: electrical passes.
+   * - DR-19
+     - Stitching at the top rewired all 128 tile ``scan_in`` pins, so equiv and rtl found 128 of 3,664 tile
+       inputs different from the synthesized netlist and the RTL (run r10). Chain 0 ended on the core reset
+       synchronizer's first stage, which then drove ``scan_out[0]`` as well as its second stage.
+     - serious
+     - The top RTL wires chain ``8r + j`` through chain ``j`` of tiles (r, 0) to (r, 3), so every tile pin is
+       as written in the RTL. The stitcher links only the top's own flops and puts each synchronizer's first
+       stage directly ahead of its second stage, so it drives nothing else. The stitch stops if that cannot
+       hold.
+     - Run r13 stand-in, equiv and rtl pass (6 of 6 each), and crossings no longer reports a chain ending on a
+       synchronizer stage. Run r15 on the final top: equiv, rtl and crossings pass.
+   * - DR-20
+     - ``reset_random`` (seed 1) failed on the top's final netlist in run r10, with ``event_error`` high for
+       longer than one ``ev_clk`` cycle. The testbench drove ``scan_en`` high with ``test_mode`` low in its
+       random traffic, which is outside every mode. After the scan swap every SE pin is ``scan_en``, so every
+       strip flop shifted, whereas in RTL ``scan_en`` only opens the clock gates.
+     - serious
+     - The testbench keeps ``scan_en`` low outside test mode, and the interface note states that ``scan_en``
+       may be high only while ``test_mode`` is high.
+     - Top bench 16 of 16 on RTL. A diagnosis harness on the r12 netlists failed from seeds 1 to 3 with the
+       testbench as it was and passed with SE tied low (3,716 departing registers on the routed netlist, then
+       0). Run r15: gatesim passes on the final top netlist, 24 of 24.
+   * - DR-21
+     - The flat timing check counted the ``sp_*`` budgets from the mean clock arrival over all 66,535
+       registers, 25.9 ps later at SS than sign-off's reference, and reported -6.5 ps on scratchpad inputs in
+       run r10. In shift mode it left 29,168 registers behind clock gates untimed, because this OpenSTA drops a
+       gate's unconditional clock arc once SE is held at 1, and the check counted them instead of failing.
+     - serious
+     - The budgets count from the 758 registers on the ``sp_*`` port paths, and the check prints its reference
+       pin beside the SDC's. The check holds ``scan_en`` on the leaf pins behind its buffers instead of the
+       port, which leaves the gates' SE pins free, and an untimed register or a gate held at 1 fails the check.
+     - Stand-in inputs only (the tile's final netlist and parasitics, the top routed before its ECO), with 0
+       untimed registers in every mode and corner. Without the gate fix the same script reported 29,168 and
+       failed. Run r15 on the final top: flat timing passes in every mode with 0 untimed registers.
+   * - DR-22
+     - The top SDC cut hold between ``clk`` and ``ev_clk`` in shift mode too, where both clock pins come from
+       one scan clock, so chain 0's step from the lockup latch into the event-clock flops had no hold check.
+     - serious
+     - In shift mode ``clk`` to ``ev_clk`` hold is timed, and only ``ev_clk`` to ``clk`` hold stays cut,
+       because no chain steps that way.
+     - Placed top of run r12, where all 152 ``ev_clk`` to ``clk`` endpoints are SDFH D pins, which ``scan_en``
+       deselects, and the ``clk`` to ``ev_clk`` hold paths end on 6 D pins and 1 SI pin (worst +61 ps). In the
+       run r13 stand-in, constrained and clocks pass, and the worst hold misses are at the scratchpad ports. Run r15 on the
+       final top: constrained, clocks and slack pass in every mode.
+   * - DR-23
+     - The top's routed ECO did not route clean. In run r10 its detailed route stopped on DRT-1231 and
+       routing every signal net again got through. In run r12 it stopped on DRT-1231 at SE pins that it had not
+       touched (cause not found) and ended with 108 violations, and in run r13 with 364 (shorts on M2 at the
+       west die edge), so the top has no final database. In r13 the ECO's ``repair_design`` with a 60 um wire
+       limit put 324 buffers at the mouths of the 4 um edge corridor and the channels, where long nets cross a
+       row of tiles and cannot be split.
+     - serious
+     - The ECO repairs slew and load with no wire length limit, since the place and route stages have already
+       cut the long wires where the rows allow. Its detailed route runs in a stage of its own, with every
+       signal wire removed, because routed incrementally it still stopped on DRT-1231 and left 7 violations
+       at untouched cells in run r14. Delay cells go at load pins first, and the last setup misses are met
+       by swapping path cells to SLVT on the routed database.
+     - Run r15: the ECO routed clean (0 violations), and sign-off's slack check passes at the top (setup
+       +3.7 ps, hold +11.9 ps). The ECO routes every signal net again (about 19 minutes), not only what it
+       changed, so the incremental route is still open.
+   * - DR-24
+     - In the r13 stand-in the crossing check reported tile (0,3) ``scan_out[0]`` (``clk``) to the
+       ``scan_out[0]`` port (``ev_clk``) as an unlisted crossing in func and capture. The stitcher moved the
+       port to the new end of the chain but left the tiles' chain-end net named ``scan_out[N]``, and a netlist
+       reader took that net for the port.
+     - minor
+     - The stitcher renames the net ``scan_tiles_out_N``, and stops if it cannot.
+     - Run r15: crossings passes at the top with no unlisted crossing.
+   * - DR-25
+     - In the tile the mutant at ``tile_sparse_compress.sv`` line 62 (``u_rest.present[73]`` stuck at 1)
+       survived the bench. In the top mutant 7 (``u_first.present[22]`` stuck at 1 in tile (3,0)) and control
+       mutant 93 (``count_room`` stuck at 0) survived, and the else branches at ``loop_sequencer.sv`` lines 161
+       and 177 were not reached (436 of 438 branches).
+     - minor
+     - The tile bench's ``sparse_latency``, ``rf_timing`` and ``links`` runs check more cases. The top bench's
+       ``sparse`` run adds twin columns (streams 1 and 2 read one block from the same addresses in the same
+       cycles), which kills mutant 93. Its ``errors`` and ``chain`` runs reach lines 161 and 177 and check their
+       outcomes.
+     - Bench, mutant and coverage checks on RTL at commits 8b76988, 6fe9fd1 and b8944f7, not in a numbered
+       run. Tile 29 of 30 mutants, 562 of 562 lines and 258 of 258 branches. Top 29 of 30 and control 20 of
+       20, 924 of 924 lines and 438 of 438 branches. Still open: line 62's mutant and mutant 7 survive, both
+       with proofs stopped undecided. Line 161's decision is redundant with the abort path, so no port check
+       can catch it being wrong. The ``chain`` run's start sweep lands on -7 to +1 edges, not -7 to +2.
+   * - DR-26
+     - The sparse latency limit of 4 cycles is met only by pairs of at most 16 value bytes. A longer pair waits
+       for its last 16-byte chunk, so its operands reach the multipliers in cycle ``ceil(L / 8) + 2`` in
+       column-only mode and ``4 + ceil((L - 16) / 16)`` in wide mode. At seed 8 such pairs took up to 6 cycles
+       (9 at the ports).
+     - serious
+     - None. The specification (Sparse) and the interface note (Sparse operands) state the rule and the
+       measured counts, and the 7-cycle port bound for pairs of up to 16 bytes only.
+     - Tile bench ``test=sparse_latency`` (RTL, seed 8) holds pairs of up to 16 bytes to 4 cycles and checks
+       longer pairs against the chunk rule. Open miss of the requirement for longer pairs.

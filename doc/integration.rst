@@ -81,18 +81,17 @@ either side. Setup at every compared pin and hold at the inputs must then agree 
      - -3.6 / +4.3 / +4.6
    * - ``cgra_top``, as written
      - SS / TT / FF
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
+     - +0.56 / +0.55 / +0.53
+     - 0.00 / 0.00 / 0.00
+     - +29.0 / +18.5 / +13.0
    * - ``cgra_top``, sign-off drivers and derates
      - SS / TT / FF
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
+     - +33.0 / +24.9 / +20.2
+     - +41.6 / +29.3 / +22.4
+     - +21.0 / +13.7 / +10.1
 
 A positive difference means the model is optimistic. The tile's figures are from the readback of its run
-r12 build. The top has no final database yet, because the routed ECO of runs r12 and r13 did not finish
-clean, so its figures will come from ``make views-check`` on its first final build. Where the SoC's margin at a pin is smaller than the sign-off row, that
+r12 build, and the top's from its run r15 build. Where the SoC's margin at a pin is smaller than the sign-off row, that
 pin should be timed flat, with the netlist and SPEF views of both levels.
 
 The SDC views name each budget's reference register by its clock pin (``-reference_pin``). That pin exists
@@ -106,7 +105,7 @@ Outline and pins
 ``cgra_top`` is 420.336 um wide and 441.720 um tall, placed in R0. Its signal pins are on M5 along the south
 edge and on M4 along the west edge, 0.024 um wide and 0.4 um deep. The north and east edges have no pins.
 Positions are the pin centres along the edge, from the block's south-west corner, as placed by the
-floorplan of runs r12 and r13 and read from an abstract of the r13 routed database.
+floorplan of runs r12 to r15 and read from an abstract of the r13 routed database (the floorplan is unchanged since).
 
 .. list-table:: Pin map of ``cgra_top``
    :header-rows: 1
@@ -186,8 +185,8 @@ both pins from one scan clock.
 
 Each clock has its own tree inside the block, balanced to the tiles' registers. The insertion below runs
 from the clock pin to every register's clock pin, the tiles' registers included, on both levels' netlist and
-SPEF views without derates (``make views-clock``). The SoC's own derates come on top. The figures will come
-from the top's first final build, which runs r12 and r13 did not reach.
+SPEF views without derates (``make views-clock``). The SoC's own derates come on top. The figures are from
+the run r15 build.
 
 .. list-table:: Clock insertion
    :header-rows: 1
@@ -197,21 +196,21 @@ from the top's first final build, which runs r12 and r13 did not reach.
      - SS: mean (ps)
      - FF: earliest to latest (ps)
      - FF: mean (ps)
-   * - ``clk``, every register
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-   * - ``clk``, strip only
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-   * - ``ev_clk``, every register
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
+   * - ``clk``, every register (66,535)
+     - 491.0 to 581.2
+     - 536.8
+     - 275.5 to 352.6
+     - 325.4
+   * - ``clk``, strip only (3,703)
+     - 491.0 to 550.2
+     - 511.8
+     - 275.5 to 322.2
+     - 293.0
+   * - ``ev_clk``, every register (18)
+     - 100.4 to 106.5
+     - 103.3
+     - 54.7 to 58.0
+     - 56.3
 
 Resets
 ------
@@ -305,12 +304,12 @@ straight into a skid-buffer flop and an output comes straight from a flop, so no
    * - Clock
      - Arrival at SS (ps)
      - Arrival at FF (ps)
-   * - ``clk``
-     - *to be filled*
-     - *to be filled*
-   * - ``ev_clk``
-     - *to be filled*
-     - *to be filled*
+   * - ``clk`` (``u_psum_writer.g_column[0].g_entry[3].word_q[6]``)
+     - 498.9 to 524.5
+     - 280.7 to 293.1
+   * - ``ev_clk`` (``u_event_sync.u_core_reset_sync.stage1``)
+     - 101.3 to 104.6
+     - 55.7 to 57.3
 
 Modes and scan
 --------------
@@ -382,13 +381,21 @@ because the two levels' drops add.
      - 8.996 mW
      - sign-off of ``cgra_tile``, run r12
    * - Static drop in the top, ``VDD`` and ``VSS``
-     - *to be filled*
-     - sign-off of ``cgra_top`` on its first final build
+     - 0.69% (4.85 mV) and 0.89% (6.22 mV)
+     - sign-off of ``cgra_top``, run r15
    * - Power at the workload (TT, top bench ``test=workload``)
-     - *to be filled*
-     - sign-off of ``cgra_top`` on its first final build
+     - 152.57 mW, each tile counted at 8.996 mW
+     - sign-off of ``cgra_top``, run r15
 
 Not signed off
 --------------
 
-This section is left to the project lead.
+Both levels pass sign-off in run r15, but some of the block's own targets are not met or not checked:
+
+- The sparse latency of 4 cycles holds only for pairs of at most 16 value bytes. A longer pair reaches the
+  multipliers up to 6 cycles after its bitmaps (9 at the ports), as the specification states.
+- The tile's Liberty models carry no derates. Read with sign-off's drivers and derates, they are optimistic
+  by up to 34 ps in hold at the tile's inputs, and the top's model by up to 42 ps at its inputs (table above).
+  Where the SoC's margin is smaller, time those pins flat with the netlist and SPEF views.
+- The release build was not made from an empty build folder, and ``signoff run --release`` was not run at the
+  top.

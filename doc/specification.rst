@@ -100,8 +100,8 @@ and written on port 1, and activations come from the column operand register. A 
 holds eight activations, so it serves two issues, and the column broadcasts it to its four rows (mask 1111).
 A column bus therefore needs one beat every two cycles, and each stream delivers up to one beat a cycle.
 
-``RF_ENTRIES``, the size parameter, is 8. The first synthesis of the tile gave 37,234 cells at 16 entries
-and 34,768 at 8, against the plan's 26,000, so the smallest depth that the plan accepts comes nearest. The
+``RF_ENTRIES``, the size parameter, is 8. The first synthesis of the tile gave 37,443 cells at 16 entries
+and 34,495 at 8, against the plan's 26,000, so the smallest depth that the plan accepts comes nearest. The
 entry fields of the instruction stay four bits wide, and entries 8 to 15 read zero.
 
 The rate does not depend on ``RF_ENTRIES``. A dense loop uses two weight entries and one accumulator entry per
@@ -336,7 +336,7 @@ figures below are filled in from the runs that measured them.
      - Value
      - Source
    * - Tile cells, ``RF_ENTRIES`` = 16 and 8
-     - 37,234 and 34,768
+     - 37,443 and 34,495
      - First synthesis, run r01
    * - Tile outline
      - see runs
@@ -344,6 +344,42 @@ figures below are filled in from the runs that measured them.
    * - Top outline
      - see runs
      - Four tile pitches of tile width plus 12 um channels, plus the strip
+
+The requirements plan the whole array at about 430,000 cells, 16 tiles of 26,000 and 14,000 cells of the
+top's own. The table sets the measured counts beside that estimate. The flow's counts for the top include
+its 16 tile instances, which are left out here, and the whole array is 16 tiles plus the top's own cells.
+
+.. list-table:: Planned size of the whole array
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top's own cells
+     - Whole array (16 x tile + top)
+     - Source
+   * - Planning estimate
+     - 26,000
+     - 14,000
+     - 16 x 26,000 + 14,000 = 430,000
+     - Requirements
+   * - Synthesized
+     - 34,701
+     - 16,339 (16,355 less 16 tiles)
+     - 16 x 34,701 + 16,339 = 571,555
+     - Run r12 synthesis (tile also r10)
+   * - Placed, before the clock tree
+     - 33,574
+     - 18,336 (18,352 less 16 tiles)
+     - 16 x 33,574 + 18,336 = 555,520
+     - Tile run r12, top run r15
+   * - Final
+     - 37,827
+     - 22,481 (22,497 less 16 tiles)
+     - 16 x 37,827 + 22,481 = 627,713
+     - Tile run r12 (rebuilt identical in r14), top run r15
+
+The array comes out 33% over the estimate at synthesis and 46% over when final, and the tile carries most of
+the excess. The locked ``cells`` limit of each level is a ceiling against runaway growth, not the planned size.
 
 Power
 -----

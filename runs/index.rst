@@ -151,11 +151,6 @@ routing.
      - 0, 0
      - 4,745, 144,639 with tiles
      - 37,827, 20,897
-
-Records: r01 first synthesis and the register-file depth, r02 placed tile timing, r03 both levels placed,
-r04 the tile to GDS on an earlier RTL, r05 the top's clock tree, r06 the tile to GDS on 47f0ea7, r07 the tile's
-whole sign-off, r08 the top's first route and sign-off, r09 the top's clock ECO, r10 the release build of both
-levels from one clean export with sign-off and the own checks.
    * - r12
      - 8a8f65d
      - tile, top
@@ -178,3 +173,32 @@ levels from one clean export with sign-off and the own checks.
      - 0 / 364 after ECO
      -
      -
+   * - r14
+     - working tree of 8bf5e3c
+     - tile (rebuilt), top
+     - tile identical to r12; top route, ECO failed (7 violations)
+     - -43.1
+     - -644.2
+     - -20.1 / -24.5
+     - 0
+     - 0 / 7 after ECO
+     -
+     -
+   * - r15
+     - c676b81
+     - top
+     - GDS, ECO in its own route stage, top SIGNOFF PASS
+     - 5.0
+     - 0.0
+     - 35.7 / 3.4
+     - 0
+     - 0
+     - 144,851 with tiles
+     - 22,497 with tiles
+
+Records: r01 first synthesis and the register-file depth, r02 placed tile timing, r03 both levels placed,
+r04 the tile to GDS on an earlier RTL, r05 the top's clock tree, r06 the tile to GDS on 47f0ea7, r07 the tile's
+whole sign-off, r08 the top's first route and sign-off, r09 the top's clock ECO, r10 the release build of both
+levels from one clean export with sign-off and the own checks, r12 and r13 the top's
+new grid, scan wiring and long-wire repair (runs/r12-r13-top-closure.rst), r14 and r15 the top's routed ECO,
+hold at the scratchpad ports and the scan_out[0] crossing (runs/r14-r15-top-eco.rst).

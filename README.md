@@ -8,25 +8,24 @@ gather pipeline. The strip fetches data and configuration over four 64-bit read 
 over one 128-bit port, and exchanges start, done and error with the SoC on a 200 MHz event clock. The tile,
 `cgra_tile`, is hardened once and placed 16 times in `cgra_top`.
 
-![Routed top: 16 tiles and the south strip](runs/cgra_top_final.png)
+![Floorplan of the top: 16 tiles, the channels, the strip's units and the clock trunk](runs/cgra_top_plan.png)
 
-The design is **not signed off**. In runs r12 and r13 (commits 8a8f65d to b098181) `cgra_tile` passed the whole
-`signoff` again (SIGNOFF PASS, setup +5.8 ps, hold +12.1 ps). The top's routed ECO did not finish clean, so the
-top has no final database; on its routed database, judged as a stand-in, drc, ir (VDD 0.69%, VSS 0.89%),
-electrical (0 pins over the slew limit), equiv and rtl now pass, and setup (-42.9 ps), hold (-20.1 ps) and
-one scan crossing fail (runs/r12-r13-top-closure.rst, signoff/pending). The r10 figures below are the last
-full top sign-off. The floorplan is in runs/cgra_top_plan.png. Both levels were built to GDS from one clean export in run r10.
-`cgra_tile` passes the whole `signoff` (SIGNOFF PASS, every mode and corner). `cgra_top` is SIGNOFF OPEN, with
-these items open in `signoff/pending`: V6 spacing in its power grid's via stacks (DRC), 2.26% of static VDD drop
-against 2%, 15 pins over the slew limit, a scan chain that ends on a reset synchronizer's first stage, the
-tiles' rewired scan inputs in the equivalence checks, and one gate-level run. Its timing, routing, LVS, power,
-coverage, mutant and bench checks pass (run r10, `runs/r10-release-build.rst`).
+Both levels pass the whole `signoff` in run r15: SIGNOFF PASS for `cgra_tile` (28 checks) and for `cgra_top`
+(29 checks), with `signoff/pending` empty, and every own check passes. One requirement is not met: the sparse
+latency bound holds only for short pairs (see Known weaknesses). The figures below come from run r15, built at
+commit c676b81; its record is `runs/r14-r15-top-eco.rst`. Both levels were built by `make` from committed
+files, but not from an empty `build/`: the tile's stages are those of run r12, which an empty-folder rebuild
+in r14 reproduced byte for byte, and the top's route stage was kept from run r14 (see the record). A full
+`make signoff` from a clean checkout was not run in this release.
+
+`signoff` is the project's sign-off tool and is required to judge the design; the other tools are listed
+under Tools.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8d8c49f; every later commit changes the flow, the constraints, the benches or the
-documents only. After the freeze an RTL change needs a reason from a report, a review or a failing test, and
-the outlines below never grow.
+The RTL is frozen at commit 8d8c49f. Since then one RTL change went in, with its reason from run r10's equiv,
+rtl and crossings reports: the top wires the tiles' scan chains (8a8f65d). Every other later commit changes the
+flow, the constraints, the benches or the documents only, and the outlines below never grow.
 
 | Level | Die (um) | Core (um) | Die area (um2) |
 |---|---|---|---|
@@ -35,38 +34,50 @@ the outlines below never grow.
 
 ## Targets and measured results
 
-| Target | Goal | Measured | Commit, run | Status |
+| Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
-| Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | build b0bf029, configuration 0a65c09, r10 (same netlist and views as r07) | closed |
-| Tile setup and hold, sign-off (5% OCV, 35 ps setup and 10 ps hold uncertainty) | 0 ps at SS; hold at SS, TT and FF | setup +5.8 ps (SS), hold +12.1 ps (FF) | r07, r10 | closed |
-| Tile clock | latency, skew | 272.5 ps at SS, skew 25.7 ps, port skew 15.7 ps | r07 | reported |
-| Tile power and static IR drop | IR at most 1% | 9.12 mW (TT, bench workload), 0.30% | r07, r10 | closed |
-| Top setup and hold, sign-off, tiles from their views | 0 ps at SS; hold at SS, TT and FF | setup +19.3 ps, hold +3.6 ps | aabe4d0 configuration on the r10 layout | closed |
-| Top routing, LVS, DRC | no violation | routing and LVS pass; DRC finds 25,898 V6 spacing markers in the top grid's via stacks | r10 | open, `signoff/pending` |
-| Top clock tree | every sink group at the tiles' registers | groups within 10 ps of the rows of tiles at SS after the routed ECO; flat timing 469.5 to 608.5 ps at SS over all 66,535 registers, tiles' included (skew 139.0 ps); 268.9 to 378.8 ps at FF (skew 109.8 ps) | r10 | reported |
-| Top static IR drop | at most 2% | 2.26% (15.8 mV) | r10 | open, `signoff/pending` |
-| Top electrical | slew at most 320 ps | 15 pins over at SS, worst 444 ps | r10 | open, `signoff/pending` |
-| Top crossings | every crossing listed and built to its scheme | all but chain 0's end on a reset synchronizer's first stage | aabe4d0 on r10 | open, `signoff/pending` |
-| Top equivalence, RTL comparison | netlist equals synthesis and RTL | equal except 128 tile scan_in pins, rewired by stitching | r10 | open, `signoff/pending` |
-| Top gate-level simulation | every run on both netlists | 23 of 24; `reset_random` fails on the final netlist | r10 | open, `signoff/pending` |
-| Flat timing (own check) | 0 ps setup at SS, 0 ps hold | setup -6.5 ps (TNS -54.3 ps) at SS in func and capture, on scratchpad inputs, whose budget counts from the mean of all 66,535 registers when flat; paths across tile pins +35.9 ps setup, +44.9 ps hold; hold +16.3 ps (SS), +3.6 ps (FF) | r10 | open |
-| Scan shift (own check) | every chain flushed | tile 8 chains of 490 or 491; top 32 chains, 66,552 flops | r10 | closed |
-| Dense rate | at least 64 MACs a cycle | 64.00 | 0a65c09, sign-off bench, top `test=workload` | closed |
-| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9758 | r10, tile `test=sparse_rate` | closed |
-| Sparse latency, input registers to multipliers | at most 4 cycles | met at the ports' bound of 7 cycles for short pairs | tile `test=sparse_latency` | met for pairs of at most 16 value bytes |
-| Testbenches | every run passes | tile 12 of 12, top 12 of 12 | r10 sign-off | closed |
-| Mutants, tile | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 1def19b, r10 | closed; one survivor listed |
-| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | 0a65c09, r10 | closed; two survivors listed |
-| Coverage | 90% of lines and branches at each level | tile 100% and 100%; top 100% and 99.5% | r10 | closed, in CI |
-| Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 34,701 synthesized at `RF_ENTRIES` 8 (37,443 at 16) | ff0b484 r01, r10 | `RF_ENTRIES` = 8; locked size limit in `signoff/pending` |
-| Top cells of its own (plan 14,000) | estimate | 16,365 synthesized, 20,897 placed | r10 | 17% over at synthesis |
-| Tile starting utilization | 52% of the scan-swapped netlist | 51.9% (4,363.9 um2 of 8,407.4 um2) | r10 | closed |
-| SLVT share | at most 28% at each level | tile 0.6%, top 0.4% | r10 | closed |
-| Register file, each tile copy | area and worst read and write slack | every copy 377.04 um2, read +600.1 ps, write +35.3 to +38.1 ps (func, SS) | r10 flat timing | reported |
-| CI | `.ci/run` passes with an empty HOME | 9 passed, 0 failed, 21 minutes | 0a65c09, fresh clone | closed |
+| Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r15 (tile build of r12) | closed |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r15 | closed |
+| Tile setup and hold (5% OCV, 35 ps setup and 10 ps hold uncertainty) | 0 ps at SS; hold at SS, TT and FF | setup +5.8 ps, hold +12.1 ps | r15 | closed |
+| Top setup and hold, tiles from their views | 0 ps at SS; hold at SS, TT and FF | setup +3.7 ps, hold +11.9 ps | r15 | closed |
+| Top routing, LVS (traced), DRC | no violation | routing and LVS pass; DRC passes (the deck on 387 of 1,935 windows) | r15 | closed |
+| Top static IR drop | at most 2% a rail | VDD 0.69% (4.85 mV), VSS 0.89% (6.22 mV) | r15 | closed |
+| Tile static IR drop | at most 1% | 0.30% | r12 | closed |
+| Top electrical | slew at most 320 ps, Liberty's limits | 0 pins over | r15 | closed |
+| Top crossings | every crossing listed and built to its scheme | all listed, no unlisted crossing | r15 | closed |
+| Top equivalence, RTL comparison | netlist equals synthesis and RTL | pass (6 of 6 each) | r15 | closed |
+| Gate-level simulation | every run on both netlists | tile pass; top 24 of 24 | r15 | closed |
+| Power at the workload (TT) | reported | tile 8.996 mW; top 152.57 mW, the tiles counted at their own run's 8.996 mW | r15 | reported |
+| Clock insertion, every register (flat, views) | reported | clk 491.0 to 581.2 ps at SS over 66,535 registers (mean 536.8), 275.5 to 352.6 ps at FF; ev_clk 100.4 to 106.5 ps at SS | r15 | reported |
+| Flat timing (own check) | 0 ps setup at SS, 0 ps hold | setup +4.4 ps (SS), hold +3.8 ps (FF), every mode; 0 untimed registers; register file in every copy read +600.1 ps, write +36.5 to +38.4 ps | r15 | closed |
+| Scan shift (own check) | every chain flushed | tile 8 chains, 3,927 flops; top 32 chains, 66,552 flops | r15 | closed |
+| Hand-off views read back (own check) | models within 2 ps of the routed levels | pass at both levels, SS, TT and FF | r15 | closed |
+| Dense rate | at least 64 MACs a cycle | 64.00 | r15 top bench `test=workload` | closed |
+| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9758 | r15 tile bench `test=sparse_rate` | closed |
+| Sparse latency, input registers to multipliers | at most 4 cycles | 4 for pairs of up to 16 value bytes; up to 6 (9 at the ports) for longer pairs | tile bench `test=sparse_latency`, seed 8 | open: not met for pairs over 16 bytes |
+| Mutants | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 20 of 20; top 29 of 30, 20 of 20 | r15 | closed; survivors listed |
+| Coverage | 90% of lines and branches at each level | tile 100%, 100%; top 924 of 924 lines, 438 of 438 branches | r15 | closed |
+| Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 34,701 synthesized at `RF_ENTRIES` 8 (37,443 at 16), 37,827 final | r01, r12 | `RF_ENTRIES` = 8 |
+| Top cells of its own (plan 14,000) | estimate | 16,339 synthesized, 22,481 final | r15 | 17% over at synthesis |
+| Whole array (plan about 430,000) | estimate | 571,555 synthesized, 627,713 final | r12, r15 | 33% over at synthesis |
+| SLVT share | at most 28% at each level | tile 0.6%, top 1.9% | r12, r15 | closed |
+| CI | `.ci/run` passes with an empty HOME | 9 passed, 0 failed | fresh clone of c676b81 | closed |
 
 Runs are recorded in `runs/` (table in `runs/index.rst`); `runs/signoff.csv` holds the figures that
 sign-off's `record` check compares.
+
+## Known weaknesses
+
+- The sparse latency bound of 4 cycles holds only for pairs of at most 16 value bytes (see the specification).
+- Mutant survivors: `tile_sparse_compress.sv` line 62 in the tile bench, and mutant 7 (line 56, `present[22]` stuck
+  at 1 in tile (3,0)) in the top bench; their equivalence proofs did not decide.
+- Bench findings left in the RTL: a second tile error is not reported while `stat_error` is set; errors that
+  arrive about 12 clk cycles after an event reset are lost; the decision at `loop_sequencer.sv` line 161 is
+  redundant with the abort path.
+- The top's ECO routes every signal net again in a session of its own (about 20 minutes), because the
+  incremental route stopped on DRT-1231 and then left violations at untouched cells.
+- The tile's Liberty views carry no derates, so the top reads hold at the tile pins optimistic by up to 34 ps at
+  SS when sign-off's drivers and derates are applied to both (`make views-check`); flat timing covers those paths.
 
 ## Layout of the repository
 
@@ -97,7 +108,7 @@ make signoff         # both levels from a clean checkout, then signoff at each l
 bash tests/ci.sh     # the test command: what CI runs on every landing
 ```
 
-Stages are `synth floorplan pdn place cts route eco final gds` and `views` (tile), each saving its database
+Stages are `synth floorplan pdn place cts route eco final gds` and `block-views` (tile), each saving its database
 under `build/LEVEL/` and redone only when the content of its inputs changes. `THREADS` sets the thread count
 (4 by default); results repeat exactly at a fixed count. `make power-sources` regenerates the top's bump list,
 `signoff/cgra_top_power.toml`, from its power grid.
@@ -119,11 +130,9 @@ of its own, each with a case on which it must fail:
 | `make flat-timing` | both levels' final netlists with each tile copy's parasitics, every mode at SS and FF, paths across tile pins, clock arrival at every register, each copy's register file | `flat-timing-fault` |
 | `make check-targets` | SLVT share, utilization, the tile's starting utilization, the top's clock from flat timing | `check-targets-fault` |
 | `make xcheck` | no control output unknown after reset (four-state) | `XCHECK_ARGS=+skip_reset` |
+| `make views-check` | each hand-off view read back in its tool, and each level's Liberty model against its routed timing at the ports | `views-check-fault` |
 
-In r10 the scan shift passed at both levels, the target check passed (SLVT 0.6% and 0.4%, the tile's
-starting netlist at 51.9%), and flat timing failed on the scratchpad input paths named in the table. Flat, the
-port budgets count from the mean arrival over the tiles' registers as well as the top's, and the reference
-register arrives 25.9 ps later at SS (578.8 ps) than sign-off's, taken over the top's own registers (552.9 ps),
-so the two do not judge those ports alike. In shift mode OpenSTA gives no clock arrival to the registers
-behind clock gates that the test pins hold open (29,168 of them), so flat timing counts them and leaves them
-out of its clock figures; sign-off times them.
+In r15 every own check passed on the final netlists: scan shift at both levels, flat timing in every mode at
+SS and FF (setup +4.4 ps, hold +3.8 ps, no untimed register, the scratchpad budgets counted from the 758
+registers on the `sp_*` paths), the target check (SLVT 0.6% in the tile and 1.9% in the top, the tile's
+starting netlist at 51.9%), and the view readback at both levels.
