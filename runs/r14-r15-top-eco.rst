@@ -162,6 +162,8 @@ and 0.00 ps in input hold), scan shift pass (tile 8 chains, 3,927 flops; top 32 
 flat timing pass in every mode (setup +4.4 ps at SS, hold +3.8 ps at FF, no untimed register), and the
 target check pass (SLVT 0.6% and 1.9%). CI from a fresh clone of c676b81 with an empty HOME: 9 passed, 0 failed.
 
+``signoff run signoff/cgra_tile.toml --release -j 4``: SIGNOFF PASS, 28 passed, record 16 of 16 within 2%.
+
 Not run: a ``make signoff`` from an empty build folder, and ``signoff run --release`` at the top.
 Register file of each tile copy at the top (flat timing, func mode, SS): every copy 377.04 um2
 (the tile is one hardened build), worst read slack +600.1 ps in every copy, and worst write slack

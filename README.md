@@ -16,7 +16,8 @@ latency bound holds only for short pairs (see Known weaknesses). The figures bel
 commit c676b81; its record is `runs/r14-r15-top-eco.rst`. Both levels were built by `make` from committed
 files, but not from an empty `build/`: the tile's stages are those of run r12, which an empty-folder rebuild
 in r14 reproduced byte for byte, and the top's route stage was kept from run r14 (see the record). A full
-`make signoff` from a clean checkout was not run in this release.
+`make signoff` from a clean checkout was not run in this release. `signoff run --release` passes for
+`cgra_tile` (SIGNOFF PASS, 28 checks) and was not run for `cgra_top`, so no v1.0 tag is set yet.
 
 `signoff` is the project's sign-off tool and is required to judge the design; the other tools are listed
 under Tools.
