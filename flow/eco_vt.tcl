@@ -62,7 +62,7 @@ proc repair_setup_by_vt {margin hold_margin} {
 }
 
 # In run r15 the route left setup 6.2 ps short at the scratchpad inputs, behind hold cells of earlier
-# stages; 21 swaps met it and left hold at FF as it was.
+# stages; 33 swaps brought every endpoint to 5 ps and left hold at FF as it was.
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use_cells
 set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
