@@ -35,37 +35,38 @@ flow, the constraints, the benches or the documents only, and the outlines below
 
 ## Targets and measured results
 
-| Target | Goal | Measured | Run | Status |
+| Target | Goal | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r15 (tile build of r12) | closed |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r15 | closed |
-| Tile setup and hold (5% OCV, 35 ps setup and 10 ps hold uncertainty) | 0 ps at SS; hold at SS, TT and FF | setup +5.8 ps, hold +12.1 ps | r15 | closed |
-| Top setup and hold, tiles from their views | 0 ps at SS; hold at SS, TT and FF | setup +3.7 ps, hold +11.9 ps | r15 | closed |
-| Top routing, LVS (traced), DRC | no violation | routing and LVS pass; DRC passes (the deck on 387 of 1,935 windows) | r15 | closed |
-| Top static IR drop | at most 2% a rail | VDD 0.69% (4.85 mV), VSS 0.89% (6.22 mV) | r15 | closed |
-| Tile static IR drop | at most 1% | 0.30% | r12 | closed |
-| Top electrical | slew at most 320 ps, Liberty's limits | 0 pins over | r15 | closed |
-| Top crossings | every crossing listed and built to its scheme | all listed, no unlisted crossing | r15 | closed |
-| Top equivalence, RTL comparison | netlist equals synthesis and RTL | pass (6 of 6 each) | r15 | closed |
-| Gate-level simulation | every run on both netlists | tile pass; top 24 of 24 | r15 | closed |
-| Power at the workload (TT) | reported | tile 8.996 mW; top 152.57 mW, the tiles counted at their own run's 8.996 mW | r15 | reported |
-| Clock insertion, every register (flat, views) | reported | clk 491.0 to 581.2 ps at SS over 66,535 registers (mean 536.8), 275.5 to 352.6 ps at FF; ev_clk 100.4 to 106.5 ps at SS | r15 | reported |
-| Flat timing (own check) | 0 ps setup at SS, 0 ps hold | setup +4.4 ps (SS), hold +3.8 ps (FF), every mode; 0 untimed registers; register file in every copy read +600.1 ps, write +36.5 to +38.4 ps | r15 | closed |
-| Scan shift (own check) | every chain flushed | tile 8 chains, 3,927 flops; top 32 chains, 66,552 flops | r15 | closed |
-| Hand-off views read back (own check) | models within 2 ps of the routed levels | pass at both levels, SS, TT and FF | r15 | closed |
-| Dense rate | at least 64 MACs a cycle | 64.00 | r15 top bench `test=workload` | closed |
-| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9758 | r15 tile bench `test=sparse_rate` | closed |
-| Sparse latency, input registers to multipliers | at most 4 cycles | 4 for pairs of up to 16 value bytes; up to 6 (9 at the ports) for longer pairs | tile bench `test=sparse_latency`, seed 8 | open: not met for pairs over 16 bytes |
-| Mutants | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 20 of 20; top 29 of 30, 20 of 20 | r15 | closed; survivors listed |
-| Coverage | 90% of lines and branches at each level | tile 100%, 100%; top 924 of 924 lines, 438 of 438 branches | r15 | closed |
-| Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 34,701 synthesized at `RF_ENTRIES` 8 (37,443 at 16), 37,827 final | r01, r12 | `RF_ENTRIES` = 8 |
-| Top cells of its own (plan 14,000) | estimate | 16,339 synthesized, 22,481 final | r15 | 17% over at synthesis |
-| Whole array (plan about 430,000) | estimate | 571,555 synthesized, 627,713 final | r12, r15 | 33% over at synthesis |
-| SLVT share | at most 28% at each level | tile 0.6%, top 1.9% | r12, r15 | closed |
-| CI | `.ci/run` passes with an empty HOME | 9 passed, 0 failed | fresh clone of c676b81 | closed |
+| Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 8d33ef5, r15 sign-off of the r12 tile build | closed |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | c676b81, r15 | closed |
+| Tile setup and hold (5% OCV, 35 ps setup and 10 ps hold uncertainty) | 0 ps at SS; hold at SS, TT and FF | setup +5.8 ps, hold +12.1 ps | 8d33ef5, r15 | closed |
+| Top setup and hold, tiles from their views | 0 ps at SS; hold at SS, TT and FF | setup +3.7 ps, hold +11.9 ps | c676b81, r15 | closed |
+| Top routing, LVS (traced), DRC | no violation | routing and LVS pass; DRC passes (the deck on 387 of 1,935 windows) | c676b81, r15 | closed |
+| Top static IR drop | at most 2% a rail | VDD 0.69% (4.85 mV), VSS 0.89% (6.22 mV) | c676b81, r15 | closed |
+| Tile static IR drop | at most 1% | 0.30% | 8a8f65d, r12 | closed |
+| Top electrical | slew at most 320 ps, Liberty's limits | 0 pins over | c676b81, r15 | closed |
+| Top crossings | every crossing listed and built to its scheme | all listed, no unlisted crossing | c676b81, r15 | closed |
+| Top equivalence, RTL comparison | netlist equals synthesis and RTL | pass (6 of 6 each) | c676b81, r15 | closed |
+| Gate-level simulation | every run on both netlists | tile pass; top 24 of 24 | 8d33ef5 (tile), c676b81 (top), r15 | closed |
+| Power at the workload (TT) | reported | tile 8.996 mW; top 152.57 mW, the tiles counted at their own run's 8.996 mW | 8d33ef5 (tile), c676b81 (top), r15 | reported |
+| Clock insertion, every register (flat, views) | reported | clk 491.0 to 581.2 ps at SS over 66,535 registers (mean 536.8), 275.5 to 352.6 ps at FF; ev_clk 100.4 to 106.5 ps at SS | c676b81, r15 | reported |
+| Flat timing (own check) | 0 ps setup at SS, 0 ps hold | setup +4.4 ps (SS), hold +3.8 ps (FF), every mode; 0 untimed registers; register file in every copy read +600.1 ps, write +36.5 to +38.4 ps | c676b81, r15 | closed |
+| Scan shift (own check) | every chain flushed | tile 8 chains, 3,927 flops; top 32 chains, 66,552 flops | c676b81, r15 | closed |
+| Hand-off views read back (own check) | models within 2 ps of the routed levels | pass at both levels, SS, TT and FF | c676b81, r15 | closed |
+| Dense rate | at least 64 MACs a cycle | 64.00 | c676b81, r15 top bench `test=workload` | closed |
+| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9758 | 8d33ef5, r15 tile bench `test=sparse_rate` | closed |
+| Sparse latency, input registers to multipliers | at most 4 cycles | 4 for pairs of up to 16 value bytes; up to 6 (9 at the ports) for longer pairs | 8d33ef5, r15 tile bench `test=sparse_latency`, seed 8 | open: not met for pairs over 16 bytes; `signoff/pending` row `requirements:sparse_latency` |
+| Mutants | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 20 of 20; top 29 of 30, 20 of 20 | 8d33ef5 (tile), c676b81 (top), r15 | closed; survivors listed |
+| Coverage | 90% of lines and branches at each level | tile 100%, 100%; top 924 of 924 lines, 438 of 438 branches | 8d33ef5 (tile), c676b81 (top), r15 | closed |
+| Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 34,701 synthesized at `RF_ENTRIES` 8 (37,443 at 16), 37,827 final | ff0b484 r01, 8a8f65d r12 | `RF_ENTRIES` = 8 |
+| Top cells of its own (plan 14,000) | estimate | 16,339 synthesized, 22,481 final | c676b81, r15 | 17% over at synthesis |
+| Whole array (plan about 430,000) | estimate | 571,555 synthesized, 627,713 final | 8a8f65d r12, c676b81 r15 | 33% over at synthesis |
+| SLVT share | at most 28% at each level | tile 0.6%, top 1.9% | 8a8f65d r12, c676b81 r15 | closed |
+| CI | `.ci/run` passes with an empty HOME | 9 passed, 0 failed | c676b81, fresh clone | closed |
 
-Runs are recorded in `runs/` (table in `runs/index.rst`); `runs/signoff.csv` holds the figures that
-sign-off's `record` check compares.
+The tile's sign-off of r15 ran at 8d33ef5 on the tile build of r12 (8a8f65d), which a rebuild at 8d33ef5
+reproduced; the top's ran at c676b81. Runs are recorded in `runs/` (table in `runs/index.rst`);
+`runs/signoff.csv` holds the figures that sign-off's `record` check compares.
 
 ## Known weaknesses
 
