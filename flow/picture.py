@@ -26,6 +26,10 @@ view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+# The cells come from LEF alone, so KLayout holds each as a ghost cell and draws a marker at every
+# instance. In the top's channels the 670,000 filler cells' markers ran together into black bars that
+# stood past the die's edges (run r16); the cells' outlines still show them.
+view.set_config("ghost-cells-visible", "false")
 view.max_hier()
 for index in layout.layer_indexes():
     info = layout.get_info(index)
