@@ -2,7 +2,7 @@ Design review
 =============
 
 The table lists the faults found in the plan and the requirements before design work (DR-1 to DR-16) and
-the faults of the design or of its checks that came to light later in runs r10 to r14 (DR-17 onward). Each
+the faults of the design or of its checks that came to light later in runs r10 to r16 (DR-17 onward). Each
 row gives the failing case, its severity, the fix and the test or run that covers it. A row whose test or run
 has not given a result yet says so, and a fault that is still open is named as such.
 
@@ -200,7 +200,20 @@ has not given a result yet says so, and a fault that is still open is named as s
        by swapping path cells to SLVT on the routed database.
      - Run r15: the ECO routed clean (0 violations), and sign-off's slack check passes at the top (setup
        +3.7 ps, hold +11.9 ps). The ECO routes every signal net again (about 19 minutes), not only what it
-       changed, so the incremental route is still open.
+       changed, so the incremental route is still open. Run r16 (clean build, the same figures) and a third
+       attempt on its route stage, outside the flow: with the wires of every net within 2 um and one row of a
+       changed cell removed as well (1,027 nets), a new session stopped on DRT-1231 at the same untouched SE
+       pin as in r12 to r14; with that pin's net removed too, a second session routed the 1,028 nets clean,
+       with timing within 2 ps of the full reroute, in half its CPU time but as long on the clock. Not taken
+       into the flow in this release.
+   * - DR-27
+     - The top's ``6_eco`` stage, which swaps path cells to SLVT, prints a setup WNS of -1521.0 ps in runs
+       r15 and r16, while the final stage reads +5.0 ps on the saved database and sign-off +3.682 ps.
+     - minor
+     - None in this release. A copy of the stage that asks for the design's worst slack after every swap and
+       undo made the same 33 swaps with the same slacks and printed +5.0 ps: the session's timing is left
+       stale by swaps and undos whose slack is asked at one endpoint only. No decision reads the figure.
+     - Run r16, diagnostic copies of the stage on its routed database (record r16).
    * - DR-24
      - In the r13 stand-in the crossing check reported tile (0,3) ``scan_out[0]`` (``clk``) to the
        ``scan_out[0]`` port (``ev_clk``) as an unlisted crossing in func and capture. The stitcher moved the

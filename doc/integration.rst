@@ -91,7 +91,7 @@ either side. Setup at every compared pin and hold at the inputs must then agree 
      - +21.0 / +13.7 / +10.1
 
 A positive difference means the model is optimistic. The tile's figures are from the readback of its run
-r12 build, and the top's from its run r15 build. Where the SoC's margin at a pin is smaller than the sign-off row, that
+r12 build, and the top's from its run r15 build; the clean release build r16 reproduced both levels' layouts and passed the same readback (``make views-check``). Where the SoC's margin at a pin is smaller than the sign-off row, that
 pin should be timed flat, with the netlist and SPEF views of both levels.
 
 The SDC views name each budget's reference register by its clock pin (``-reference_pin``). That pin exists
@@ -186,7 +186,7 @@ both pins from one scan clock.
 Each clock has its own tree inside the block, balanced to the tiles' registers. The insertion below runs
 from the clock pin to every register's clock pin, the tiles' registers included, on both levels' netlist and
 SPEF views without derates (``make views-clock``). The SoC's own derates come on top. The figures are from
-the run r15 build.
+the run r16 build (release 1.0), and equal those of run r15.
 
 .. list-table:: Clock insertion
    :header-rows: 1
@@ -376,26 +376,25 @@ because the two levels' drops add.
      - Source
    * - Static drop inside the tile, worse rail
      - 0.30% (2.09 mV)
-     - sign-off of ``cgra_tile``, run r12
+     - sign-off of ``cgra_tile``, run r16 (as r12)
    * - Tile power at its bench's activity, TT
      - 8.996 mW
-     - sign-off of ``cgra_tile``, run r12
+     - sign-off of ``cgra_tile``, run r16 (as r12)
    * - Static drop in the top, ``VDD`` and ``VSS``
      - 0.69% (4.85 mV) and 0.89% (6.22 mV)
-     - sign-off of ``cgra_top``, run r15
+     - sign-off of ``cgra_top``, run r16 (as r15)
    * - Power at the workload (TT, top bench ``test=workload``)
      - 152.57 mW, each tile counted at 8.996 mW
-     - sign-off of ``cgra_top``, run r15
+     - sign-off of ``cgra_top``, run r16 (as r15)
 
 Not signed off
 --------------
 
-Both levels pass sign-off in run r15, but some of the block's own targets are not met or not checked:
+Both levels pass sign-off in run r16, the release build, but some of the block's own targets are not met or not checked:
 
 - The sparse latency of 4 cycles holds only for pairs of at most 16 value bytes. A longer pair reaches the
   multipliers up to 6 cycles after its bitmaps (9 at the ports), as the specification states.
 - The tile's Liberty models carry no derates. Read with sign-off's drivers and derates, they are optimistic
   by up to 34 ps in hold at the tile's inputs, and the top's model by up to 42 ps at its inputs (table above).
   Where the SoC's margin is smaller, time those pins flat with the netlist and SPEF views.
-- The release build was not made from an empty build folder, and ``signoff run --release`` was not run at the
-  top.
+- The top's ECO routes every signal net again, not only what it changed (see the README's known weaknesses).

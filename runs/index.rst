@@ -195,10 +195,22 @@ routing.
      - 0
      - 144,851 with tiles
      - 22,497 with tiles
+   * - r16
+     - 8c9c7cf
+     - tile, top (clean checkout, empty build folder)
+     - GDS and views, SIGNOFF PASS at both levels, own checks, ``--release``
+     - 5.0
+     - 0.0
+     - 35.7 / 3.4
+     - 0
+     - 0
+     - 144,851 with tiles
+     - 22,497 with tiles
 
 Records: r01 first synthesis and the register-file depth, r02 placed tile timing, r03 both levels placed,
 r04 the tile to GDS on an earlier RTL, r05 the top's clock tree, r06 the tile to GDS on 47f0ea7, r07 the tile's
 whole sign-off, r08 the top's first route and sign-off, r09 the top's clock ECO, r10 the release build of both
 levels from one clean export with sign-off and the own checks, r12 and r13 the top's
 new grid, scan wiring and long-wire repair (runs/r12-r13-top-closure.rst), r14 and r15 the top's routed ECO,
-hold at the scratchpad ports and the scan_out[0] crossing (runs/r14-r15-top-eco.rst).
+hold at the scratchpad ports and the scan_out[0] crossing (runs/r14-r15-top-eco.rst), r16 the release build of
+both levels from a clean checkout, with the third attempt at an incremental ECO route (runs/r16-release.rst).

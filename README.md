@@ -10,14 +10,12 @@ over one 128-bit port, and exchanges start, done and error with the SoC on a 200
 
 ![Floorplan of the top: 16 tiles, the channels, the strip's units and the clock trunk](runs/cgra_top_plan.png)
 
-Both levels pass the whole `signoff` in run r15: SIGNOFF PASS for `cgra_tile` (28 checks) and for `cgra_top`
-(29 checks), with `signoff/pending` empty, and every own check passes. One requirement is not met: the sparse
-latency bound holds only for short pairs (see Known weaknesses). The figures below come from run r15, built at
-commit c676b81; its record is `runs/r14-r15-top-eco.rst`. Both levels were built by `make` from committed
-files, but not from an empty `build/`: the tile's stages are those of run r12, which an empty-folder rebuild
-in r14 reproduced byte for byte, and the top's route stage was kept from run r14 (see the record). A full
-`make signoff` from a clean checkout was not run in this release. `signoff run --release` passes for
-`cgra_tile` (SIGNOFF PASS, 28 checks) and was not run for `cgra_top`, so no v1.0 tag is set yet.
+Release 1.0 is run r16: a clean checkout of commit 8c9c7cf, built by one `make signoff` into an empty
+`build/`, gives SIGNOFF PASS for `cgra_tile` (27 checks) and for `cgra_top` (29 checks), and every own
+check passes. `signoff run --release` gives SIGNOFF PASS for `cgra_tile` and SIGNOFF PASS for `cgra_top` on
+the same build. Its record is `runs/r16-release.rst`; its figures equal those of run r15. One requirement is
+not met: the sparse latency bound holds only for short pairs, and stands in `signoff/pending` (see Known
+weaknesses). The tag v1.0 is on 8c9c7cf, the commit that was built and signed off; this record landed after it.
 
 `signoff` is the project's sign-off tool and is required to judge the design; the other tools are listed
 under Tools.
@@ -37,35 +35,38 @@ flow, the constraints, the benches or the documents only, and the outlines below
 
 | Target | Goal | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 8d33ef5, r15 sign-off of the r12 tile build | closed |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | c676b81, r15 | closed |
-| Tile setup and hold (5% OCV, 35 ps setup and 10 ps hold uncertainty) | 0 ps at SS; hold at SS, TT and FF | setup +5.8 ps, hold +12.1 ps | 8d33ef5, r15 | closed |
-| Top setup and hold, tiles from their views | 0 ps at SS; hold at SS, TT and FF | setup +3.7 ps, hold +11.9 ps | c676b81, r15 | closed |
-| Top routing, LVS (traced), DRC | no violation | routing and LVS pass; DRC passes (the deck on 387 of 1,935 windows) | c676b81, r15 | closed |
-| Top static IR drop | at most 2% a rail | VDD 0.69% (4.85 mV), VSS 0.89% (6.22 mV) | c676b81, r15 | closed |
-| Tile static IR drop | at most 1% | 0.30% | 8a8f65d, r12 | closed |
-| Top electrical | slew at most 320 ps, Liberty's limits | 0 pins over | c676b81, r15 | closed |
-| Top crossings | every crossing listed and built to its scheme | all listed, no unlisted crossing | c676b81, r15 | closed |
-| Top equivalence, RTL comparison | netlist equals synthesis and RTL | pass (6 of 6 each) | c676b81, r15 | closed |
-| Gate-level simulation | every run on both netlists | tile pass; top 24 of 24 | 8d33ef5 (tile), c676b81 (top), r15 | closed |
-| Power at the workload (TT) | reported | tile 8.996 mW; top 152.57 mW, the tiles counted at their own run's 8.996 mW | 8d33ef5 (tile), c676b81 (top), r15 | reported |
-| Clock insertion, every register (flat, views) | reported | clk 491.0 to 581.2 ps at SS over 66,535 registers (mean 536.8), 275.5 to 352.6 ps at FF; ev_clk 100.4 to 106.5 ps at SS | c676b81, r15 | reported |
-| Flat timing (own check) | 0 ps setup at SS, 0 ps hold | setup +4.4 ps (SS), hold +3.8 ps (FF), every mode; 0 untimed registers; register file in every copy read +600.1 ps, write +36.5 to +38.4 ps | c676b81, r15 | closed |
-| Scan shift (own check) | every chain flushed | tile 8 chains, 3,927 flops; top 32 chains, 66,552 flops | c676b81, r15 | closed |
-| Hand-off views read back (own check) | models within 2 ps of the routed levels | pass at both levels, SS, TT and FF | c676b81, r15 | closed |
-| Dense rate | at least 64 MACs a cycle | 64.00 | c676b81, r15 top bench `test=workload` | closed |
-| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9758 | 8d33ef5, r15 tile bench `test=sparse_rate` | closed |
-| Sparse latency, input registers to multipliers | at most 4 cycles | 4 for pairs of up to 16 value bytes; up to 6 (9 at the ports) for longer pairs | 8d33ef5, r15 tile bench `test=sparse_latency`, seed 8 | open: not met for pairs over 16 bytes; `signoff/pending` row `requirements:sparse_latency` |
-| Mutants | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 20 of 20; top 29 of 30, 20 of 20 | 8d33ef5 (tile), c676b81 (top), r15 | closed; survivors listed |
-| Coverage | 90% of lines and branches at each level | tile 100%, 100%; top 924 of 924 lines, 438 of 438 branches | 8d33ef5 (tile), c676b81 (top), r15 | closed |
-| Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 34,701 synthesized at `RF_ENTRIES` 8 (37,443 at 16), 37,827 final | ff0b484 r01, 8a8f65d r12 | `RF_ENTRIES` = 8 |
-| Top cells of its own (plan 14,000) | estimate | 16,339 synthesized, 22,481 final | c676b81, r15 | 17% over at synthesis |
-| Whole array (plan about 430,000) | estimate | 571,555 synthesized, 627,713 final | 8a8f65d r12, c676b81 r15 | 33% over at synthesis |
-| SLVT share | at most 28% at each level | tile 0.6%, top 1.9% | 8a8f65d r12, c676b81 r15 | closed |
-| CI | `.ci/run` passes with an empty HOME | 9 passed, 0 failed | c676b81, fresh clone | closed |
+| Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clean clone); `--release` SIGNOFF PASS | 8c9c7cf, r16 | closed |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS | 8c9c7cf, r16 | closed |
+| Tile setup and hold (5% OCV, 35 ps setup and 10 ps hold uncertainty) | 0 ps at SS; hold at SS, TT and FF | setup +5.8 ps, hold +12.1 ps | 8c9c7cf, r16 | closed |
+| Top setup and hold, tiles from their views | 0 ps at SS; hold at SS, TT and FF | setup +3.7 ps, hold +11.9 ps | 8c9c7cf, r16 | closed |
+| Top routing, LVS (traced), DRC | no violation | routing and LVS pass; DRC passes (the deck on 387 of 1,935 windows) | 8c9c7cf, r16 | closed |
+| Top static IR drop | at most 2% a rail | VDD 0.69% (4.85 mV), VSS 0.89% (6.22 mV) | 8c9c7cf, r16 | closed |
+| Tile static IR drop | at most 1% | 0.30% (2.09 mV) | 8c9c7cf, r16 | closed |
+| Top electrical | slew at most 320 ps, Liberty's limits | 0 pins over | 8c9c7cf, r16 | closed |
+| Top crossings | every crossing listed and built to its scheme | all listed, no unlisted crossing | 8c9c7cf, r16 | closed |
+| Top equivalence, RTL comparison | netlist equals synthesis and RTL | pass (6 of 6 each) | 8c9c7cf, r16 | closed |
+| Gate-level simulation | every run on both netlists | tile pass; top 24 of 24 | 8c9c7cf, r16 | closed |
+| Power at the workload (TT) | reported | tile 8.996 mW; top 152.57 mW, the tiles counted at their own run's 8.996 mW | 8c9c7cf, r16 | reported |
+| Clock insertion, every register (flat, views) | reported | clk 491.0 to 581.2 ps at SS over 66,535 registers (mean 536.8), 275.5 to 352.6 ps at FF; ev_clk 100.4 to 106.5 ps at SS | 8c9c7cf, r16 | reported |
+| Flat timing (own check) | 0 ps setup at SS, 0 ps hold | setup +4.4 ps (SS), hold +3.8 ps (FF), every mode; 0 untimed registers; register file in every copy read +600.1 ps, write +36.5 to +38.4 ps | 8c9c7cf, r16 | closed |
+| Scan shift (own check) | every chain flushed | tile 8 chains, 3,927 flops; top 32 chains, 66,552 flops | 8c9c7cf, r16 | closed |
+| Hand-off views read back (own check) | models within 2 ps of the routed levels | pass at both levels, SS, TT and FF (top model within 0.56 ps in setup) | 8c9c7cf, r16 | closed |
+| Dense rate | at least 64 MACs a cycle | 64.00 | 8c9c7cf, r16 top bench `test=workload` | closed |
+| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9758 | 8c9c7cf, r16 tile bench `test=sparse_rate` | closed |
+| Sparse latency, input registers to multipliers | at most 4 cycles | 4 for pairs of up to 16 value bytes; up to 6 (9 at the ports) for longer pairs | 8c9c7cf, r16 tile bench `test=sparse_latency`, seed 8 | open: not met for pairs over 16 bytes; `signoff/pending` row `requirements:sparse_latency` |
+| Mutants | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 20 of 20; top 29 of 30, 20 of 20 | 8c9c7cf, r16 | closed; survivors listed |
+| Coverage | 90% of lines and branches at each level | tile 100%, 100%; top 100% of lines and branches | 8c9c7cf, r16 | closed |
+| Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 34,701 synthesized at `RF_ENTRIES` 8 (37,443 at 16), 37,827 final | ff0b484 r01 (16 entries), 8c9c7cf r16 | `RF_ENTRIES` = 8 |
+| Top cells of its own (plan 14,000) | estimate | 16,339 synthesized, 22,481 final | 8c9c7cf, r16 | 17% over at synthesis |
+| Whole array (plan about 430,000) | estimate | 571,555 synthesized, 627,713 final | 8c9c7cf, r16 | 33% over at synthesis |
+| SLVT share | at most 28% at each level | tile 0.6%, top 1.9% | 8c9c7cf, r16 | closed |
+| CI | `.ci/run` passes with an empty HOME | 9 passed, 0 failed | 98f242b, fresh clone | closed |
 
-The tile's sign-off of r15 ran at 8d33ef5 on the tile build of r12 (8a8f65d), which a rebuild at 8d33ef5
-reproduced; the top's ran at c676b81. Runs are recorded in `runs/` (table in `runs/index.rst`);
+Every figure marked r16 comes from one `make signoff` of a clean checkout of 8c9c7cf into an empty
+`build/` (record `runs/r16-release.rst`); commits after 8c9c7cf change only documents, run records, the
+picture script, which no stage or check reads, and a project row in `signoff/pending`, which no check
+judges. The tile's sign-off counts 27 checks there, against 28 in the repository, because `lock` has no lock folder to compare beside a clean clone; `signoff lock` in the
+repository passes. Runs are recorded in `runs/` (table in `runs/index.rst`);
 `runs/signoff.csv` holds the figures that sign-off's `record` check compares.
 
 ## Known weaknesses
@@ -76,8 +77,13 @@ reproduced; the top's ran at c676b81. Runs are recorded in `runs/` (table in `ru
 - Bench findings left in the RTL: a second tile error is not reported while `stat_error` is set; errors that
   arrive about 12 clk cycles after an event reset are lost; the decision at `loop_sequencer.sv` line 161 is
   redundant with the abort path.
-- The top's ECO routes every signal net again in a session of its own (about 20 minutes), because the
-  incremental route stopped on DRT-1231 and then left violations at untouched cells.
+- The top's ECO routes every signal net again in a session of its own (38 minutes at 8 threads in r16),
+  not only what it changed (`signoff/pending` row `flow:eco_incremental_route`). Routed incrementally it stopped on DRT-1231 at an untouched scan-enable pin in
+  r12 to r14 and left violations at untouched cells. A third attempt in r16, outside the flow, routed the
+  changed nets and every net within 2 um of a changed cell clean, once a second session had freed that pin's
+  net; it is not in the flow yet (record r16).
+- The top's `6_eco` stage prints a stale setup WNS of -1521 ps; the saved database reads +5.0 ps and
+  sign-off +3.682 ps (design review DR-27).
 - The tile's Liberty views carry no derates, so the top reads hold at the tile pins optimistic by up to 34 ps at
   SS when sign-off's drivers and derates are applied to both (`make views-check`); flat timing covers those paths.
 
@@ -134,7 +140,7 @@ of its own, each with a case on which it must fail:
 | `make xcheck` | no control output unknown after reset (four-state) | `XCHECK_ARGS=+skip_reset` |
 | `make views-check` | each hand-off view read back in its tool, and each level's Liberty model against its routed timing at the ports | `views-check-fault` |
 
-In r15 every own check passed on the final netlists: scan shift at both levels, flat timing in every mode at
+In r16 every own check passed on the final netlists: scan shift at both levels, flat timing in every mode at
 SS and FF (setup +4.4 ps, hold +3.8 ps, no untimed register, the scratchpad budgets counted from the 758
-registers on the `sp_*` paths), the target check (SLVT 0.6% in the tile and 1.9% in the top, the tile's
-starting netlist at 51.9%), and the view readback at both levels.
+registers on the `sp_*` paths), the target check (SLVT 0.6% in the tile and 1.9% in the top), the
+four-state reset check (`make xcheck`), and the view readback at both levels (`HANDOFF VIEWS PASS`, tolerance 2.0 ps).
