@@ -91,7 +91,8 @@ either side. Setup at every compared pin and hold at the inputs must then agree 
      - +21.0 / +13.7 / +10.1
 
 A positive difference means the model is optimistic. The tile's figures are from the readback of its run
-r12 build, and the top's from its run r15 build; the clean release build r16 reproduced both levels' layouts and passed the same readback (``make views-check``). Where the SoC's margin at a pin is smaller than the sign-off row, that
+r12 build, and the top's from its run r15 build; the clean release build r16 gave the same sign-off figures at both levels and passed the same readback
+(``make views-check``). Where the SoC's margin at a pin is smaller than the sign-off row, that
 pin should be timed flat, with the netlist and SPEF views of both levels.
 
 The SDC views name each budget's reference register by its clock pin (``-reference_pin``). That pin exists

@@ -17,7 +17,8 @@ Stage figures
 
 The flow's own figures (OpenROAD, extracted wires after routing). The top's equal those recorded for r14
 (route) and r15 (ECO and final); the tile's sign-off figures below equal r12's and r15's. So the clean
-build reproduces the layouts that r15 signed off.
+build gives the figures of the layouts that r15 signed off (the top's floorplan picture, drawn again
+from r16, is byte for byte the committed one; the databases of r15 are no longer at hand to compare).
 
 .. code-block:: text
 
@@ -172,7 +173,7 @@ CI: ``.ci/run`` from a fresh clone of 98f242b (the release commit with the pictu
 Routed ECO, third attempt (diagnostic, not in the flow)
 -------------------------------------------------------
 
-The issue's aim is an ECO that routes only what it changed. Attempts before: r12 and r13 routed the changed
+The aim is an ECO that routes only what it changed. Attempts before: r12 and r13 routed the changed
 nets incrementally in the ECO's session (DRT-1231, then 108 and 364 violations); r14 removed the named
 pin's net as well and ended with 7 violations at three untouched cells, as did three more rounds and a
 full reroute in that session; the flow since r15 routes every signal net in a session of its own.
@@ -195,7 +196,8 @@ The pin that fails is the same one as in r12 to r14, and no changed cell lies wi
 and neighbours are untouched, and its net (the scan enable of 52 flops) kept its wires in round 1. So with
 routed wires in place the router finds no access point for that pin whatever the ECO changes; its cause
 in the router was not found. Once that net was free, the 1,028 nets routed clean, where r14's in-session
-rounds had left 7 violations: the window around each changed cell is what cleared those. Timing after the
+rounds had left 7 violations. Whether the window or the new session cleared those was not separated:
+no run had one without the other. Timing after the
 route equals the full reroute's within 2 ps (setup -6.0 against -6.2 ps, hold at FF +5.2 against +3.4 ps).
 
 The incremental route took half the CPU time of the full one (2 h 17 min against 4 h 24 min) but as long

@@ -12,7 +12,7 @@ over one 128-bit port, and exchanges start, done and error with the SoC on a 200
 
 Release 1.0 is run r16: a clean checkout of commit 8c9c7cf, built by one `make signoff` into an empty
 `build/`, gives SIGNOFF PASS for `cgra_tile` (27 checks) and for `cgra_top` (29 checks), and every own
-check passes. `signoff run --release` gives SIGNOFF PASS for `cgra_tile` and SIGNOFF PASS for `cgra_top` on
+check passes. `signoff run --release` gives SIGNOFF PASS at both levels on
 the same build. Its record is `runs/r16-release.rst`; its figures equal those of run r15. One requirement is
 not met: the sparse latency bound holds only for short pairs, and stands in `signoff/pending` (see Known
 weaknesses). The tag v1.0 is on 8c9c7cf, the commit that was built and signed off; this record landed after it.
