@@ -225,6 +225,99 @@ def evaluate(netlist, cell_name, values, library, functions, mask):
         values[bit] = function(inputs, mask) & mask if function else 0
 
 
+# PROOF
+# Simulation only proposes; a pair of nets counts as equal when ABC proves it. Both netlists' cones are
+# written into one BLIF over shared register outputs and ports, with one XOR output a pair. A proved
+# output becomes constant 0; any other output, undecided ones included, counts as different.
+def prove_equal(pairs, old, new, library, scratch, conflicts=20000):
+    if not pairs:
+        return set()
+    lines = [".model proof"]
+    inputs = {}
+    body = []
+    emitted = set()
+    tables = {}
+
+    def leaf_name(key):
+        if key not in inputs:
+            inputs[key] = f"i{len(inputs)}"
+        return inputs[key]
+
+    def emit(netlist, side, bit):
+        if bit in ("0", "1"):
+            return f"c{bit}"
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if (side, current) in emitted:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            cell = netlist.cells[driver[0]] if driver else None
+            if cell is None or is_register(cell, library):
+                if cell is None:
+                    port = next(((name, info["bits"].index(current)) for name, info in netlist.ports.items()
+                                 if current in info["bits"]), None)
+                    key = ("port", *port) if port else ("undriven", side, current)
+                else:
+                    key = ("reg", base_name(driver[0]), driver[1])
+                body.append(f".names {leaf_name(key)} {side}{current}\n1 1")
+                emitted.add((side, current))
+                stack.pop()
+                continue
+            ins = [(pin, b) for pin, b in cell["conns"].items() if cell["dirs"].get(pin) == "input"]
+            pending = [b for _, b in ins if b not in ("0", "1") and (side, b) not in emitted]
+            if pending:
+                stack.extend(pending)
+                continue
+            key = (cell["type"], driver[1], tuple(pin for pin, _ in ins))
+            if key not in tables:
+                expression = library[cell["type"]]["pins"][driver[1]][1]
+                function = compile_function(expression, {pin for pin, _ in ins})
+                rows = []
+                for combo in range(1 << len(ins)):
+                    values = {pin: (combo >> index) & 1 for index, (pin, _) in enumerate(ins)}
+                    if function(values, 1) & 1:
+                        rows.append("".join(str((combo >> index) & 1) for index in range(len(ins))))
+                tables[key] = rows
+            names = " ".join(f"c{b}" if b in ("0", "1") else f"{side}{b}" for _, b in ins)
+            rows = tables[key]
+            body.append(f".names {names} {side}{current}\n" + ("\n".join(f"{row} 1" for row in rows) if rows else ""))
+            emitted.add((side, current))
+            stack.pop()
+        return f"{side}{bit}"
+
+    outputs = []
+    for index, (old_bit, new_bit) in enumerate(pairs):
+        a = emit(old, "o", old_bit)
+        b = emit(new, "n", new_bit)
+        body.append(f".names {a} {b} p{index}\n10 1\n01 1")
+        outputs.append(f"p{index}")
+    lines.append(".inputs " + " ".join(inputs.values()))
+    lines.append(".outputs " + " ".join(outputs))
+    lines.append(".names c0")
+    lines.append(".names c1\n1")
+    lines.extend(body)
+    lines.append(".end")
+    miter = Path(scratch) / "proof.blif"
+    result = Path(scratch) / "proof_out.blif"
+    miter.write_text("\n".join(lines) + "\n")
+    result.unlink(missing_ok=True)
+    script = f"read_blif {miter}; strash; &get -n; &sat -a -z -C {conflicts}; &put; write_blif {result}"
+    done = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True)
+    if done.returncode or not result.exists():
+        raise SystemExit(f"ABC proof failed to run: {done.stdout[-2000:]} {done.stderr[-2000:]}")
+    proved = set()
+    blocks = re.split(r"^(?=\.)", result.read_text(), flags=re.M)
+    for block in blocks:
+        rows = block.strip().split("\n")
+        header = rows[0].split()
+        if len(header) == 2 and header[0] == ".names" and re.fullmatch(r"p\d+", header[1]):
+            if all(row.strip() == "0" for row in rows[1:]):
+                proved.add(int(header[1][1:]))
+    return proved
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="netlist written from the routed database")
@@ -276,6 +369,13 @@ def main():
             continue
         old_by_signature.setdefault(value, (bit, name))
 
+    # INPUT BUFFERS
+    input_bits = {bit for info in old.ports.values() if info["direction"] == "input" for bit in info["bits"]}
+    port_buffers = {}
+    for name, cell in sorted(old.cells.items()):
+        if cell["type"].startswith("BUF") and cell["conns"]["A"] in input_bits:
+            port_buffers.setdefault(cell["conns"]["A"], cell["conns"]["Y"])
+
     # CHANGED ENDPOINTS
     data_pins = {"D", "ENA"}
     changed = []
@@ -300,75 +400,119 @@ def main():
             if old_values.get(old_bit) != new_values.get(bit):
                 changed.append((("port", port, index), "port", bit))
 
+    # Every register input and output port that simulation found equal must also be proved equal.
+    same = []
+    flagged = {(base, pin) for base, pin, _ in changed}
+    for base, new_name in sorted(new_registers.items()):
+        old_name = old_registers.get(base)
+        if old_name is None:
+            continue
+        for pin, bit in new.cells[new_name]["conns"].items():
+            old_bit = old.cells[old_name]["conns"].get(pin)
+            if pin in data_pins and (base, pin) not in flagged and old_bit is not None:
+                same.append((base, pin, old_bit, bit))
+    for port, info in new.ports.items():
+        if info["direction"] != "output" or port.startswith("scan_out"):
+            continue
+        for index, bit in enumerate(info["bits"]):
+            if (("port", port, index), "port") not in flagged:
+                same.append((("port", port, index), "port", old.ports[port]["bits"][index], bit))
+    proved = prove_equal([(old_bit, bit) for _, _, old_bit, bit in same], old, new, library, args.scratch)
+    unproved = [entry for index, entry in enumerate(same) if index not in proved]
+    for base, pin, _, bit in unproved:
+        changed.append((base, pin, bit))
+    print(f"proof: {len(proved)} of {len(same)} register inputs and ports proved unchanged, "
+          f"{len(unproved)} more taken as changed")
+
     added = sorted(set(new_registers) - set(old_registers))
     removed = sorted(set(old_registers) - set(new_registers))
 
     # CONES
-    cells_out = []
-    nets_out = {}
-    resolved = {}
-    counter = [0]
+    # A net that simulation matches to an old net is taken from the database only once ABC proves the two
+    # equal; an unproved match is copied as logic and the cones are built again.
+    banned = set()
+    for attempt in range(1, 11):
+        cells_out = []
+        nets_out = {}
+        resolved = {}
+        matches = {}
+        counter = [0]
 
-    def resolve(bit):
-        if bit in ("0", "1"):
-            return {"const": bit}
-        if bit in resolved:
-            return resolved[bit]
-        value = new_values.get(bit)
-        driver = new.driver.get(bit)
-        if driver and is_register(new.cells[driver[0]], library):
-            base = base_name(driver[0])
-            if base in old_registers:
-                old_bit = old.cells[old_registers[base]]["conns"].get(driver[1])
-                resolved[bit] = {"old": old.name_of(old_bit)}
-            else:
-                resolved[bit] = {"new": new_net(bit)}
-            return resolved[bit]
-        if driver is None:
-            for port, info in new.ports.items():
-                if bit in info["bits"]:
-                    index = info["bits"].index(bit)
-                    resolved[bit] = {"old": old.name_of(old.ports[port]["bits"][index])}
-                    return resolved[bit]
-            raise SystemExit(f"undriven net {new.name_of(bit)} in the new netlist")
-        if value in old_by_signature:
-            resolved[bit] = {"old": old_by_signature[value][1]}
-            return resolved[bit]
-        cell_name, out_pin = driver
-        cell = new.cells[cell_name]
-        # Synthesis's buffers are not copied; the database's own repair sizes the new nets.
-        if cell["type"].startswith("BUFx"):
-            resolved[bit] = resolve(cell["conns"]["A"])
-            return resolved[bit]
-        net = new_net(bit)
-        resolved[bit] = {"new": net}
-        counter[0] += 1
-        entry = {"name": f"eco_{counter[0]}", "master": cell["type"], "conns": {}}
-        for pin, pin_bit in cell["conns"].items():
-            if cell["dirs"].get(pin) == "output":
-                entry["conns"][pin] = {"new": net} if pin == out_pin else {"new": new_net(pin_bit)}
-            else:
-                entry["conns"][pin] = resolve(pin_bit)
-        cells_out.append(entry)
-        return resolved[bit]
+        def new_net(bit):
+            if bit not in nets_out:
+                nets_out[bit] = f"eco_net_{len(nets_out) + 1}"
+            return nets_out[bit]
 
-    def new_net(bit):
-        if bit not in nets_out:
-            nets_out[bit] = f"eco_net_{len(nets_out) + 1}"
-        return nets_out[bit]
+        def resolve(bit):
+            if bit in ("0", "1"):
+                return {"const": bit}
+            if bit in resolved:
+                return resolved[bit]
+            value = new_values.get(bit)
+            driver = new.driver.get(bit)
+            if driver and is_register(new.cells[driver[0]], library):
+                base = base_name(driver[0])
+                if base in old_registers:
+                    old_bit = old.cells[old_registers[base]]["conns"].get(driver[1])
+                    resolved[bit] = {"old": old.name_of(old_bit)}
+                else:
+                    resolved[bit] = {"new": new_net(bit)}
+                return resolved[bit]
+            # An input port's new loads hang on the database's own input buffer, since sign-off wants a
+            # buffer between every port and its logic (run r18 found rst_n wired straight to a new gate).
+            if driver is None:
+                for port, info in new.ports.items():
+                    if bit in info["bits"]:
+                        old_bit = old.ports[port]["bits"][info["bits"].index(bit)]
+                        resolved[bit] = {"old": old.name_of(port_buffers.get(old_bit, old_bit))}
+                        return resolved[bit]
+                raise SystemExit(f"undriven net {new.name_of(bit)} in the new netlist")
+            if value in old_by_signature and bit not in banned:
+                matches[bit] = old_by_signature[value][0]
+                resolved[bit] = {"old": old_by_signature[value][1]}
+                return resolved[bit]
+            cell_name, out_pin = driver
+            cell = new.cells[cell_name]
+            # Synthesis's buffers are not copied; the database's own repair sizes the new nets.
+            if cell["type"].startswith("BUFx"):
+                resolved[bit] = resolve(cell["conns"]["A"])
+                return resolved[bit]
+            net = new_net(bit)
+            resolved[bit] = {"new": net}
+            counter[0] += 1
+            entry = {"name": f"eco_{counter[0]}", "master": cell["type"], "conns": {}}
+            for pin, pin_bit in cell["conns"].items():
+                if cell["dirs"].get(pin) == "output":
+                    entry["conns"][pin] = {"new": net} if pin == out_pin else {"new": new_net(pin_bit)}
+                else:
+                    entry["conns"][pin] = resolve(pin_bit)
+            cells_out.append(entry)
+            return resolved[bit]
 
-    rewires = []
-    for base, pin, bit in changed:
-        rewires.append({"endpoint": base if isinstance(base, str) else list(base), "pin": pin, "net": resolve(bit)})
-    flops = []
-    for base in added:
-        cell = new.cells[new_registers[base]]
-        entry = {"name": base, "master": cell["type"], "conns": {}, "clock": new.name_of(cell["conns"]["CLK"])}
-        for pin, bit in cell["conns"].items():
-            if pin == "CLK":
-                continue
-            entry["conns"][pin] = resolve(bit) if cell["dirs"].get(pin) == "input" else resolve_output(bit, resolved, new_net)
-        flops.append(entry)
+        rewires = []
+        for base, pin, bit in changed:
+            rewires.append({"endpoint": base if isinstance(base, str) else list(base), "pin": pin, "net": resolve(bit)})
+        flops = []
+        for base in added:
+            cell = new.cells[new_registers[base]]
+            # The synthesized name is kept, suffix and all, as for every other register of the tile.
+            entry = {"name": new_registers[base].lstrip("\\"), "master": cell["type"], "conns": {},
+                     "clock": new.name_of(cell["conns"]["CLK"])}
+            for pin, bit in cell["conns"].items():
+                if pin == "CLK":
+                    continue
+                entry["conns"][pin] = resolve(bit) if cell["dirs"].get(pin) == "input" else resolve_output(bit, resolved, new_net)
+            flops.append(entry)
+
+        pairs = sorted(matches.items())
+        proved = prove_equal([(old_bit, bit) for bit, old_bit in pairs], old, new, library, args.scratch)
+        failed = [bit for index, (bit, _) in enumerate(pairs) if index not in proved]
+        print(f"proof, round {attempt}: {len(proved)} of {len(pairs)} reused nets proved, {len(failed)} copied instead")
+        if not failed:
+            break
+        banned.update(failed)
+    else:
+        raise SystemExit("reused nets still unproved after ten rounds")
 
     report = {
         "old_registers": len(old_registers),
@@ -379,6 +523,7 @@ def main():
         "new_cells": len(cells_out),
         "new_nets": len(nets_out),
         "patterns": PATTERN_BITS,
+        "reused_nets_proved": len(pairs),
     }
     json.dump({"report": report, "cells": cells_out, "nets": sorted(nets_out.values()), "rewires": rewires,
                "flops": flops, "removed": report["removed_registers"],

@@ -114,7 +114,11 @@ foreach flop [dict get $patch flops] {
 }
 
 # CHANGED ENDPOINTS
+# An added register is named as synthesis named it; its inputs are found by the name without the suffix.
 set register_names [dict get $patch register_names]
+foreach flop [dict get $patch flops] {
+    dict set register_names [regsub {\$_[A-Z0-9_]+_$} [dict get $flop name] {}] [dict get $flop name]
+}
 set rewired 0
 foreach rewire [dict get $patch rewires] {
     set endpoint [dict get $rewire endpoint]
@@ -176,12 +180,12 @@ puts "eco: [llength $removed_names] cells removed"
 
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the mean of the cells it connects to, taken over those already placed.
-proc placed_neighbours {inst} {
+proc placed_neighbours {inst {fanout_limit 40}} {
     set points {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[llength [$net getITerms]] > 40} continue
+        if {[llength [$net getITerms]] > $fanout_limit} continue
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
             if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
@@ -192,10 +196,11 @@ proc placed_neighbours {inst} {
 }
 
 set unplaced [lmap inst $patch_cells { expr {[$inst getPlacementStatus] eq "NONE" ? $inst : [continue]} }]
-for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
+# Nets of more than 40 pins are left out, since their mean says little, until a cell has no other net.
+for {set pass 0} {$pass < 21 && [llength $unplaced]} {incr pass} {
     set waiting {}
     foreach inst $unplaced {
-        set points [placed_neighbours $inst]
+        set points [placed_neighbours $inst [expr {$pass < 20 ? 40 : 1000000}]]
         if {![llength $points]} {
             lappend waiting $inst
             continue

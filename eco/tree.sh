@@ -4,14 +4,19 @@
 set -e
 tree=$1
 out=$2
-rm -rf "$tree"
-mkdir -p "$tree"
+
+# The copy is built beside the old one and swapped in at the end, so that a run reading the old copy
+# never sees a half-patched tree.
+rm -rf "$tree.new"
+mkdir -p "$tree.new"
 git ls-files rtl tb model designs design.json flow constraints | while read -r path; do
-    mkdir -p "$tree/$(dirname "$path")"
-    cp "$path" "$tree/$path"
+    mkdir -p "$tree.new/$(dirname "$path")"
+    cp "$path" "$tree.new/$path"
 done
 for patch in eco/*.patch; do
-    patch -d "$tree" -p1 --forward --no-backup-if-mismatch < "$patch"
+    patch -d "$tree.new" -p1 --forward --no-backup-if-mismatch < "$patch"
 done
+rm -rf "$tree"
+mv "$tree.new" "$tree"
 python3 eco/design_json.py "$tree" "$out"
 (cd "$tree" && find . -type f | sort | xargs sha256sum) > "$out/tree.stamp"

@@ -21,6 +21,18 @@ for index in list(layout.layer_indexes()):
     if name.split(".")[0] not in colors or name.endswith("LABEL"):
         layout.delete_layer(index)
 
+# MARKED CELLS
+# An optional file of boxes in microns (one "x0 y0 x1 y1" a line) is drawn solid on a layer of its own.
+marks_path = globals().get("marks", "")
+if marks_path:
+    top = layout.top_cell()
+    marks_layer = layout.layer(pya.LayerInfo(300, 0, "MARK"))
+    colors["MARK"] = 0xff0000
+    with open(marks_path) as marks_file:
+        for line in marks_file:
+            x0, y0, x1, y1 = (float(value) for value in line.split())
+            top.shapes(marks_layer).insert(pya.DBox(x0, y0, x1, y1))
+
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
@@ -38,7 +50,7 @@ for index in layout.layer_indexes():
     color = colors[info.name.split(".")[0]]
     props.fill_color = color
     props.frame_color = color
-    props.dither_pattern = 2 if info.name == "OUTLINE" else 5
+    props.dither_pattern = {"OUTLINE": 2, "MARK": 0}.get(info.name, 5)
     props.width = 0
     view.insert_layer(view.end_layers(), props)
 view.zoom_fit()

@@ -49,7 +49,7 @@ reason = "the tile has no test-mode logic; the port keeps the top's scan wiring 
 [frozen]
 start = "build/cgra_tile/6_eco.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["tail_open", "u_sparse.u_gather.grab*"]
+except = ["tail_open*", "u_sparse.u_gather.grab*"]
 reason = "registers added by the release 1.1 issue rule (the signed whole-pair count's sign bit and the registered take size), clocked from existing leaf nets"
 
 [[goal]]
