@@ -388,13 +388,46 @@ because the two levels' drops add.
      - 152.57 mW, each tile counted at 8.996 mW
      - sign-off of ``cgra_top``, run r16 (as r15)
 
+Release 1.1
+-----------
+
+Release 1.1 changes the tile's sparse issue rule, as a functional ECO of v1.0's routed tile. The top's own
+layout is unchanged: its database, netlist, parasitics, outline, pin map and floorplan are v1.0's. Only the
+tile's views change (netlist, parasitics, timing models and layout). Of the top's views, those that hold the
+tile are made again with the new tile's: the GDS, which is streamed again with the new tile layout, and the
+timing models. The ECO starts from the routed v1.0 tile, so the tile keeps its outline and pins, and every
+port and register of both levels is as in v1.0 (interface note).
+
+Release 1.1 is not signed off. The patched tile is placed and routed, but setup is 21.9 ps short and there is
+no final database and no view of it yet (run r17). The figures in the tables of this note are v1.0's until
+the 1.1 views have been built and read back.
+
+The SoC's software and the schedule compiler must take care of the following:
+
+- Every schedule must keep the specification's rule for register reads near a sparse slot (Sparse). The
+  hardware does not detect a breach, and the value read then depends on when the pair's values arrive, so two
+  runs of the same job can differ. The tile's reference model refuses a job that breaks the rule, so a
+  compiler can check its schedules through it.
+- Schedules written for v1.0 must be checked against the rule again before they run on 1.1. v1.0 split a
+  pair into issues by its match count alone, so the same reads were repeatable there.
+- A sparse job ends only when every pair that has retired has delivered all its values, so the streams must
+  deliver every pair in full, as in v1.0.
+- After a sparse job in wide mode has been aborted (``event_error`` with its ``event_done``), the tiles' link
+  receive buffers can still hold rounds of the stopped pair, which the next job would read as its own link
+  inputs. The SoC should reset the core (``rst_n``) before the next job, because only a reset clears those
+  buffers. v1.0 has the same weakness.
+
 Not signed off
 --------------
 
 Both levels pass sign-off in run r16, the release build, but some of the block's own targets are not met or not checked:
 
-- The sparse latency of 4 cycles holds only for pairs of at most 16 value bytes. A longer pair reaches the
-  multipliers up to 6 cycles after its bitmaps (9 at the ports), as the specification states.
+- In v1.0 the sparse latency of 4 cycles holds only for pairs of at most 16 value bytes. By v1.0's own rule
+  a longer pair reaches the multipliers up to 11 cycles after its bitmaps in column-only mode and 8 in wide
+  mode (14 and 11 at the ports). The 6 cycles (9 at the ports) given before were only the largest count that a
+  run of random lengths met (specification, Sparse). Release 1.1 meets the 4 cycles for every pair whose first
+  match lies in its first 16 stream bytes, with its values right behind the bitmaps, and misses them in wide mode when the first match lies in chunk 2
+  or 3 with its rounds already waiting (5 and 6 cycles).
 - The tile's Liberty models carry no derates. Read with sign-off's drivers and derates, they are optimistic
   by up to 34 ps in hold at the tile's inputs, and the top's model by up to 42 ps at its inputs (table above).
   Where the SoC's margin is smaller, time those pins flat with the netlist and SPEF views.

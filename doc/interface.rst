@@ -2,8 +2,13 @@ Interface of Downstream-CGRA
 ============================
 
 This note gives what is seen at the ports and programmer-visible registers of both levels, ``cgra_top`` and
-``cgra_tile``. It is written so that a testbench and a reference model can be built from it alone. Rates,
-floorplan and the derivation of the sizes are in the specification.
+``cgra_tile``. It is written so that a testbench and a reference model can be built from it and the sparse
+issue rule in the specification (Sparse). Rates, floorplan and the derivation of the sizes are in the
+specification.
+
+Release 1.1 changes only the tile's sparse issue rule. Every port, register and instruction field of both
+levels is as in v1.0. What the rule changes at the ports is the latency of sparse pairs, the end of a sparse
+job, and which register reads near a sparse slot are repeatable.
 
 Conventions
 -----------
@@ -379,14 +384,17 @@ Start, stop and status
 ``ctrl_start`` and ``ctrl_stop`` are registered at the tile's edge, so each acts one cycle after it is seen at
 the port. Counting from the registered copy, a tile starts a job in the cycle after it is armed while
 ``ctrl_start`` is high, or in the cycle after ``ctrl_start`` rises while it is armed. Starting clears ``ARM`` and ``stat_error``. A job issues slots 0, 1,
-... ``II`` - 1, then again, for ``ITER`` iterations, and ends when the last issue has left the pipeline. A job
+... ``II`` - 1, then again, for ``ITER`` iterations, and ends when the last issue has left the pipeline and,
+from release 1.1, the tile has taken every value beat and round of every pair that has retired. A job
 with ``ITER`` = 0 ends at once. At the end of a job the column operand register and all sparse state are
 cleared.
 
 ``ctrl_stop`` aborts: no slot issues after the cycle in which it is seen, ``ARM``, the column operand
 register and the sparse state are cleared, and the issues in flight complete. While ``ctrl_stop`` is high the
-tile still passes beats north, but discards its own copies of every kind, so nothing of an aborted job is
-left for the next one. ``stat_busy`` is high while the tile is armed, running or draining,
+tile still passes beats north, but discards its own copies of every kind. The link receive buffers are not
+cleared. In wide mode, rounds of the stopped pair that were waiting or arrive later stay there and are the next
+job's link inputs, and in column-only mode value beats that arrive after ``ctrl_stop`` has fallen are dropped
+with an error (specification, Sparse). ``stat_busy`` is high while the tile is armed, running or draining,
 while its column receive buffer holds a beat, and while ``col_out_valid`` is high.
 
 Instructions
@@ -524,23 +532,22 @@ A link round is one word on each of ``north_in``, ``east_in``, ``south_in`` and 
 four are valid. The last beat and the last round of a pair are zero padded. Beats and rounds of a pair follow
 its bitmaps, and the next pair's bitmaps follow the pair's last value beat on the column.
 
-A sparse MAC issue (``mac_op`` 2) takes the next ``min(4, r)`` matches of the pair at the head of the queue,
-where ``r`` is the count of its matches not yet taken, and multiplies A's value by B's value in each. Lanes
-without a match give zero. The issue waits until those matches have been filtered in. While the pair has
+A sparse MAC issue (``mac_op`` 2) takes up to four of the next matches of the pair at the head of the queue
+and multiplies A's value by B's value in each. Lanes without a match give zero. How many matches an issue takes
+and when it goes are set by the issue rule in the specification (Sparse). From release 1.1 a pair's first issue
+takes the matches already filtered in, so the split depends on when the values arrive. While the pair has
 matches left after the issue, the slot issues again, in the same iteration, and only the MAC acts on these
 repeated issues. The issue that takes the pair's last matches, or the only issue of a pair with no match,
 retires the pair and carries all the instruction's other fields. So one iteration of a schedule with one
 sparse slot is one pair.
 
 The tile accepts one pair every ``max(4, ceil(m / 4))`` cycles for a pair with ``m`` matches, with its inputs
-at full rate in wide mode. For a pair whose stream fits its first two value beats (``L`` up to 16), bitmap B
-in the tile's column receive register in cycle 0, and the value beats right behind it, give the first
-gathered operands at the multipliers in cycle 4. Seen at the ports, for such a pair with at most four matches
-in a one-slot sparse loop whose output takes the accumulate result, the output's valid rises at most seven
-cycles after the cycle of bitmap B's ``col_in`` handshake. A longer pair with at most four matches waits for
-its last 16-byte chunk, so its operands reach the multipliers in cycle ``ceil(L / 8) + 2`` in column-only mode
-and ``4 + ceil((L - 16) / 16)`` in wide mode, and three cycles later at the ports. When the values arrive
-after the bitmaps, the operands are at the multipliers two cycles after the pair's last value beat.
+at full rate in wide mode. With bitmap B in the tile's column receive register in cycle 0 and every value
+right behind it, a pair whose first match lies in its first 16 stream bytes has its first gathered operands at
+the multipliers in cycle 4 in release 1.1, whatever its length. Seen at the ports, for such a pair with all
+its matches, at most four, in those 16 bytes, in a one-slot sparse loop whose output takes the accumulate
+result, the output's valid rises at most seven cycles after the cycle of bitmap B's ``col_in`` handshake. The
+other cases, late values and the counts of v1.0 are in the specification (Sparse).
 
 A value beat with no pair waiting for values, or a bitmap B without a bitmap A before it, is dropped with an
 error. In wide mode a link round that arrives before its pair is ready waits in the link receive buffers.
@@ -627,6 +634,9 @@ Inside a tile, requests meet at the register file and at the configuration regis
    * - A configuration beat for a tile that runs a job
      - The beat waits in the column receive buffer until the job has ended, and the beats behind it wait too.
        The write then acts, so a configuration write to ``RF`` happens only while the tile is idle.
+   * - A register read within two slots of an accumulate into the same entry, with a sparse slot among them
+     - From release 1.1 the value read depends on when the sparse pair's values arrive. Schedules must not
+       contain such a read (specification, Sparse, with the two further cases given there).
 
 Resets
 ------

@@ -9,8 +9,9 @@ intersection and gather pipeline feeds the lanes from sparse operands. The strip
 configuration from the SoC's shared SRAM over four read streams, writes partial sums back over one 128-bit
 port, and exchanges start, done and error with the SoC on a 200 MHz event clock.
 
-The ports, registers, instruction format and every observable rule are in the interface note. This note
-gives the structure, the rates, the clocking, the floorplan and the derivation of the main sizes.
+The ports, registers, instruction format and every observable rule are in the interface note, except the
+sparse issue rule and the programming rule that follows from it, which are under Sparse below. This note gives
+the structure, the rates, the clocking, the floorplan and the derivation of the main sizes.
 
 Structure
 ---------
@@ -149,6 +150,13 @@ Because the value stream merges both operands in position order, a match's two v
 buffer never fills with one operand while the other's partners wait behind it on the same column. This is
 what keeps a column-only pair with more than 16 matches from blocking its column.
 
+The array's sparse rate is bound by the scratchpad, not by the tiles. The SoC delivers 256 bits a cycle, one
+64-bit beat a cycle on each column. In column-only mode a pair takes ``2 + max(2, ceil(L / 8))`` beats of its
+column, where ``L`` is its count of nonzeros in both operands, and the four tiles of a column share those
+beats. At half density (``L`` = 64) a column completes one pair every 10 cycles, so a tile gets a pair every 40
+cycles, against the 4 to 16 that it can take. Dense jobs are not bound this way, because their operand beats
+are broadcast.
+
 The sparse latency must be at most 4 cycles from the bitmap pair in the tile's input registers to the first
 gathered operands at the multipliers. Counted from bitmap B in the column receive register (cycle 0), with the
 value beats right behind it, the pipeline is: block popcounts as the bitmap enters the pair queue (cycle 0),
@@ -161,61 +169,207 @@ The filter takes a pair's stream in chunks of 16 bytes, one chunk a cycle and in
 is the pair's two value beats of bytes 0 to 15, taken in the cycle in which the second of them is in the
 column receive register, and not before cycle 2. Each later chunk (the next two value beats, or one link round
 in wide mode) is taken once it is whole in its receive registers, and at the earliest in the cycle after the
-chunk before it. An issue's operands are at the multipliers two cycles after the filter takes the last chunk
-that the issue needs. The issue that retires a pair also waits for the pair's last chunk, so that a job never
-ends with values of its own still to come, and a pair with at most four matches has no other issue.
+chunk before it. The next pair's first chunk is taken only after the current pair's last chunk, in wide mode
+in the same cycle as that last round at the earliest. A chunk is written only while the buffer holds at most 24
+couples, counting the couples of a chunk written in the same cycle, so the 32 entries never overflow.
 
-When the values arrive after the bitmaps, the count therefore runs from the pair's last value beat, not from
-its second. The operands are at the multipliers two cycles after that beat is in the column receive register,
-whatever the gaps before it. In wide mode the same holds for the pair's last link round, but rounds that
-already wait in the link receive buffers when the second value beat arrives are taken after it, one a cycle,
-which adds a cycle for each of them.
+Issue rule
+^^^^^^^^^^
 
-The 4-cycle bound is therefore met by a pair whose stream fits its first two value beats (``L`` up to 16). A
-pair with at most four matches and a longer stream waits for its last chunk even with every value right
-behind the bitmaps, so it exceeds the bound. Its operands reach the multipliers in cycle ``ceil(L / 8) + 2`` in
-column-only mode and in cycle ``4 + ceil((L - 16) / 16)`` in wide mode. A pair with more than four matches has
-its first operands two cycles after the filter takes the chunk with its fourth match. That case is read from
-the RTL and not measured, because only the retiring issue drives an output.
+Release 1.1 changes when a sparse issue leaves stage R and how many couples it takes. For the pair at the head
+of the queue, with ``r`` of its matches not yet taken and ``s`` of its couples in the buffer:
 
-The tile testbench's ``sparse_latency`` run measures these counts at the ports, so it runs unchanged on the
-netlists. An input is in its receive register in the cycle after its handshake, and output valid rises two
-cycles after the operands reach the multipliers, behind the pair-sum and link output registers, so the count
-from bitmap B is the port figure less three. The run uses pairs of at most four matches and checks every pair
-against the chunk rule above, the 4-cycle bound for pairs of up to 16 bytes with their values right behind,
-and two cycles from a late last value beat in column-only mode. With seed 8 it measured the following counts.
+- The pair's first issue goes as soon as ``s`` is at least 1 and takes ``min(4, r, s)`` couples. It takes
+  fewer than four only when fewer are in the buffer and the pair has more matches left.
+- Each later issue takes ``min(4, r)`` couples and waits until that many are in the buffer.
+- The issue that takes the pair's last couple retires the pair. It does not wait for the pair's later
+  chunks, which then hold no match.
+- A pair with no match has one issue, which takes nothing and retires as soon as the pair is at the head of
+  the queue, before any of its chunks is taken.
 
-.. list-table:: Sparse latency, tile testbench run ``test=sparse_latency``, seed 8, RTL
+An issue's operands are at the multipliers two cycles after the filter takes the chunk that completes the
+couples it takes, and one cycle after the pair's previous issue at the earliest. The ready flag, take size and
+last flag are registers, formed at the end of every cycle from the next-state counts. They are used only in
+the cycle in which the issue leaves R, by the lanes and the context alike. While an issue waits for another
+input, or the datapath is stalled, they follow the buffer, so a pair that would split one and three can leave
+as one retiring issue of four.
+
+v1.0 stays a shipped release with its own rule. There every issue but the last takes exactly four couples and
+waits until four are in the buffer, and the retiring issue also waits until the filter has taken the pair's
+last chunk. A pair with at most four matches has only that issue, so its operands reach the multipliers in
+cycle ``ceil(L / 8) + 2`` in column-only mode and ``4 + ceil((L - 16) / 16)`` in wide mode, however early its
+matches lie. A pair with more than four matches has its first operands two cycles after the filter takes the
+chunk with its fourth match. v1.0's specification gave up to 6 cycles (9 at the ports) for pairs over 16
+bytes. That was the largest count its latency run met over random lengths at seed 8, not the bound of the
+rule, which is given below.
+
+.. list-table:: First operands under the v1.0 rule, cycles from bitmap B in the column receive register, every value right behind the bitmaps (derived from the rule, not measured)
+   :header-rows: 1
+
+   * - Pair
+     - Column only
+     - Wide
+   * - At most four matches, ``L`` = 68 (the longest such pair)
+     - 11 (14 at the ports)
+     - 8 (11 at the ports)
+   * - More than four matches, the fourth in chunk 2
+     - 6 (5 when chunk 2 is a single last beat)
+     - 5
+   * - More than four matches, the fourth in chunk 5
+     - 11
+     - 8
+
+Rate under the issue rule
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Issuing fewer than four couples early can cost an issue slot. A pair with ``m`` of 1 or more makes
+``1 + ceil((m - p) / 4)`` issues, where ``p`` (1 to ``min(4, m)``) is what its first issue takes, against
+``ceil(m / 4)`` in v1.0.
+
+- With ``m`` up to 12 that is at most ``1 + ceil(11 / 4)`` = 4 issues, within the budget of four cycles
+  whatever ``p`` is.
+- With ``m`` of 13 or more the pair makes one issue more than ``ceil(m / 4)`` when ``p`` is smaller than the
+  last group of the v1.0 split, ``m - 4 * (ceil(m / 4) - 1)``. That never happens when ``m`` mod 4 is 1.
+
+The extra issue costs at most one cycle, and not on every pair. A partial first issue goes only when the lanes
+have caught up with the filter and turn to a pair with fewer than four of its couples in the buffer, a cycle
+in which v1.0 would have issued nothing. Issue ``k`` of the pair then needs couples up to ``p + 4(k - 1)``,
+never more than the ``4k`` of v1.0's issue ``k``, so no issue leaves later than its v1.0 counterpart, and the
+added last issue leaves at most one cycle after v1.0's last. While the lanes are the bottleneck (``m`` over
+16), the filter runs ahead by up to 24 couples and four queued pairs, so the next pair's first four couples are
+already in the buffer when the lanes turn to it, and its first issue is full. The cycle is therefore paid
+once each time the lanes catch up, not once a pair. Against this, the retiring issue no longer waits for the
+pair's tail, and a pair without matches retires from the head of the queue. The pair queue still takes one
+bitmap pair every four cycles at most.
+
+Latency
+^^^^^^^
+
+With every value right behind the bitmaps, a pair whose first match lies in its first chunk has its first
+operands at the multipliers in cycle 4, in both modes and for any length up to 128 value bytes. A pair whose
+first match lies in chunk ``j`` has them two cycles after the filter takes chunk ``j``:
+
+- In column-only mode chunk ``j`` is whole when its last beat is in the column receive register, in cycle
+  ``2j``, or ``2j - 1`` when it is the pair's last chunk and holds one beat. Those pairs wait for their values,
+  and two cycles from the value is the bound for late values. A first match in chunk 5 occurs only at ``L`` =
+  65, where chunk 5 is one beat, hence cycle 11.
+- In wide mode chunk ``j`` is taken in cycle ``j + 1`` at the earliest, because the filter takes one chunk a
+  cycle. Each link receive buffer holds two words, so only the rounds of chunks 2 and 3 can be waiting before
+  the first chunk is taken. Chunks 4 and 5 arrive as those rounds leave, which makes them late-value cases
+  too. Chunks 2 and 3 are not. All their values are present, yet the first operands come in cycles 5 and 6.
+  This misses the requirement and stays open (Design review, DR-28).
+
+The tile testbench's ``sparse_latency`` run measures at the ports, so it runs unchanged on the netlists. An
+input is in its receive register in the cycle after its handshake, and output valid rises two cycles after
+the operands reach the multipliers, behind the pair-sum and link output registers, so the count from bitmap B
+is the port figure less three. Each pair runs on an otherwise idle tile, with the pair before it retired and
+its last chunk taken before the new bitmap B arrives. Under load the latency is bounded by the rate. Only the
+retiring issue drives an output, so a pair with one issue is measured directly. For a pair with more issues
+the bench predicts every issue from the rule and checks the retiring issue's output cycle against the
+prediction, and the first-operand count is the rule's. The run checks every pair this way, holds pairs whose
+first match lies in chunk 1 to 4 cycles (7 at the ports for those with one issue), and holds column-only
+pairs of at most four matches with late value beats to 2 cycles from the last beat of the chunk that holds
+their last match. The table gives the counts of seed 8, from a local Verilator run of the patched RTL, not a
+sign-off run.
+
+.. list-table:: Sparse latency, tile testbench run ``test=sparse_latency``, seed 8, release 1.1 RTL
    :header-rows: 1
 
    * - Pairs
-     - Measured from
-     - Cycles
-   * - Up to 16 bytes, values right behind
-     - Bitmap B in the column receive register
+     - Column only
+     - Wide
+     - Pairs in the run, column only / wide (of them with one issue)
+   * - First match in chunk 1, ``L`` 7 to 128, from bitmap B
      - 4
-   * - Up to 16 bytes, values right behind
-     - Bitmap B handshake to output valid
+     - 4
+     - 55 / 55 (11 / 11)
+   * - First match in chunk 2, from bitmap B
+     - 6
+     - 5
+     - 2 / 3 (1 / 0)
+   * - First match in chunk 3, from bitmap B
+     - 8
+     - 6
+     - 3 / 4 (1 / 1)
+   * - First match in chunk 4, from bitmap B
+     - 10
      - 7
-   * - Column only, value beats spread out (16 pairs)
-     - Last value beat in the column receive register
+     - 2 / 3 (0 / 0)
+   * - First match in chunk 5 (``L`` = 65), from bitmap B
+     - 11
+     - 8
+     - 5 / 2 (5 / 2)
+   * - No match, from bitmap B to the retiring issue's operands
+     - 3
+     - 3
+     - 11 / 11 (11 / 11)
+   * - First match in chunk 1 and one issue, bitmap B handshake to output valid
+     - 7
+     - 7
+     - 11 / 11
+   * - At most four matches, value beats spread out, from the last beat of the chunk with the last match in the
+       column receive register
      - 2
-   * - Wide, value beats and rounds spread out (12 pairs)
-     - Last value beat or round in its receive register
-     - 2 to 3
-   * - Wide, rounds sent before the bitmaps
-     - Last value beat or round in its receive register
-     - up to 4
-   * - Over 16 bytes, values right behind, either mode
-     - Bitmap B in the column receive register
-     - up to 6 (9 at the ports)
+     -
+     - 17
 
-The array's sparse rate is bound by the scratchpad, not by the tiles. The SoC delivers 256 bits a cycle, one
-64-bit beat a cycle on each column. In column-only mode a pair takes ``2 + max(2, ceil(L / 8))`` beats of its
-column, where ``L`` is its count of nonzeros in both operands, and the four tiles of a column share those
-beats. At half density (``L`` = 64) a column completes one pair every 10 cycles, so a tile gets a pair every 40
-cycles, against the 4 to 16 that it can take. Dense jobs are not bound this way, because their operand beats
-are broadcast.
+Over seeds 1 to 40 the run passes with the same counts, except that column-only pairs with the first match in
+chunk 2 or 3 also gave 5 and 7, where that chunk was the pair's last and held one beat. The other late-value
+cases, counted from the arrival of the last value that the retiring issue needs, depend on how many rounds wait
+and how many issues the last chunk completes. At seed 8 they gave 2 to 4 cycles, and over seeds 1 to 40 up to
+7 in wide mode with more than four matches. Each of them matched the rule through its retiring issue.
+
+Job end and stop
+^^^^^^^^^^^^^^^^
+
+A pair can now retire before its tail has been taken, so the gather unit keeps a signed count of pairs made
+whole less pairs retired. It runs from -2 (a retired pair still in the filter, and a pair without matches
+behind it that has retired too) to 4, so it is four bits wide. A negative count means that a retired pair still
+has chunks to come, and it holds job end. A job ends only when its issues have left the pipeline and the
+filter has taken every chunk of every retired pair. ``stat_busy`` and done follow job end as before, so a job
+never ends with values of its own still to come. The tile testbench's ``sparse_issue`` run (seed 13) holds a
+retired pair's tail back, sees ``stat_busy`` stay high, and sees it fall three cycles after the last tail input
+is taken, in both modes. The -2 count is derived and has not been observed.
+
+A stop (``ctrl_stop``) or a core reset clears the sparse unit, the signed count included, and does not wait
+for a tail. What is left of the stopped pair outside the sparse unit is not cleared:
+
+- In wide mode the link receive buffers are cleared only by reset. Rounds of the stopped pair that the filter
+  has not taken stay there, up to two words a link with the rest held at the sender, and the next job reads
+  them as its own link inputs. The ``sparse_issue`` run shows this for four rounds sent after the stop. Rounds
+  already waiting at the stop stay as well, which is read from the RTL. v1.0 behaves the same.
+- In column-only mode, value beats of the stopped pair that arrive after ``ctrl_stop`` has fallen find no pair
+  waiting and are dropped with an error, also in v1.0.
+
+Register reads near a sparse slot
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each issue of a sparse slot accumulates into the slot's ``mac_acc`` entry, and under the 1.1 rule the number
+of issues that a pair makes depends on when its values arrive. Read ports 0 to 2 see an accumulate only from
+the third issue after it (interface note, Register-file timing), so a read close behind a sparse accumulate, or
+across a sparse slot, can see a partial sum that depends on value arrival. We count slot occurrences across
+iterations, so that with ``N`` slots in the schedule slot ``s`` of iteration ``i`` is occurrence ``iN + s``. A
+schedule must not contain any of these cases:
+
+- Occurrence ``q`` reads entry ``E`` on port 0, 1 or 2, an occurrence ``w`` with ``q - 2 <= w <= q``
+  accumulates into ``E`` (``mac_op`` 1 or 2 with ``mac_acc`` = ``E``), and at least one of the occurrences from
+  ``w`` to ``q`` is a sparse slot. ``w`` = ``q`` arises only for a sparse slot that reads its own accumulator.
+- A sparse slot whose ALU writes its own ``mac_acc`` entry. Write port 0 wins over the accumulate of the issue
+  before the retiring one, so the entry ends with the ALU result plus the last issue's products, and the
+  products of the earlier issues are lost.
+- A sparse slot that reads on port 2 an entry that the ALU of the occurrence before it writes. Port 2 sees an
+  ALU result from the second issue after it, so the read gets the new value only when the sparse slot makes
+  more than one issue.
+
+A read counts only when its value is used. That is port 0 when the slot's ALU writes an entry below
+``RF_ENTRIES`` with an operation other than move, port 1 when it does so with ``alu_bsel`` 0 or 3, and port 2
+for a dense MAC's weights or for an output that selects read port 2 and acts in that iteration (``out_last``).
+A read three or more occurrences after the accumulate, or with no sparse slot from ``w`` to ``q``, gives what it
+gave in v1.0, and so does every output of an accumulate result (``out_sel`` 1). The first case must therefore
+be met by keeping such reads three slots behind the accumulate. v1.0 split a pair by its match count alone, so
+these reads were repeatable there, and schedules written for v1.0 must be checked again. The tile's reference
+model refuses a job that breaks the rule, and the testbench's schedule generators keep clear of it (Design
+review, DR-29).
 
 Measured rates
 ~~~~~~~~~~~~~~
@@ -224,6 +378,11 @@ The top testbench's workload run prints ``FIGURE dense_macs_per_cycle`` over a s
 1,000 cycles. The tile testbench prints ``FIGURE sparse_cycle_ratio``: the cycles between the first and the
 last accepted bitmap pair divided by the sum of ``max(4, ceil(m / 4))`` over those pairs, with full, disjoint,
 random, widely spread and alternating bitmaps at full input rate. The goals are at least 64 and at most 1.0.
+
+With the 1.1 rule the ``sparse_rate`` run (seed 6) gives ``sparse_cycle_ratio`` 0.9769, 930 cycles for 952
+budgeted, in a local Verilator run of the patched RTL and not a sign-off run. v1.0's RTL gives 0.9758 at the
+same seed, 929 cycles. The one cycle lies in the run's last segment, 32 pairs of kinds drawn at random,
+whose own ratio is 1.024 (v1.0 1.018). The goal is set on the whole run, not on a segment.
 
 Clocks, resets and modes
 ------------------------
