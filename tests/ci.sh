@@ -1,30 +1,28 @@
 #!/usr/bin/env bash
-# Runs every check of a landing: sign-off's function and early checks at both levels, the tile flow
-# through placement with its floorplan check, and the project's own checks with their fail-once cases.
+# Runs every check of a landing: sign-off's function checks of release 1.1's patched tree and v1.0's early
+# checks at both levels, the tile flow through placement with its floorplan check, and the project's own
+# checks with their fail-once cases.
 set -u
 cd "$(dirname "$0")/.."
 
 out=build/ci
+results=$out/results
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -rf "$results"
+mkdir -p "$results"
 
 # CHECK RUNNER
-# A step passes when its command exits 0 and, where given, its log holds the expected line.
+# A step passes when its command exits 0 and, where given, its log holds the expected line. Each step
+# writes its verdict to a file of its own, so that steps can run in lanes side by side.
 step() {
   local name=$1 expect=$2
   shift 2
   local log=$out/$name.log
   local start=$SECONDS
   if "$@" >"$log" 2>&1 && { [ -z "$expect" ] || grep -Eq "$expect" "$log"; }; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" | tee "$results/$name"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), see $log"
-    tail -n 15 "$log" | sed 's/^/      /'
+    { echo "FAIL  $name ($((SECONDS - start)) s), see $log"; tail -n 15 "$log" | sed 's/^/      /'; } | tee "$results/$name"
   fi
 }
 
@@ -34,43 +32,63 @@ step_fails() {
   shift 2
   local log=$out/$name.log
   if "$@" >"$log" 2>&1; then
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name: the check passed on a bad input, see $log"
+    echo "FAIL  $name: the check passed on a bad input, see $log" | tee "$results/$name"
   elif grep -Eq "$expect" "$log"; then
-    passed=$((passed + 1))
-    echo "PASS  $name (failed as it must)"
+    echo "PASS  $name (failed as it must)" | tee "$results/$name"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name: no '$expect' in $log"
+    echo "FAIL  $name: no '$expect' in $log" | tee "$results/$name"
   fi
 }
 
-# FUNCTION
-step tile-function "^SIGNOFF (PASS|OPEN|PARTIAL)" \
-  signoff run signoff/cgra_tile.toml --only lock,design,bench,mutants,coverage --out $out/signoff_tile_function
-step top-function "^SIGNOFF (PASS|OPEN|PARTIAL)" \
-  signoff run signoff/cgra_top.toml --only lock,design,bench,mutants,coverage --out $out/signoff_top_function
+# RELEASE 1.1 TREE
+# Release 1.1 ships the patched copy, so the function and four-state checks read it and its design files.
+step eco-tree "" make eco-tree
 
-# FOUR-STATE RESET CHECK
-step xcheck "^XCHECK PASS" make xcheck
-step_fails xcheck-no-reset "XCHECK FAIL" make xcheck XCHECK_ARGS=+skip_reset
+# LANES
+# The top's function check is the longest step, so it has eight cores to itself; the tile's function
+# check and the flow steps share the rest.
+top_lane() {
+  step top-function "^SIGNOFF (PASS|OPEN|PARTIAL)" \
+    signoff run signoff/cgra_top_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out $out/signoff_top_function
+}
 
-# TILE FLOW THROUGH PLACEMENT
-step tile-place "" make ci-flow
-step floorplan-fault "failed on the faulty database, as it must" make check-floorplan-fault CHECK_DB=build/cgra_tile/4_place.odb
+tile_lane() {
+  step tile-function "^SIGNOFF (PASS|OPEN|PARTIAL)" \
+    signoff run signoff/cgra_tile_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out $out/signoff_tile_function
+  step xcheck "^XCHECK PASS" make xcheck XCHECK_DESIGN=build/eco/design.json
+  step_fails xcheck-no-reset "XCHECK FAIL" make xcheck XCHECK_DESIGN=build/eco/design.json XCHECK_ARGS=+skip_reset
+}
 
-# EARLY SIGN-OFF
-step tile-early "^SIGNOFF (PASS|OPEN|PARTIAL)" \
-  signoff run signoff/cgra_tile.toml --early build/cgra_tile/4_place.odb --out $out/signoff_tile_early
-step top-synth "" make LEVEL=cgra_top synth
-step top-early "^SIGNOFF (PASS|OPEN|PARTIAL)" \
-  signoff run signoff/cgra_top.toml --early build/cgra_top/1_synth.v --out $out/signoff_top_early
+# The tile flow through placement, and v1.0's early sign-off of both levels.
+flow_lane() {
+  step tile-place "" make ci-flow THREADS=3
+  step floorplan-fault "failed on the faulty database, as it must" make check-floorplan-fault CHECK_DB=build/cgra_tile/4_place.odb
+  step tile-early "^SIGNOFF (PASS|OPEN|PARTIAL)" \
+    signoff run signoff/cgra_tile.toml --early build/cgra_tile/4_place.odb -j 3 --out $out/signoff_tile_early
+  step top-synth "" make LEVEL=cgra_top synth
+  step top-early "^SIGNOFF (PASS|OPEN|PARTIAL)" \
+    signoff run signoff/cgra_top.toml --early build/cgra_top/1_synth.v -j 3 --out $out/signoff_top_early
+}
 
+top_lane &
+tile_lane &
+flow_lane &
+wait
+
+# VERDICT
+expected=(eco-tree top-function tile-function xcheck xcheck-no-reset tile-place floorplan-fault tile-early top-synth top-early)
+passed=0
+failures=()
+for name in "${expected[@]}"; do
+  if [ -f "$results/$name" ] && head -n 1 "$results/$name" | grep -q '^PASS'; then
+    passed=$((passed + 1))
+  else
+    failures+=("$name")
+  fi
+done
 echo
-if [ "$failed" -gt 0 ]; then
+if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "ci: $passed passed, ${#failures[@]} failed"
+[ ${#failures[@]} -eq 0 ]
