@@ -242,11 +242,11 @@ has not given a result yet says so, and a fault that is still open is named as s
    * - DR-26
      - The sparse latency limit of 4 cycles is met only by pairs of at most 16 value bytes. A longer pair waits
        for its last 16-byte chunk, so its operands reach the multipliers in cycle ``ceil(L / 8) + 2`` in
-       column-only mode and ``4 + ceil((L - 16) / 16)`` in wide mode. At seed 8 such pairs took up to 6 cycles
-       (9 at the ports).
+       column-only mode and ``4 + ceil((L - 16) / 16)`` in wide mode, up to 11 and 8 cycles at 68 bytes. At
+       seed 8 such pairs took up to 6 cycles (9 at the ports), the largest count that random lengths met.
      - serious
-     - None. The specification (Sparse) and the interface note (Sparse operands) state the rule and the
-       measured counts, and the 7-cycle port bound for pairs of up to 16 bytes only.
+     - None in v1.0, whose specification (Sparse) now gives the rule's worst case. Release 1.1 changes the
+       issue rule (DR-28 to DR-34).
      - Tile bench ``test=sparse_latency`` (RTL, seed 8) holds pairs of up to 16 bytes to 4 cycles and checks
        longer pairs against the chunk rule. Open miss of the requirement for longer pairs.
    * - DR-28
@@ -255,9 +255,16 @@ has not given a result yet says so, and a fault that is still open is named as s
        match), because the filter takes one chunk a cycle. Every value is present, so this misses the
        requirement. In column-only mode chunk ``j`` is whole only in cycle ``2j``, a late-value case.
      - serious
-     - None yet. Letting the filter drop match-free rounds that already wait would save up to two cycles,
-       limited by the two-word link receive buffers. The miss stays in ``signoff/pending``.
-     - Not yet measured. The 1.1 ``sparse_latency`` run is meant to report it as its own case.
+     - None in release 1.1. A second attempt is written as ``eco/candidates/dr28_chunk_skip.diff``, a change
+       of the patched tree that the ECO does not apply: in wide mode a chunk 2 without a couple is dropped in
+       the block stage while its round waits, and a first chunk without a couple takes the next waiting
+       chunk with it. On local Verilator runs every tile run passes, ``sparse_latency`` holds the waiting
+       chunk-2 and chunk-3 pairs to 4 cycles at seeds 1 to 40 (882 pairs), ``sparse_cycle_ratio`` is 0.9748
+       and the top's 12 runs pass; synthesis gives 36,031 cells (+1,155). As an ECO of v1.0's tile it touches
+       932 register inputs and adds 7,246 cells, and the incremental global route crashed (segmentation fault
+       in ``updateDirtyRoutes``) in run r18, so it has no layout. The miss stays in ``signoff/pending``.
+     - Tile bench ``test=sparse_latency`` on the patched RTL (local runs): 5 and 6 cycles in wide mode at seed 8
+       and at every seed from 1 to 40. Open miss of the requirement.
    * - DR-29
      - 1.1 plan, found by tile bench ``test=sparse_mixed`` (seed 9) on the patched RTL: each issue of a pair
        writes the slot's accumulator entry, and the number of issues now depends on when the values arrive. A
@@ -311,5 +318,22 @@ has not given a result yet says so, and a fault that is still open is named as s
        stage then stopped in ``repair_timing`` with RSZ-0074 on a net whose global-route guides reach one of
        three pins.
      - serious
-     - Open.
-     - Run r17.
+     - v1.0's timing ECO stage is left out of the ECO's flow, since it routes every signal net again where the
+       ECO routes only what it changed. The setup misses on the patch's own route are closed by v1.0's Vt
+       stage, which swaps 37 cells to SLVT without moving a wire. The cause of RSZ-0074 in the guides of
+       the incrementally routed net was not found.
+     - Run r18 (first pass of r17's patch): setup +6.3 ps, hold +32.8 ps (SS) and +10.8 ps (FF) at the tile's
+       final stage; run r18 on the proved patch: 41 swaps, setup +5.2 ps, hold +34.7 ps and +10.9 ps.
+   * - DR-35
+     - Sign-off of r17's patched tile (run r18) failed ``equiv`` and ``rtl``, and gate-level runs of every
+       sparse test failed. The patch had taken old nets whose 8,192-pattern signatures matched, and had left
+       registers whose input signatures matched, while the functions differed on rare states: a local
+       gate-level run diverged first at ``u_sparse.u_gather.write_pointer[3]``, whose next state the patched
+       cone computed as 0 and synthesis as 1 in a state that random patterns never drew.
+     - serious
+     - Simulation now only proposes. Every register input and output port that it calls unchanged, and every
+       old net that the patch reuses, is proved equal by ABC (``&sat``) on a miter of the two netlists over
+       shared register outputs and ports; an unproved pair, undecided ones included, is taken as changed or
+       copied as logic. On r17's inputs 19 more register inputs were changed and 106 reused nets were copied.
+     - Run r18: patch of 917 cells, 137 register inputs; sign-off ``equiv``, ``rtl`` and ``gatesim`` on the
+       ECO'd tile, and a local gate-level run of the five sparse and error tests (all pass).

@@ -88,7 +88,10 @@ first gathered operands reach the multipliers within four cycles. v1.0 stays bui
 
 ## Known weaknesses
 
-- The sparse latency bound of 4 cycles holds only for pairs of at most 16 value bytes (see the specification).
+- In v1.0 the sparse latency bound of 4 cycles holds only for pairs of at most 16 value bytes; by v1.0's own rule
+  a longer pair takes up to 11 cycles in column-only mode and 8 in wide mode (specification, Sparse). Release
+  1.1 still misses it in wide mode when the first match lies in chunk 2 or 3 with its rounds already waiting
+  (5 and 6 cycles, DR-28).
 - Mutant survivors: `tile_sparse_compress.sv` line 62 in the tile bench, and mutant 7 (line 56, `present[22]` stuck
   at 1 in tile (3,0)) in the top bench; their equivalence proofs did not decide.
 - Bench findings left in the RTL: a second tile error is not reported while `stat_error` is set; errors that
@@ -103,7 +106,8 @@ first gathered operands reach the multipliers within four cycles. v1.0 stays bui
   sign-off +3.682 ps (design review DR-27).
 - After a stop in mid-pair in wide mode, link rounds of the pair that arrive later wait in the link receive
   buffers and reach the next job's link inputs unless the tile is drained; found by the 1.1 bench on a copy of
-  the RTL (record r17), true of 1.0 as well, and not yet covered by the specification.
+  the RTL (record r17), true of 1.0 as well; the specification (Sparse, job end and stop) and the integration
+  note say so, and the SoC must reset the core before the next job.
 - The tile's Liberty views carry no derates, so the top reads hold at the tile pins optimistic by up to 34 ps at
   SS when sign-off's drivers and derates are applied to both (`make views-check`); flat timing covers those paths.
 
