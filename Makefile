@@ -164,35 +164,47 @@ ci:
 	bash tests/ci.sh
 
 # Four-state check that no control output of the top is unknown after reset (Icarus).
+# CI passes XCHECK_DESIGN=build/eco/design.json, so that the check reads the patched RTL that 1.1 ships.
 XCHECK_ARGS ?=
+XCHECK_DESIGN ?= design.json
 XCHECK_DIR := build/xcheck
 
-xcheck:
+xcheck: $(XCHECK_DESIGN)
 	mkdir -p $(XCHECK_DIR)
-	iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s cgra_top_xcheck_tb $(shell jq -r '.files[]' design.json) \
+	iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s cgra_top_xcheck_tb $(shell jq -r '.files[]' $(XCHECK_DESIGN)) \
 	    tb/models/ICGx1_ASAP7_75t_R.sv tb/cgra_top_xcheck_tb.sv
 	vvp -n $(XCHECK_DIR)/xcheck.vvp $(XCHECK_ARGS)
 
 # OWN CHECKS
+# Each level's final files, and the folder under which the checks write. Release 1.1 moves all three.
+# Only these go to the scripts' environment: a derived name such as FLAT_DIR, once exported, would
+# reach a sub-make as its environment's value and hold there against the sub-make's own settings.
+TILE_BUILD ?= build/cgra_tile
+TOP_BUILD ?= build/cgra_top
+CHECKS_DIR ?= build
+export TILE_BUILD TOP_BUILD CHECKS_DIR
+
 # Scan shift through every chain of each level's final netlist.
 scan-shift:
 	tclsh tests/scan_shift.tcl cgra_tile
 	tclsh tests/scan_shift.tcl cgra_top
 
 # The shift check must fail on a tile netlist with one flop's scan input tied low.
+SCAN_FAULT_NETLIST ?= $(CHECKS_DIR)/cgra_tile/fault_scan.v
+
 scan-shift-fault:
-	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(1'"'"'b0)/' build/cgra_tile/7_final.v > build/cgra_tile/fault_scan.v
-	if tclsh tests/scan_shift.tcl cgra_tile build/cgra_tile/fault_scan.v; then \
+	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(1'"'"'b0)/' $(TILE_BUILD)/7_final.v > $(SCAN_FAULT_NETLIST)
+	if tclsh tests/scan_shift.tcl cgra_tile $(SCAN_FAULT_NETLIST); then \
 	    echo "scan shift check passed a cut chain"; exit 1; \
 	else \
 	    echo "scan shift check failed on the cut chain, as it must"; \
 	fi
 
 # Flat timing of the top with the tiles' netlists and parasitics, one mode and corner a session.
-FLAT_DIR ?= build/cgra_top/flat_timing
-TILE_SPEF ?= build/cgra_tile/7_final.spef
+FLAT_DIR ?= $(CHECKS_DIR)/cgra_top/flat_timing
+TILE_SPEF ?= $(TILE_BUILD)/7_final.spef
 FLAT_RUNS := $(foreach mode,func shift capture,$(foreach corner,SS FF,$(FLAT_DIR)/$(mode)_$(corner)/figures.txt))
-FLAT_INPUTS := build/cgra_tile/7_final.v build/cgra_top/7_final.v $(TILE_SPEF) build/cgra_top/7_final.spef \
+FLAT_INPUTS := $(TILE_BUILD)/7_final.v $(TOP_BUILD)/7_final.v $(TILE_SPEF) $(TOP_BUILD)/7_final.spef \
     flow/flat_timing.tcl flow/platform.tcl constraints/cgra_top.sdc
 
 $(FLAT_DIR)/%/figures.txt: $(FLAT_INPUTS)
@@ -210,7 +222,7 @@ FLAT_FAULT_DIR ?= $(FLAT_DIR)_fault
 flat-timing-fault:
 	mkdir -p $(FLAT_FAULT_DIR)
 	awk '/^\*RES/ {res = 1} /^\*(CONN|CAP|END)/ {res = 0} res && NF == 4 && $$1 ~ /^[0-9]+$$/ {$$4 = $$4 * 20} {print}' \
-	    build/cgra_tile/7_final.spef > $(FLAT_FAULT_DIR)/fault_resistance.spef
+	    $(TILE_BUILD)/7_final.spef > $(FLAT_FAULT_DIR)/fault_resistance.spef
 	if $(MAKE) flat-timing FLAT_DIR=$(FLAT_FAULT_DIR) TILE_SPEF=$(FLAT_FAULT_DIR)/fault_resistance.spef \
 	        > $(FLAT_FAULT_DIR)/check.log 2>&1; then \
 	    cat $(FLAT_FAULT_DIR)/check.log; echo "flat timing passed the slowed tiles"; exit 1; \
@@ -227,9 +239,11 @@ check-targets:
 	$(OPENROAD) flow/check_targets.tcl
 
 # The target check must fail on a tile with half of its logic cells swapped to SLVT.
+TARGETS_FAULT_DB ?= $(CHECKS_DIR)/cgra_tile/fault_targets.odb
+
 check-targets-fault:
-	env FAULT_DB=build/cgra_tile/fault_targets.odb $(OPENROAD) flow/targets_fault.tcl
-	if env TILE_DB=build/cgra_tile/fault_targets.odb $(OPENROAD) flow/check_targets.tcl; then \
+	env FAULT_DB=$(TARGETS_FAULT_DB) $(OPENROAD) flow/targets_fault.tcl
+	if env TILE_DB=$(TARGETS_FAULT_DB) $(OPENROAD) flow/check_targets.tcl; then \
 	    echo "target check passed a tile over the SLVT cap"; exit 1; \
 	else \
 	    echo "target check failed on the SLVT-heavy tile, as it must"; \
@@ -246,8 +260,10 @@ VIEW_THREADS ?= 2
 VIEW_OUT = $(VIEWS_DIR)/$(LEVEL)
 VIEW_LOGS = $(VIEWS_DIR)/logs/$(LEVEL)
 FINAL = $(BUILD_DIR)/7_final
+VIEW_GDS ?= $(FINAL).gds
 HANDOFF = env VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEW_THREADS) openroad -no_init -no_splash -exit -threads $(VIEW_THREADS) flow/handoff.tcl
-HANDOFF_INPUTS = flow/handoff.tcl $(COMMON) $(FINAL).odb $(BLOCK_VIEWS) $(if $(BLOCK_VIEWS),build/cgra_tile/cgra_tile_tt.lib)
+HANDOFF_BLOCKS = $(if $(filter cgra_top,$(LEVEL)),$(addprefix $(TILE_BUILD)/,cgra_tile.lef cgra_tile_ss.lib cgra_tile_ff.lib))
+HANDOFF_INPUTS = flow/handoff.tcl $(COMMON) $(FINAL).odb $(HANDOFF_BLOCKS) $(if $(HANDOFF_BLOCKS),$(TILE_BUILD)/cgra_tile_tt.lib)
 VIEW_BLOCK_GDS = $(if $(filter cgra_top,$(LEVEL)),$(VIEWS_DIR)/cgra_tile/cgra_tile.gds)
 
 views: top
@@ -257,8 +273,8 @@ views: top
 level-views:
 	mkdir -p $(VIEW_LOGS)
 	$(STAGE) $(VIEW_OUT)/$(LEVEL).gds $(VIEW_LOGS)/gds.log \
-	    "flow/handoff_gds.py $(FINAL).gds $(VIEW_BLOCK_GDS)" "" \
-	    klayout -zz -r flow/handoff_gds.py -rd action=build -rd top=$(LEVEL) -rd gds=$(FINAL).gds \
+	    "flow/handoff_gds.py $(VIEW_GDS) $(VIEW_BLOCK_GDS)" "" \
+	    klayout -zz -r flow/handoff_gds.py -rd action=build -rd top=$(LEVEL) -rd gds=$(VIEW_GDS) \
 	    -rd out=$(VIEW_OUT)/$(LEVEL).gds $(if $(VIEW_BLOCK_GDS),-rd blocks=cgra_tile=$(VIEW_BLOCK_GDS))
 	$(STAGE) $(VIEW_OUT)/$(LEVEL).lef $(VIEW_LOGS)/lef.log "$(HANDOFF_INPUTS)" "VIEW=lef" env VIEW=lef $(HANDOFF)
 	$(STAGE) $(VIEW_OUT)/$(LEVEL).v $(VIEW_LOGS)/netlist.log "$(FINAL).v" "" cp $(FINAL).v $(VIEW_OUT)/$(LEVEL).v
@@ -305,11 +321,26 @@ views-clock:
 	done
 
 # SIGN-OFF
-# Both levels from their checkouts to GDS and views, then the command on each and the own checks.
-# The tile's sign-off runs beside the top's build.
-.PHONY: signoff-tile signoff-top
+# Release 1.1: v1.0's databases are built and the tile takes the ECO beside the top's build. The tile's
+# ECO configuration is signed off while the top is still building; the top's follows, since it reads
+# the tile's report. The own checks run on the ECO'd netlists and views. v1.0's sign-off stays runnable
+# as signoff-1.0.
+.PHONY: signoff-tile signoff-top signoff-1.0 signoff-tile-eco signoff-top-eco
 TILE_SIGNOFF_CORES ?= 4
 TOP_SIGNOFF_CORES ?= 8
+
+signoff-tile-eco: eco-tile
+	signoff run signoff/cgra_tile_eco.toml -j $(TILE_SIGNOFF_CORES) --out build/signoff/cgra_tile_eco
+
+signoff-top-eco: eco-top eco-views
+	signoff run signoff/cgra_top_eco.toml -j $(TOP_SIGNOFF_CORES) --out build/signoff/cgra_top_eco
+
+signoff:
+	status=0; \
+	$(MAKE) -k -j2 signoff-tile-eco top || status=1; \
+	$(MAKE) -k signoff-top-eco || status=1; \
+	$(MAKE) -k eco-own-checks eco-views-check || status=1; \
+	exit $$status
 
 signoff-tile: tile
 	signoff run signoff/cgra_tile.toml -j $(TILE_SIGNOFF_CORES)
@@ -317,7 +348,7 @@ signoff-tile: tile
 signoff-top: views
 	signoff run signoff/cgra_top.toml -j $(TOP_SIGNOFF_CORES)
 
-signoff:
+signoff-1.0:
 	status=0; \
 	$(MAKE) -k -j2 signoff-tile signoff-top || status=1; \
 	$(MAKE) -k own-checks views-check || status=1; \
@@ -358,7 +389,7 @@ clean:
 # fan-in cones, new registers stitched into the chains, dead gates removed, the new cells placed with
 # every other cell locked, and the changed nets routed again. The top keeps its database and takes the
 # new tile's views and layout.
-.PHONY: eco-tree eco-synth eco-tile eco-tile-stages eco-top
+.PHONY: eco-tree eco-synth eco-tile eco-tile-stages eco-top eco-picture
 ECO_DIR := build/eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_TILE := $(ECO_DIR)/cgra_tile
@@ -387,12 +418,13 @@ eco-tile: eco-synth tile
 	    env LEVEL=cgra_tile BUILD_DIR=$(ECO_TILE) THREADS=$(TILE_THREADS) sh eco/tile_eco.sh
 	$(MAKE) LEVEL=cgra_tile BUILD_DIR=$(ECO_TILE) THREADS=$(TILE_THREADS) eco-tile-stages
 
-# v1.0's own stages after routing: timing ECO on the extracted wires, Vt swaps, fill, GDS and views.
+# v1.0's stages after its timing ECO: Vt swaps, fill, GDS and views. v1.0's timing ECO itself is left
+# out, since it routes every signal net again; the patch's own route is the routed database here.
 eco-tile-stages:
-	$(STAGE) $(BUILD_DIR)/6_eco_placed.odb $(BUILD_DIR)/6_eco.log \
-	    "flow/eco.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef" "" $(OPENROAD) flow/eco.tcl
-	$(STAGE) $(BUILD_DIR)/6_eco_routed.odb $(BUILD_DIR)/6_eco_route.log \
-	    "flow/eco_route.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_eco_placed.odb" "" $(OPENROAD) flow/eco_route.tcl
+	$(STAGE) $(BUILD_DIR)/6_eco_routed.odb $(BUILD_DIR)/6_eco_copy.log "$(BUILD_DIR)/6_route.odb" "" \
+	    cp $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_eco_routed.odb
+	$(STAGE) $(BUILD_DIR)/6_eco.spef $(BUILD_DIR)/6_eco_spef.log "$(BUILD_DIR)/6_route.spef" "" \
+	    cp $(BUILD_DIR)/6_route.spef $(BUILD_DIR)/6_eco.spef
 	$(STAGE) $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco_vt.log \
 	    "flow/eco_vt.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_eco_routed.odb $(BUILD_DIR)/6_eco.spef" "" $(OPENROAD) flow/eco_vt.tcl
 	$(STAGE) $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.log \
@@ -408,7 +440,14 @@ eco-tile-stages:
 	        env VIEW=$$kind CORNER=$$corner VIEW_SOURCE=7_final $(OPENROAD) flow/abstract.tcl || exit 1; \
 	done
 
-# The top's database and netlist stay v1.0's; its GDS is streamed again with the new tile's layout.
+# The routed tile with the ECO's new, resized and swapped cells drawn solid red.
+eco-picture:
+	env BUILD_DIR=$(ECO_TILE) openroad -no_init -no_splash -exit eco/picture_marks.tcl
+	klayout -zz -r flow/picture.py -rd def=$(ECO_TILE)/7_final.def -rd png=$(ECO_TILE)/7_final_eco.png \
+	    -rd "lefs=$(KIT_LEFS)" -rd marks=$(ECO_TILE)/eco_marks.txt
+
+# The top's layout and netlist stay v1.0's; its GDS is streamed again with the new tile's layout, and its
+# database is v1.0's with the tile instances on the new tile's abstract.
 eco-top: eco-tile top
 	mkdir -p $(ECO_TOP)
 	$(STAGE) $(ECO_TOP)/7_final.gds $(ECO_TOP)/7_final_gds.log \
@@ -416,3 +455,8 @@ eco-top: eco-tile top
 	    klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=build/cgra_top/7_final.def \
 	    -rd gds=$(ECO_TOP)/7_final.gds -rd top=cgra_top -rd "lefs=$(KIT_LEFS) $(ECO_TILE)/cgra_tile.lef" \
 	    -rd "layouts=$(KIT_GDS) $(ECO_TILE)/7_final.gds"
+	$(STAGE) $(ECO_TOP)/7_final.odb $(ECO_TOP)/7_final_odb.log "eco/top_db.tcl build/cgra_top/7_final.odb $(ECO_TILE)/cgra_tile.lef" "" \
+	    env ECO_TILE=$(ECO_TILE) ECO_TOP=$(ECO_TOP) openroad -no_init -no_splash -exit eco/top_db.tcl
+
+# Own checks, views and their fail-once cases on the ECO'd tile and the top that holds it.
+include eco/checks.mk

@@ -1,9 +1,13 @@
 source flow/platform.tcl
 source flow/cell_count.tcl
 
-set tile_db [expr {[info exists ::env(TILE_DB)] ? $::env(TILE_DB) : "build/cgra_tile/7_final.odb"}]
-set top_db [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/cgra_top/7_final.odb"}]
-set flat_dir [expr {[info exists ::env(FLAT_DIR)] ? $::env(FLAT_DIR) : "build/cgra_top/flat_timing"}]
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set tile_build [setting TILE_BUILD build/cgra_tile]
+set tile_db [setting TILE_DB $tile_build/7_final.odb]
+set top_db [setting TOP_DB [setting TOP_BUILD build/cgra_top]/7_final.odb]
+set flat_dir [setting FLAT_DIR [setting CHECKS_DIR build]/cgra_top/flat_timing]
 set faults 0
 
 proc fault {text} {
@@ -55,7 +59,8 @@ foreach {level path} [list cgra_tile $tile_db cgra_top $top_db] {
 }
 
 # The tile's starting netlist is the scan-swapped netlist on the floorplan, before any placement repair.
-set start [file join [file dirname $tile_db] 2_floorplan.odb]
+# Release 1.1 has no floorplan of its own and names v1.0's in TILE_START_DB.
+set start [setting TILE_START_DB $tile_build/2_floorplan.odb]
 lassign [block_cells [[open_db $start] getBlock]] cells slvt area taps core_area
 set utilization [expr {100.0 * $area / $core_area}]
 puts [format "cgra_tile starting netlist: %.1f um2, %.1f%% of the core" $area $utilization]

@@ -1,5 +1,6 @@
 # Flat timing of the top with every tile copy in place, one mode and corner a session:
 # sta -no_init -no_splash -exit flow/flat_timing.tcl, with MODE, CORNER and OUT in the environment.
+# TILE_BUILD and TOP_BUILD name the levels' final files, TILE_SPEF the tile's parasitics.
 source flow/platform.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -7,14 +8,16 @@ set out $::env(OUT)
 file mkdir $out
 
 # NETLISTS AND PARASITICS
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/cgra_tile"}]
+set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/cgra_top"}]
 foreach lib [liberty_files $all_vts $corner] { read_liberty $lib }
-read_verilog build/cgra_tile/7_final.v
-read_verilog build/cgra_top/7_final.v
+read_verilog $tile_build/7_final.v
+read_verilog $top_build/7_final.v
 link_design cgra_top
 set tiles [get_cells * -filter "ref_name == cgra_tile"]
 if {[llength $tiles] != 16} { error "[llength $tiles] tile copies in the top, not 16" }
-read_spef build/cgra_top/7_final.spef
-set tile_spef [expr {[info exists ::env(TILE_SPEF)] ? $::env(TILE_SPEF) : "build/cgra_tile/7_final.spef"}]
+read_spef $top_build/7_final.spef
+set tile_spef [expr {[info exists ::env(TILE_SPEF)] ? $::env(TILE_SPEF) : "$tile_build/7_final.spef"}]
 foreach tile $tiles { read_spef -path [get_full_name $tile] $tile_spef }
 
 # CONSTRAINTS

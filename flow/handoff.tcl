@@ -4,7 +4,19 @@ set view $::env(VIEW)
 set out $::env(VIEWS_DIR)/$level
 file mkdir $out
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-load_libraries $corner
+
+# LIBRARIES
+# As load_libraries, but with the tile's views from TILE_BUILD, so that a top can take another tile.
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/cgra_tile"}]
+read_lef $tech_lef
+foreach vt $all_vts { read_lef [cell_lef $vt] }
+foreach block $hardened_blocks {
+    if {$block ne $level} { read_lef $tile_build/$block.lef }
+}
+foreach lib [liberty_files $all_vts $corner] { read_liberty $lib }
+foreach block $hardened_blocks {
+    if {$block ne $level} { read_liberty $tile_build/${block}_[string tolower $corner].lib }
+}
 read_db $build_dir/7_final.odb
 
 # ABSTRACT

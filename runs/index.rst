@@ -217,6 +217,17 @@ routing.
      - 0
      - 4,707.58
      - 37,497
+   * - r18
+     - bdead17 scripts on r17's build folder
+     - tile (release 1.1 ECO, proved patch), top sign-off on the new tile
+     - tile signed off (cgra_tile_eco)
+     - +5.2
+     - 0.0
+     - 34.7 / 10.9
+     - 0
+     - 0
+     - 4,712.62
+     - 37,538
 
 Records: r01 first synthesis and the register-file depth, r02 placed tile timing, r03 both levels placed,
 r04 the tile to GDS on an earlier RTL, r05 the top's clock tree, r06 the tile to GDS on 47f0ea7, r07 the tile's
@@ -224,5 +235,6 @@ whole sign-off, r08 the top's first route and sign-off, r09 the top's clock ECO,
 levels from one clean export with sign-off and the own checks, r12 and r13 the top's
 new grid, scan wiring and long-wire repair (runs/r12-r13-top-closure.rst), r14 and r15 the top's routed ECO,
 hold at the scratchpad ports and the scan_out[0] crossing (runs/r14-r15-top-eco.rst), r16 the release build of
-both levels from a clean checkout, with the third attempt at an incremental ECO route (runs/r16-release.rst), and r17 the first pass of release 1.1's functional ECO on the routed tile
-(runs/r17-eco-tile.rst).
+both levels from a clean checkout, with the third attempt at an incremental ECO route (runs/r16-release.rst), r17 the first pass of release 1.1's functional ECO on the routed tile
+(runs/r17-eco-tile.rst), and r18 the proved ECO patch and the sign-off of release 1.1
+(runs/r18-eco-signoff.rst).

@@ -44,3 +44,20 @@ cgra_top,setup_slack_ns,0.003682
 cgra_top,synth_cells,16339
 cgra_top,timed_endpoints,32102
 cgra_top,wire_length_um,255110
+cgra_top_eco,bench_cycles,2181
+cgra_top_eco,bench_dense_macs_per_cycle,64
+cgra_top_eco,bench_dense_window_end_ns,1840.9
+cgra_top_eco,bench_dense_window_start_ns,506.5
+cgra_top_eco,cell_area_um2,3270.98
+cgra_top_eco,core_area_um2,178297
+cgra_top_eco,die_area_um2,185671
+cgra_top_eco,excepted_endpoints,5298
+cgra_top_eco,exceptions,13
+cgra_top_eco,hold_slack_ns,0.011901
+cgra_top_eco,max_delays_ns,1.111
+cgra_top_eco,period_ns,1.111
+cgra_top_eco,power_mw,143.277
+cgra_top_eco,setup_slack_ns,0.003682
+cgra_top_eco,synth_cells,16339
+cgra_top_eco,timed_endpoints,32102
+cgra_top_eco,wire_length_um,255110

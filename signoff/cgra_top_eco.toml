@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/cgra_top/1_synth.v"
-odb = "build/cgra_top/7_final.odb"
+odb = "build/eco/cgra_top/7_final.odb"
 gds = "build/eco/cgra_top/7_final.gds"
 
 # HARDENED TILE

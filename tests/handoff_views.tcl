@@ -1,6 +1,11 @@
 # tclsh tests/handoff_views.tcl [VIEWS_DIR [LEVEL ...]]
+# The routed levels are read from TILE_BUILD and TOP_BUILD, and the top's tile views from TILE_BUILD.
 set views [expr {[llength $argv] ? [lindex $argv 0] : "build/views"}]
 set levels [expr {[llength $argv] > 1 ? [lrange $argv 1 end] : {cgra_tile cgra_top}}]
+set builds {}
+foreach level {cgra_tile cgra_top} name {TILE_BUILD TOP_BUILD} {
+    dict set builds $level [expr {[info exists ::env($name)] ? $::env($name) : "build/$level"}]
+}
 set openroad {openroad -no_init -no_splash -exit -threads 2}
 set sta {sta -no_init -no_splash -exit -threads 2}
 set faults 0
@@ -25,7 +30,7 @@ proc fault {message} {
 # FAIL line of its own is a fault too.
 proc run {level name command} {
     set log $::views/readback/$level/$name.log
-    set failed [catch {exec env LEVEL=$level VIEWS_DIR=$::views BUILD_DIR=build/$level THREADS=2 {*}$command >& $log}]
+    set failed [catch {exec env LEVEL=$level VIEWS_DIR=$::views BUILD_DIR=[dict get $::builds $level] THREADS=2 {*}$command >& $log}]
     set channel [open $log]
     set lines [split [read $channel] \n]
     close $channel

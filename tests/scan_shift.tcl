@@ -1,12 +1,17 @@
 # tclsh tests/scan_shift.tcl LEVEL [TILE_NETLIST [TOP_NETLIST]]
+# The netlists default to TILE_BUILD and TOP_BUILD, and the work goes under CHECKS_DIR.
 lassign $argv level tile_netlist top_netlist
-if {$tile_netlist eq ""} { set tile_netlist build/cgra_tile/7_final.v }
-if {$top_netlist eq ""} { set top_netlist build/cgra_top/7_final.v }
-set work build/$level/scan_shift
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+if {$tile_netlist eq ""} { set tile_netlist [setting TILE_BUILD build/cgra_tile]/7_final.v }
+if {$top_netlist eq ""} { set top_netlist [setting TOP_BUILD build/cgra_top]/7_final.v }
+set checks [setting CHECKS_DIR build]
+set work $checks/$level/scan_shift
 file mkdir $work
 
 # CELL MODELS
-set models build/cell_models.v
+set models $checks/cell_models.v
 if {![file exists $models] || [file mtime $models] < [file mtime flow/cell_models.tcl]} {
     exec env MODELS=$models yosys -q -c flow/cell_models.tcl >@ stdout 2>@ stderr
 }
