@@ -105,9 +105,28 @@ v1.0's tile it rewires 932 register inputs and adds 7,246 cells; the patch stage
 and then crashed in the incremental global route (segmentation fault in ``GlobalRouter::updateDirtyRoutes``
 after 40 min). It is kept as ``eco/candidates/dr28_chunk_skip.diff``, which the ECO does not apply.
 
+Sign-off of the top
+-------------------
+
+The top keeps v1.0's routed database. ``eco/top_db.tcl`` reads it, takes the ECO'd tile's LEF as a library of
+its own and swaps the 16 tile instances onto that master; its GDS is streamed again with the new tile's
+layout. Sign-off first refused a plain copy of v1.0's database ("frozen.start is the final layout itself"),
+and a database read again from v1.0's DEF lost the rows above the top row of tiles (``frozen`` outline: core
+height 343.17 against 437.4 um). With the masters swapped, at -j 11 with ``--record``:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 416 s
+   PASS  drc          3 of 3 items passed, 3819 s
+   SIGNOFF PASS cgra_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   figures: ... power_mw=143.28 period_ns=1.111 setup_slack_ns=0.003682 hold_slack_ns=0.011901
+
+Setup and hold at the top equal v1.0's (+3.682 and +11.901 ps), so the worst paths are not at the tile's
+pins. The top's power reads 143.28 mW against v1.0's 152.57; the tile's own run gives 8.415 mW against 8.996.
+How the top counts the tiles' power was not read in this run.
+
 What failed or did not run
 --------------------------
 
-- The top's sign-off on the new tile views: see below once it has finished.
 - No clean ``make signoff`` of release 1.1; every figure here comes from the r17 build folder.
 - The cause of RSZ-0074 in v1.0's timing ECO stage on the patched database was not found (DR-34).

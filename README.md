@@ -72,19 +72,27 @@ repository passes. Runs are recorded in `runs/` (table in `runs/index.rst`);
 ## Release 1.1 (in progress)
 
 Release 1.1 changes the tile's sparse issue rule as a functional ECO on v1.0's routed tile, so that a pair's
-first gathered operands reach the multipliers within four cycles. v1.0 stays buildable as it is (`make top`,
-`make signoff`); the ECO has its own targets and configurations, and none of it is signed off yet.
+first gathered operands reach the multipliers within four cycles (specification, Sparse). v1.0 stays
+buildable as it is (`make top`, `make signoff-1.0`). `make signoff` now builds v1.0, applies the ECO
+(`make eco-tile`, `make eco-top`) and signs off the ECO configurations `signoff/cgra_tile_eco.toml` and
+`signoff/cgra_top_eco.toml`, then runs the own checks on the ECO'd netlists and views (`eco/checks.mk`). The
+figures below come from working runs in run r17's build folder (record `runs/r18-eco-signoff.rst`), not yet
+from a clean `make signoff`; no v1.1 tag exists. Both ECO configurations give SIGNOFF PASS there.
 
-| Item | State | Source |
-|---|---|---|
-| RTL patch (`eco/sparse_issue.patch`): first issue with the couples present, retiring issue no longer waits for the pair's tail, job end waits instead | written | |
-| Top bench on the patched tile RTL | `sparse`, `workload` (64.00 MACs/cycle), `columns` pass; other runs not tried | local runs |
-| Bench and model for the 1.1 rule (in the same patch): `sparse_latency` for every case, new directed run `sparse_issue`, schedules kept clear of the issue-split hazard | all 13 tile runs pass on the patched RTL at their seeds (`sparse_latency` also seeds 1 to 40, `sparse_mixed` 1 to 72); `FIGURE sparse_latency_cycles 4` over 110 pairs whose first match is in the first chunk, 22 of them measured at the ports and 88 taken from the rule through their retiring issue's output cycle; `sparse_cycle_ratio` 0.9769; no gate-level or sign-off run yet | local Verilator runs of the patched RTL, not a sign-off run |
-| ECO stage (`make eco-tile`: `eco/tree.sh`, `eco/netlist_patch.py`, `eco/tile_patch.tcl`, `eco/tile_route.tcl`) | patch placed and routed clean: 118 register inputs rewired, 4 registers added, 761 cells added, 1,139 removed, 6,585 nets routed again | run r17 |
-| Tile timing after the ECO route | setup -21.9 ps (26 endpoints), hold +32.8 / +10.8 ps; v1.0's timing ECO stage stops with RSZ-0074 (DR-34) | run r17 |
-| Sign-off configurations `signoff/cgra_tile_eco.toml`, `signoff/cgra_top_eco.toml` | written, validated, not run | |
-| Remaining requirement gap of the 1.1 rule | wide mode, first match in chunk 2 or 3 with rounds waiting: first operands in cycles 5 and 6 (DR-28) | review of the change plan; local `sparse_latency` run |
-| Mutant at `tile_sparse_compress.sv` line 62 | the single-term changes of that line examined are equivalent on all 2^16 and 2^17 keep patterns of the two instances (`valid_out` is unread), so no test was written; the mutation that sign-off applied is not known | local exhaustive check, not a proof by sign-off |
+![Routed tile after the ECO, new and changed cells in red](runs/cgra_tile_eco.png)
+
+| Target | Goal | Measured | Commit, run | Status |
+|---|---|---|---|---|
+| Tile sign-off, ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen pins, pin order, outline and clock tree; equiv, rtl, gatesim 24 of 24) | bdead17 scripts, r18 | closed on a working run |
+| Top sign-off, ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen: every cell, wire and pin of v1.0's top kept; DRC on 387 of 1,935 windows; gatesim 24 of 24; setup +3.7 ps, hold +11.9 ps; power 143.28 mW at TT, tile 8.415 mW) | 84c00be scripts, r18 | closed on a working run |
+| Tile setup and hold | 0 ps at SS; hold at SS, TT and FF | setup +5.2 ps, hold +10.9 ps (sign-off); 41 cells swapped to SLVT after the ECO route | r18 | closed |
+| ECO size | reported | 137 register inputs rewired, 4 registers added, 917 cells added, 1,277 removed, 1,093 new or changed after repair, 8,434 nets routed again (0 violations) | r18 | reported |
+| Register file per tile | reported | 377.04 um2, read +582.0 ps, write +6.2 ps (flow's extracted timing) | r18 | reported |
+| Sparse latency | at most 4 cycles where the values are present | 4 for every pair whose first match lies in its first 16 stream bytes, any length, both modes; wide mode with the first match in chunk 2 or 3 and its rounds waiting: 5 and 6 (DR-28). The sign-off goal's figure (`bench_sparse_latency_cycles` 4) counts only pairs whose first match is in the first chunk, so it passes while this case misses | r18 tile bench `test=sparse_latency`, seed 8, RTL and both netlists | open: `signoff/pending` row `requirements:sparse_latency`; a second attempt (`eco/candidates/dr28_chunk_skip.diff`) meets 4 on RTL, its ECO crashed the router |
+| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9769 | r18 | closed |
+| Mutants (ECO configurations) | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 19 of 20; top one survivor of 30 | r18 (function runs at -j 3) | closed; survivors (`tile_sparse_compress.sv` lines 56 and 62, `tile_context.sv` line 385) shown equivalent by our own proofs, sign-off's proofs undecided |
+| Own checks on the ECO'd netlists and views | as for 1.0 | see below once run | | open |
+| CI | `.ci/run` passes with an empty HOME, near 20 min | not yet run on the 1.1 CI (function checks of the ECO configurations in three lanes) | | open |
 
 ## Known weaknesses
 
