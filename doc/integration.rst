@@ -398,9 +398,9 @@ tile are made again with the new tile's: the GDS, which is streamed again with t
 timing models. The ECO starts from the routed v1.0 tile, so the tile keeps its outline and pins, and every
 port and register of both levels is as in v1.0 (interface note).
 
-Release 1.1 is not signed off. The patched tile is placed and routed, but setup is 21.9 ps short and there is
-no final database and no view of it yet (run r17). The figures in the tables of this note are v1.0's until
-the 1.1 views have been built and read back.
+Both levels of release 1.1 give SIGNOFF PASS with their ECO configurations in run r18, a working run in an
+earlier build folder, not yet a clean build; no v1.1 tag exists. The figures in the tables of this note are
+v1.0's until the 1.1 views have been read back in a release build.
 
 The SoC's software and the schedule compiler must take care of the following:
 

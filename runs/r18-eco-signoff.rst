@@ -128,5 +128,11 @@ How the top counts the tiles' power was not read in this run.
 What failed or did not run
 --------------------------
 
+- Own checks on the ECO'd files (``make eco-own-checks``, ``make eco-views-check``): scan shift passes at both
+  levels (tile 8 chains, 3,931 flops; top 32 chains, 66,616 flops) and fails on the cut chain, and the hand-off
+  views of both levels read back within 2.0 ps. Of the six flat-timing runs, started at once (-j 6), two
+  were killed for memory (about 8 GB each), so flat timing and the target check gave no verdict in this run.
+- CI from a fresh clone of 84c00be with an empty HOME: 10 passed, 0 failed in 1,515 s, while the own checks
+  shared the machine.
 - No clean ``make signoff`` of release 1.1; every figure here comes from the r17 build folder.
 - The cause of RSZ-0074 in v1.0's timing ECO stage on the patched database was not found (DR-34).
