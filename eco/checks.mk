@@ -21,10 +21,12 @@ eco_fault = { $(MAKE) $(2) $(1) > $(ECO_CHECKS)/$(1).log 2>&1; code=$$?; cat $(E
     { echo "$(1): no fault found by the check itself, see $(ECO_CHECKS)/$(1).log"; false; }; }
 
 # OWN CHECKS
+# check-targets reads the flat timing's figures, so it starts only once they are written, even under -j.
 eco-own-checks:
 	mkdir -p $(ECO_CHECKS)/cgra_tile $(ECO_CHECKS)/cgra_top
 	status=0; \
-	$(MAKE) -k $(ECO_CHECK_SETTINGS) own-checks || status=1; \
+	$(MAKE) -k $(ECO_CHECK_SETTINGS) scan-shift flat-timing || status=1; \
+	$(MAKE) $(ECO_CHECK_SETTINGS) check-targets || status=1; \
 	$(call eco_fault,scan-shift-fault,$(ECO_CHECK_SETTINGS),SCAN SHIFT FAIL,FAIL chain) || status=1; \
 	$(call eco_fault,flat-timing-fault,$(ECO_CHECK_SETTINGS),^FLAT TIMING FAIL) || status=1; \
 	$(call eco_fault,check-targets-fault,$(ECO_CHECK_SETTINGS),^FAIL cgra_tile has .* SLVT cells) || status=1; \
