@@ -131,7 +131,11 @@ What failed or did not run
 - Own checks on the ECO'd files (``make eco-own-checks``, ``make eco-views-check``): scan shift passes at both
   levels (tile 8 chains, 3,931 flops; top 32 chains, 66,616 flops) and fails on the cut chain, and the hand-off
   views of both levels read back within 2.0 ps. Of the six flat-timing runs, started at once (-j 6), two
-  were killed for memory (about 8 GB each), so flat timing and the target check gave no verdict in this run.
+  were killed for memory (about 8 GB each); run again at -j 2, ``make eco-own-checks`` passed (exit 0):
+  flat timing in every mode, setup +4.4 ps at SS and hold +5.6 ps at FF (v1.0 +3.8 ps), register-file write
+  slack +8.8 to +10.8 ps in every tile copy (v1.0 +36.5 to +38.4 ps, the one clear cost of the ECO), targets
+  pass (tile SLVT 1.0%), and the scan, flat-timing and target fault cases each failed with the check's own
+  verdict.
 - CI from a fresh clone of 84c00be with an empty HOME: 10 passed, 0 failed in 1,515 s, while the own checks
   shared the machine.
 - No clean ``make signoff`` of release 1.1; every figure here comes from the r17 build folder.
