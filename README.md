@@ -85,14 +85,14 @@ from a clean `make signoff`; no v1.1 tag exists. Both ECO configurations give SI
 |---|---|---|---|---|
 | Tile sign-off, ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen pins, pin order, outline and clock tree; equiv, rtl, gatesim 24 of 24) | bdead17 scripts, r18 | closed on a working run |
 | Top sign-off, ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen: every cell, wire and pin of v1.0's top kept; DRC on 387 of 1,935 windows; gatesim 24 of 24; setup +3.7 ps, hold +11.9 ps; power 143.28 mW at TT, tile 8.415 mW) | 84c00be scripts, r18 | closed on a working run |
-| Tile setup and hold | 0 ps at SS; hold at SS, TT and FF | setup +5.2 ps, hold +10.9 ps (sign-off); 41 cells swapped to SLVT after the ECO route | r18 | closed |
-| ECO size | reported | 137 register inputs rewired, 4 registers added, 917 cells added, 1,277 removed, 1,093 new or changed after repair, 8,434 nets routed again (0 violations) | r18 | reported |
-| Register file per tile | reported | 377.04 um2, read +582.0 ps, write +6.2 ps (flow's extracted timing) | r18 | reported |
-| Sparse latency | at most 4 cycles where the values are present | 4 for every pair whose first match lies in its first 16 stream bytes, any length, both modes; wide mode with the first match in chunk 2 or 3 and its rounds waiting: 5 and 6 (DR-28). The sign-off goal's figure (`bench_sparse_latency_cycles` 4) counts only pairs whose first match is in the first chunk, so it passes while this case misses | r18 tile bench `test=sparse_latency`, seed 8, RTL and both netlists | open: `signoff/pending` row `requirements:sparse_latency`; a second attempt (`eco/candidates/dr28_chunk_skip.diff`) meets 4 on RTL, its ECO crashed the router |
-| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9769 | r18 | closed |
-| Mutants (ECO configurations) | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 19 of 20; top one survivor of 30 | r18 (function runs at -j 3) | closed; survivors (`tile_sparse_compress.sv` lines 56 and 62, `tile_context.sv` line 385) shown equivalent by our own proofs, sign-off's proofs undecided |
+| Tile setup and hold | 0 ps at SS; hold at SS, TT and FF | setup +5.2 ps, hold +10.9 ps (sign-off); 41 cells swapped to SLVT after the ECO route | bdead17 scripts, r18 (tile flow's stage reports; sign-off figures from its run) | closed |
+| ECO size | reported | 137 register inputs rewired, 4 registers added, 917 cells added, 1,277 removed, 1,093 new or changed after repair, 8,434 nets routed again (0 violations) | bdead17 scripts, r18 (patch and route stage reports) | reported |
+| Register file per tile | reported | 377.04 um2, read +582.0 ps, write +6.2 ps (flow's extracted timing) | bdead17 scripts, r18 (final stage report) | reported |
+| Sparse latency | at most 4 cycles where the values are present | 4 for every pair whose first match lies in its first 16 stream bytes, any length, both modes; wide mode with the first match in chunk 2 or 3 and its rounds waiting: 5 and 6 (DR-28). The sign-off goal's figure (`bench_sparse_latency_cycles` 4) counts only pairs whose first match is in the first chunk, so it passes while this case misses | 8ed2566 bench, r18 tile sign-off (`test=sparse_latency`, seed 8, RTL and both netlists) | open: `signoff/pending` row `requirements:sparse_latency`; a second attempt (`eco/candidates/dr28_chunk_skip.diff`) meets 4 on RTL, its ECO crashed the router |
+| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9769 | 8ed2566 bench, r18 tile sign-off (`test=sparse_rate`) | closed |
+| Mutants (ECO configurations) | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 19 of 20; top one survivor of 30 | counts from function runs of the patched tree at -j 3 (8ed2566); the mutants check passes in both r18 sign-off runs | closed; survivors (`tile_sparse_compress.sv` lines 56 and 62, `tile_context.sv` line 385) shown equivalent by our own proofs, sign-off's proofs undecided |
 | Own checks on the ECO'd netlists and views | as for 1.0 | all pass, each fault case fails as it must: scan shift (tile 8 chains, 3,931 flops; top 32 chains, 66,616 flops); flat timing every mode, setup +4.4 ps (SS), hold +5.6 ps (FF), register-file write slack +8.8 to +10.8 ps in every copy (v1.0 +36.5 to +38.4); targets (tile SLVT 1.0%, top 1.9%); hand-off views of both levels read back within 2.0 ps | 21616ef, r18 (`make eco-own-checks`, `make eco-views-check`) | closed on a working run |
-| CI | `.ci/run` passes with an empty HOME, near 20 min | 10 passed, 0 failed, 1,515 s (25 min) from a fresh clone, on a machine loaded by the own checks | 84c00be, fresh clone; later commits change documents only | closed |
+| CI | `.ci/run` passes with an empty HOME, near 20 min | 10 passed, 0 failed, 1,515 s (25 min) from a fresh clone, on a machine loaded by the own checks | 84c00be, fresh clone; later commits change documents and the `eco-own-checks` recipe, which CI does not run | closed |
 
 ## Known weaknesses
 
