@@ -319,7 +319,7 @@ foreach inst [$block getInsts] {
         dict set nets [$net getName] $net
     }
 }
-set free_nets [expr {[info exists ::env(ECO_FREE_NETS)] ? $::env(ECO_FREE_NETS) : {}}]
+set free_nets [setting ECO_FREE_NETS {}]
 foreach name $free_nets {
     set net [find_net $name]
     if {$net ne "NULL"} { dict set nets $name $net }

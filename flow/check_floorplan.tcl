@@ -20,7 +20,7 @@ proc um {value} { return [expr {$value / double($::dbu)}] }
 # TARGETS
 # The tile starts at the flow's utilization, and placement and repair may add up to six points.
 # The top's outline follows the tile grid, so its utilization is only reported.
-set target [expr {[info exists ::env(UTILIZATION)] ? $::env(UTILIZATION) : 0.52}]
+set target [setting UTILIZATION 0.52]
 set tile_aspect_limit 0.02
 set chain_limit 600
 if {$level eq "cgra_tile"} {

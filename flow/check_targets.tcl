@@ -1,9 +1,6 @@
 source flow/platform.tcl
 source flow/cell_count.tcl
 
-proc setting {name default} {
-    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
-}
 set tile_build [setting TILE_BUILD build/cgra_tile]
 set tile_db [setting TILE_DB $tile_build/7_final.odb]
 set top_db [setting TOP_DB [setting TOP_BUILD build/cgra_top]/7_final.odb]

@@ -11,19 +11,22 @@ suppress_message STA 1212
 
 # One corner is loaded a session, so a view or a report never mixes the slow and fast tables.
 # Repair after the clock tree loads SS and FF together, to fix hold at both.
-proc load_libraries {{corners SS}} {
+# BLOCK_BUILDS maps a hardened block to the folder of its views (default build/BLOCK), so that the
+# hand-off and the checks can read a level against another build of its blocks.
+proc load_libraries {{corners SS} {block_builds {}}} {
     read_lef $::tech_lef
     foreach vt $::all_vts { read_lef [cell_lef $vt] }
+    set blocks {}
     foreach block $::hardened_blocks {
-        if {$block ne $::level} { read_lef build/$block/$block.lef }
+        if {$block eq $::level} { continue }
+        dict set blocks $block [expr {[dict exists $block_builds $block] ? [dict get $block_builds $block] : "build/$block"}]
     }
+    dict for {block dir} $blocks { read_lef $dir/$block.lef }
     if {[llength $corners] > 1} { define_corners {*}$corners }
     foreach corner $corners {
         set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
         foreach lib [liberty_files $::all_vts $corner] { read_liberty {*}$corner_args $lib }
-        foreach block $::hardened_blocks {
-            if {$block ne $::level} { read_liberty {*}$corner_args build/$block/${block}_[string tolower $corner].lib }
-        }
+        dict for {block dir} $blocks { read_liberty {*}$corner_args $dir/${block}_[string tolower $corner].lib }
     }
 }
 

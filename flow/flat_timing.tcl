@@ -8,8 +8,8 @@ set out $::env(OUT)
 file mkdir $out
 
 # NETLISTS AND PARASITICS
-set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/cgra_tile"}]
-set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/cgra_top"}]
+set tile_build [setting TILE_BUILD build/cgra_tile]
+set top_build [setting TOP_BUILD build/cgra_top]
 foreach lib [liberty_files $all_vts $corner] { read_liberty $lib }
 read_verilog $tile_build/7_final.v
 read_verilog $top_build/7_final.v
@@ -17,7 +17,7 @@ link_design cgra_top
 set tiles [get_cells * -filter "ref_name == cgra_tile"]
 if {[llength $tiles] != 16} { error "[llength $tiles] tile copies in the top, not 16" }
 read_spef $top_build/7_final.spef
-set tile_spef [expr {[info exists ::env(TILE_SPEF)] ? $::env(TILE_SPEF) : "$tile_build/7_final.spef"}]
+set tile_spef [setting TILE_SPEF $tile_build/7_final.spef]
 foreach tile $tiles { read_spef -path [get_full_name $tile] $tile_spef }
 
 # CONSTRAINTS

@@ -3,20 +3,12 @@ source flow/common.tcl
 set view $::env(VIEW)
 set out $::env(VIEWS_DIR)/$level
 file mkdir $out
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corner [setting CORNER SS]
 
 # LIBRARIES
-# As load_libraries, but with the tile's views from TILE_BUILD, so that a top can take another tile.
-set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/cgra_tile"}]
-read_lef $tech_lef
-foreach vt $all_vts { read_lef [cell_lef $vt] }
-foreach block $hardened_blocks {
-    if {$block ne $level} { read_lef $tile_build/$block.lef }
-}
-foreach lib [liberty_files $all_vts $corner] { read_liberty $lib }
-foreach block $hardened_blocks {
-    if {$block ne $level} { read_liberty $tile_build/${block}_[string tolower $corner].lib }
-}
+# The tile's views come from TILE_BUILD, so that a top can take another tile.
+set tile_build [setting TILE_BUILD build/cgra_tile]
+load_libraries $corner [dict create cgra_tile $tile_build]
 read_db $build_dir/7_final.odb
 
 # ABSTRACT

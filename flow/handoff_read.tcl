@@ -3,10 +3,10 @@ set level $::env(LEVEL)
 set step $::env(STEP)
 set views $::env(VIEWS_DIR)
 set view $views/$level
-set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/cgra_tile"}]
-set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/cgra_top"}]
+set tile_build [setting TILE_BUILD build/cgra_tile]
+set top_build [setting TOP_BUILD build/cgra_top]
 set level_build [dict get [list cgra_tile $tile_build cgra_top $top_build] $level]
-set final_db [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$level_build/7_final.odb"}]
+set final_db [setting FINAL_DB $level_build/7_final.odb]
 set faults 0
 
 proc fail {message} {
@@ -313,14 +313,7 @@ if {$step eq "model"} {
 if {$step eq "routed"} {
     source flow/common.tcl
     set corner $::env(CORNER)
-    read_kit_lefs
-    foreach block $hardened_blocks {
-        if {$block ne $level} { read_lef $tile_build/$block.lef }
-    }
-    foreach lib [liberty_files $all_vts $corner] { read_liberty $lib }
-    foreach block $hardened_blocks {
-        if {$block ne $level} { read_liberty $tile_build/${block}_[string tolower $corner].lib }
-    }
+    load_libraries $corner [dict create cgra_tile $tile_build]
     read_db $final_db
     read_spef $view/$level.spef
 

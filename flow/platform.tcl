@@ -3,6 +3,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 
+# SETTINGS
+# A script's setting from the environment, or its default.
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
 # Libraries named by Vt flavour (LVT, RVT, SLVT) and corner (SS, TT, FF)
 proc vt_tag {vt} {
     return [dict get {LVT L RVT R SLVT SL} $vt]

@@ -5,7 +5,7 @@ source flow/cell_count.tcl
 set level $::env(LEVEL)
 set out $::env(BUILD_DIR)
 set design [design_json $level]
-set synth_vts [expr {[info exists ::env(SYNTH_VT)] ? $::env(SYNTH_VT) : "LVT"}]
+set synth_vts [setting SYNTH_VT LVT]
 
 # LIBRARIES
 # Kit cells are read as black boxes so that the RTL can name them (the clock gate wrapper does).

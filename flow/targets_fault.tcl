@@ -2,7 +2,7 @@ source flow/platform.tcl
 source flow/cell_count.tcl
 
 # Half of the tile's logic cells move to their SLVT twins, which breaks the 28% cap.
-read_db [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/cgra_tile"}]/7_final.odb
+read_db [setting TILE_BUILD build/cgra_tile]/7_final.odb
 set db [ord::get_db]
 set swapped 0
 set logic [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {

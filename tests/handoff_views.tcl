@@ -2,9 +2,10 @@
 # The routed levels are read from TILE_BUILD and TOP_BUILD, and the top's tile views from TILE_BUILD.
 set views [expr {[llength $argv] ? [lindex $argv 0] : "build/views"}]
 set levels [expr {[llength $argv] > 1 ? [lrange $argv 1 end] : {cgra_tile cgra_top}}]
+source flow/platform.tcl
 set builds {}
 foreach level {cgra_tile cgra_top} name {TILE_BUILD TOP_BUILD} {
-    dict set builds $level [expr {[info exists ::env($name)] ? $::env($name) : "build/$level"}]
+    dict set builds $level [setting $name build/$level]
 }
 set openroad {openroad -no_init -no_splash -exit -threads 2}
 set sta {sta -no_init -no_splash -exit -threads 2}

@@ -1,9 +1,7 @@
 # tclsh tests/scan_shift.tcl LEVEL [TILE_NETLIST [TOP_NETLIST]]
 # The netlists default to TILE_BUILD and TOP_BUILD, and the work goes under CHECKS_DIR.
 lassign $argv level tile_netlist top_netlist
-proc setting {name default} {
-    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
-}
+source flow/platform.tcl
 if {$tile_netlist eq ""} { set tile_netlist [setting TILE_BUILD build/cgra_tile]/7_final.v }
 if {$top_netlist eq ""} { set top_netlist [setting TOP_BUILD build/cgra_top]/7_final.v }
 set checks [setting CHECKS_DIR build]
