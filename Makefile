@@ -324,7 +324,9 @@ views-clock:
 # Release 1.1: v1.0's databases are built and the tile takes the ECO beside the top's build. The tile's
 # ECO configuration is signed off while the top is still building; the top's follows, since it reads
 # the tile's report. The own checks run on the ECO'd netlists and views beside the top's sign-off, once
-# the top's views are written (-j 3 keeps the flat timing runs to two at a time, about 8 GB each).
+# the top's views are written. The top's sign-off runs in a make of its own: under one -j 3 jobserver the
+# own checks' flat timing runs took every slot and the sign-off waited for them (run r19). -j 2 keeps the
+# flat timing runs to two at a time, about 8 GB each.
 # v1.0's sign-off stays runnable as signoff-1.0.
 .PHONY: signoff-tile signoff-top signoff-1.0 signoff-tile-eco signoff-top-eco
 TILE_SIGNOFF_CORES ?= 4
@@ -340,7 +342,9 @@ signoff:
 	status=0; \
 	$(MAKE) -k -j2 signoff-tile-eco top || status=1; \
 	$(MAKE) eco-top eco-views || status=1; \
-	$(MAKE) -k -j3 signoff-top-eco eco-own-checks eco-views-check || status=1; \
+	$(MAKE) -k signoff-top-eco & top=$$!; \
+	$(MAKE) -k -j2 eco-own-checks eco-views-check || status=1; \
+	wait $$top || status=1; \
 	exit $$status
 
 signoff-tile: tile
