@@ -423,11 +423,12 @@ eco-tile: eco-synth tile
 	    env LEVEL=cgra_tile BUILD_DIR=$(ECO_TILE) THREADS=$(TILE_THREADS) sh eco/tile_eco.sh
 	$(MAKE) LEVEL=cgra_tile BUILD_DIR=$(ECO_TILE) THREADS=$(TILE_THREADS) eco-tile-stages
 
-# v1.0's stages after its timing ECO: Vt swaps, fill, GDS and views. v1.0's timing ECO itself is left
-# out, since it routes every signal net again; the patch's own route is the routed database here.
+# v1.0's stages after its timing ECO: Vt swaps, fill, GDS and views, after the clock tree's cells are given
+# their start cells back. v1.0's timing ECO itself is left out; the patch's own route is the routed database.
 eco-tile-stages:
-	$(STAGE) $(BUILD_DIR)/6_eco_routed.odb $(BUILD_DIR)/6_eco_copy.log "$(BUILD_DIR)/6_route.odb" "" \
-	    cp $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_eco_routed.odb
+	$(STAGE) $(BUILD_DIR)/6_eco_routed.odb $(BUILD_DIR)/6_eco_clock.log \
+	    "eco/tile_clock_restore.tcl $(COMMON) $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_start.v" "" \
+	    $(OPENROAD) eco/tile_clock_restore.tcl
 	$(STAGE) $(BUILD_DIR)/6_eco.spef $(BUILD_DIR)/6_eco_spef.log "$(BUILD_DIR)/6_route.spef" "" \
 	    cp $(BUILD_DIR)/6_route.spef $(BUILD_DIR)/6_eco.spef
 	$(STAGE) $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco_vt.log \

@@ -14,7 +14,7 @@ foreach line [split [read $channel] \n] {
 close $channel
 set channel [open $build_dir/6_eco_vt.log]
 foreach line [split [read $channel] \n] {
-    if {[regexp {^setup by vt: (\S+) } $line -> name]} { lappend names $name }
+    if {[regexp {^setup by vt: (\S+) \S+ to SL,} $line -> name]} { lappend names $name }
 }
 close $channel
 

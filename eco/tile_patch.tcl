@@ -20,7 +20,6 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-global_route -start_incremental
 
 # NETS AND CELLS OF THE PATCH
 # The database keeps the brackets of a flat name escaped; only port buses have real bits.
@@ -218,6 +217,21 @@ for {set pass 0} {$pass < 21 && [llength $unplaced]} {incr pass} {
 }
 if {[llength $unplaced]} { error "[llength $unplaced] new cells have no placed neighbour" }
 
+# SPREADING
+# Global placement from these first places spreads the new cells, with every start cell held in place
+# (FIRM), up to a density of 0.75. Left at their means, the 7,246 cells of the release 1.1 patch with
+# the chunk-skip rule packed the gather unit's region so that global routing overflowed.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+puts "eco: [llength $held] start cells held, [expr {[llength [$block getInsts]] - [llength $held]}] free for spreading"
+global_placement -skip_initial_place -skip_io -density 0.75 -routability_driven
+foreach inst $held { $inst setPlacementStatus PLACED }
+
 proc chained_flops {pattern} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -259,14 +273,16 @@ foreach entry $new_flops {
 global_connect
 
 # REPAIR
-# The new nets carry only estimates here, so the repair keeps a margin of 10 ps each way.
+# The new nets carry only estimates here, so the repair keeps margins: 10 ps for hold, and 50 ps for setup,
+# since every net is routed again and the worst path of the 1.1 patch with the chunk-skip rule lost 48 ps from
+# these estimates to the extracted route (+10.9 ps repaired, -37.1 ps routed, with a setup margin of 10 ps).
 estimate_parasitics -placement
 report_timing_summary $build_dir/6_patch_estimated.rpt {SS FF}
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use_cells
 set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 50 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 30
 set_dont_use $dont_use_cells
 report_timing_summary $build_dir/6_patch_repaired.rpt {SS FF}
@@ -288,47 +304,20 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# ROUTING WINDOW
-# Every net of a new or changed cell loses its wires, and so does every net of a cell within 2 um
-# across and one row above or below it, whose wires would otherwise block the new pins' access.
-set dbu [$block getDbUnitsPerMicron]
-set reach_x [expr {2 * $dbu}]
-set reach_y [expr {int(0.54 * $dbu)}]
-set boxes {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-}
+# FULL ROUTE
+# Every signal wire is destroyed and the tile is routed globally again; the detailed route then routes
+# every net. Unchanged cells keep their places, and the clock tree its cells. The incremental global
+# route of a window around the changed cells stopped with a segmentation fault in updateDirtyRoutes on
+# this patch (design review DR-28).
 set nets {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near [expr {$inst in $changed}]
-    if {!$near} {
-        foreach window $boxes {
-            lassign $window x0 y0 x1 y1
-            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                set near 1
-                break
-            }
-        }
-    }
-    if {!$near} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        dict set nets [$net getName] $net
-    }
-}
-set free_nets [setting ECO_FREE_NETS {}]
-foreach name $free_nets {
-    set net [find_net $name]
-    if {$net ne "NULL"} { dict set nets $name $net }
-}
-foreach net [dict values $nets] {
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $build_dir/6_eco_patch_congestion.rpt
+set_routing_resources
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_eco_patch_congestion.rpt
 global_connect
 check_supplies 1
 

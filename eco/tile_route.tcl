@@ -8,10 +8,8 @@ set_propagated_clock [all_clocks]
 set_placement_rc
 set block [ord::get_db_block]
 
-# DETAILED ROUTE OF THE CHANGED NETS
-# Only the nets that the patch stage stripped have no wires. A pin that the router finds no access
-# for (DRT-1231) is written out with its net, so that the patch stage frees that net too and the
-# route runs again in a new session.
+# DETAILED ROUTE
+# The patch stage destroyed every signal wire, so every net is routed.
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
@@ -19,26 +17,8 @@ foreach net [$block getNets] {
 }
 puts "eco route: $unrouted nets to route"
 set drc_report $build_dir/6_route_drc.rpt
-file delete -force $drc_report $build_dir/6_route_blocked.txt
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
-    if {[regexp {DRT-1231} $message] || [regexp {access} $message]} {
-        set nets {}
-        foreach {match inst_name pin} [regexp -all -inline {([^\s:]+)/([A-Za-z0-9_]+)} $message] {
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} continue
-            set iterm [$inst findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            lappend nets [[$iterm getNet] getName]
-        }
-        if {![llength $nets]} { error $message }
-        set channel [open $build_dir/6_route_blocked.txt w]
-        puts $channel [join $nets \n]
-        close $channel
-        puts "eco route: no pin access, nets to free: [join $nets {, }]"
-        exit 3
-    }
-    error $message
-}
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 set drc_count [drt::detailed_route_num_drvs]
 if {$drc_count} { error "$drc_count routing violations remain after the ECO, see $drc_report" }
 save_stage 6_route

@@ -49,8 +49,8 @@ reason = "the tile has no test-mode logic; the port keeps the top's scan wiring 
 [frozen]
 start = "build/cgra_tile/6_eco.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["tail_open*", "u_sparse.u_gather.grab*"]
-reason = "registers added by the release 1.1 issue rule (the signed whole-pair count's sign bit and the registered take size), clocked from existing leaf nets"
+except = ["tail_open*", "u_sparse.u_gather.grab*", "u_sparse.pend_skip*", "u_sparse.u_gather.rest_idle*"]
+reason = "registers added by the release 1.1 issue rule (the signed whole-pair count's sign bit and the registered take size) and by its chunk-skip rule (the block stage's skip flag and the idle flag of the later-chunk count), clocked from existing leaf nets"
 
 [[goal]]
 figure = "bench_sparse_latency_cycles"
