@@ -255,16 +255,16 @@ has not given a result yet says so, and a fault that is still open is named as s
        match), because the filter takes one chunk a cycle. Every value is present, so this misses the
        requirement. In column-only mode chunk ``j`` is whole only in cycle ``2j``, a late-value case.
      - serious
-     - None in release 1.1. A second attempt is written as ``eco/candidates/dr28_chunk_skip.diff``, a change
-       of the patched tree that the ECO does not apply: in wide mode a chunk 2 without a couple is dropped in
-       the block stage while its round waits, and a first chunk without a couple takes the next waiting
-       chunk with it. On local Verilator runs every tile run passes, ``sparse_latency`` holds the waiting
-       chunk-2 and chunk-3 pairs to 4 cycles at seeds 1 to 40 (882 pairs), ``sparse_cycle_ratio`` is 0.9748
-       and the top's 12 runs pass; synthesis gives 36,031 cells (+1,155). As an ECO of v1.0's tile it touches
-       932 register inputs and adds 7,246 cells, and the incremental global route crashed (segmentation fault
-       in ``updateDirtyRoutes``) in run r18, so it has no layout. The miss stays in ``signoff/pending``.
-     - Tile bench ``test=sparse_latency`` on the patched RTL (local runs): 5 and 6 cycles in wide mode at seed 8
-       and at every seed from 1 to 40. Open miss of the requirement.
+     - The chunk-skip rule (specification, Sparse; ``eco/sparse_skip.patch``, applied after
+       ``eco/sparse_issue.patch``): in wide mode a chunk 2 that completes no couple is dropped in the block
+       stage while its round waits, and a first chunk that completes no couple takes the next waiting chunk
+       with it. The v1.1 tag does not have it. Synthesis gives 36,031 cells (+1,155), and as an ECO of v1.0's
+       tile it rewires 932 register inputs and adds 7,246 cells; placing and routing that patch took a new
+       method (DR-36).
+     - Tile bench ``test=sparse_latency``, seed 8, in ``signoff run --only bench`` of the patched RTL: 4 cycles
+       in wide mode with the first match in chunk 2 (14 pairs) and chunk 3 (12 pairs); local runs of the same
+       bench at seeds 1 to 40 print 4 in every run, over 882 such pairs. ``sparse_cycle_ratio`` 0.9748. Tile
+       ECO and sign-off of the layout: run r20.
    * - DR-29
      - 1.1 plan, found by tile bench ``test=sparse_mixed`` (seed 9) on the patched RTL: each issue of a pair
        writes the slot's accumulator entry, and the number of issues now depends on when the values arrive. A
@@ -337,3 +337,20 @@ has not given a result yet says so, and a fault that is still open is named as s
        copied as logic. On r17's inputs 19 more register inputs were changed and 106 reused nets were copied.
      - Run r18: patch of 917 cells, 137 register inputs; sign-off ``equiv``, ``rtl`` and ``gatesim`` on the
        ECO'd tile, and a local gate-level run of the five sparse and error tests (all pass).
+   * - DR-36
+     - The ECO of the chunk-skip rule (DR-28): the incremental global route of a window around the changed
+       cells stopped with a segmentation fault in ``updateDirtyRoutes`` (run r18). Left at the means of their
+       neighbours, the patch's cells packed the gather unit's region (HPWL +24% in legalisation), and a full
+       global route of the tile overflowed there (about 6,900 congested gcells, run r20). Spread, but
+       repaired to a setup margin of 10 ps on placement estimates, the routed tile missed setup by 37.1 ps
+       (TNS -7.3 ns), and 200 Vt swaps left -20.5 ps.
+     - serious
+     - The patch stage spreads the new cells by global placement with every start cell held in place (density
+       0.75), repairs to a setup margin of 50 ps, destroys every signal wire and routes the tile again, first
+       globally and then in detail. That repair also swapped three buffers of the clk tree to SLVT, which
+       sign-off's ``frozen`` check refused, so a stage after the route gives every cell that drives a clock net
+       its start cell back (``eco/tile_clock_restore.tcl``). A rerun of the incremental route that kept
+       pin-less nets until the route had ended was stopped unfinished, so the fault's cause is not known.
+     - Run r20: 0 routing violations, setup -4.3 ps after the route; after the clock tree's restore and 24 Vt
+       swaps, setup +5.1 ps, hold +32.6 ps (SS) and +10.1 ps (FF) in the flow's final report; tile sign-off in
+       the same run.

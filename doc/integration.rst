@@ -426,8 +426,10 @@ Both levels pass sign-off in run r16, the release build, but some of the block's
   a longer pair reaches the multipliers up to 11 cycles after its bitmaps in column-only mode and 8 in wide
   mode (14 and 11 at the ports). The 6 cycles (9 at the ports) given before were only the largest count that a
   run of random lengths met (specification, Sparse). Release 1.1 meets the 4 cycles for every pair whose first
-  match lies in its first 16 stream bytes, with its values right behind the bitmaps, and misses them in wide mode when the first match lies in chunk 2
-  or 3 with its rounds already waiting (5 and 6 cycles).
+  match lies in its first 16 stream bytes, with its values right behind the bitmaps, and, with the chunk-skip
+  rule, in wide mode for a pair whose first match lies in its second or third 16 bytes while those rounds
+  wait (5 and 6 cycles without it). Where a needed value has not arrived, the bound runs from that value
+  (specification, Sparse, Latency). The chunk-skip state is signed off at the tile only so far (run r20).
 - The tile's Liberty models carry no derates. Read with sign-off's drivers and derates, they are optimistic
   by up to 34 ps in hold at the tile's inputs, and the top's model by up to 42 ps at its inputs (table above).
   Where the SoC's margin is smaller, time those pins flat with the netlist and SPEF views.

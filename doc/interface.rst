@@ -544,7 +544,9 @@ sparse slot is one pair.
 The tile accepts one pair every ``max(4, ceil(m / 4))`` cycles for a pair with ``m`` matches, with its inputs
 at full rate in wide mode. With bitmap B in the tile's column receive register in cycle 0 and every value
 right behind it, a pair whose first match lies in its first 16 stream bytes has its first gathered operands at
-the multipliers in cycle 4 in release 1.1, whatever its length. Seen at the ports, for such a pair with all
+the multipliers in cycle 4 in release 1.1, whatever its length, and so has a wide-mode pair whose first match
+lies in its second or third 16 bytes while those rounds wait in the link receive registers (the chunk-skip
+rule). Seen at the ports, for such a pair with all
 its matches, at most four, in those 16 bytes, in a one-slot sparse loop whose output takes the accumulate
 result, the output's valid rises at most seven cycles after the cycle of bitmap B's ``col_in`` handshake. The
 other cases, late values and the counts of v1.0 are in the specification (Sparse).

@@ -173,6 +173,20 @@ chunk before it. The next pair's first chunk is taken only after the current pai
 in the same cycle as that last round at the earliest. A chunk is written only while the buffer holds at most 24
 couples, counting the couples of a chunk written in the same cycle, so the 32 entries never overflow.
 
+Release 1.1 adds two exceptions in wide mode, for a pair whose later rounds already wait in the link receive
+registers (the chunk-skip rule):
+
+- While the pair's bitmaps are in the block stage, its chunk 2 is dropped there when it completes no couple,
+  its round is waiting, no pair waits for its first chunk and the filter has no later chunk of an earlier pair
+  left. Only the A byte that chunk 2 carries into chunk 3 is kept. The pair's next later chunk is then chunk 3.
+- A first chunk that completes no couple writes nothing. When the filter has no later chunk of an earlier pair
+  left and the pair's next later chunk is waiting, the filter takes that chunk in the same cycle as the first
+  chunk, and the later-chunk count starts one lower.
+
+A chunk that completes no couple may still carry an A byte whose B partner opens the next chunk; that byte goes
+with the carry, as it does between any two chunks. Column-only mode has no exception, since its later chunks
+come on the same column beats as the first.
+
 Issue rule
 ^^^^^^^^^^
 
@@ -242,6 +256,10 @@ once each time the lanes catch up, not once a pair. Against this, the retiring i
 pair's tail, and a pair without matches retires from the head of the queue. The pair queue still takes one
 bitmap pair every four cycles at most.
 
+The chunk-skip rule adds no issue. A chunk that it drops or takes early writes the same couples as before, or
+none, and never later, so in every cycle the buffer holds at least the couples that it held without the rule.
+A first issue then takes at least as many couples, and the count ``1 + ceil((m - p) / 4)`` can only fall.
+
 Latency
 ^^^^^^^
 
@@ -253,11 +271,13 @@ first match lies in chunk ``j`` has them two cycles after the filter takes chunk
   ``2j``, or ``2j - 1`` when it is the pair's last chunk and holds one beat. Those pairs wait for their values,
   and two cycles from the value is the bound for late values. A first match in chunk 5 occurs only at ``L`` =
   65, where chunk 5 is one beat, hence cycle 11.
-- In wide mode chunk ``j`` is taken in cycle ``j + 1`` at the earliest, because the filter takes one chunk a
-  cycle. Each link receive buffer holds two words, so only the rounds of chunks 2 and 3 can be waiting before
-  the first chunk is taken. Chunks 4 and 5 arrive as those rounds leave, which makes them late-value cases
-  too. Chunks 2 and 3 are not. All their values are present, yet the first operands come in cycles 5 and 6.
-  This misses the requirement and stays open (Design review, DR-28).
+- In wide mode each link receive buffer holds two words, so only the rounds of chunks 2 and 3 can be waiting
+  before the first chunk is taken. Under the chunk-skip rule a pair whose first match lies in chunk 2 has that
+  chunk taken with its first chunk in cycle 2, and a pair whose first match lies in chunk 3 has chunk 2
+  dropped in the block stage and chunk 3 taken with its first chunk. Both have their first operands in cycle
+  4. Chunks 4 and 5 arrive as the waiting rounds leave, which makes them late-value cases: their first
+  operands come two cycles after the filter takes the chunk, in cycles 5 and 6 when every round follows at
+  full rate (Design review, DR-28).
 
 The tile testbench's ``sparse_latency`` run measures at the ports, so it runs unchanged on the netlists. An
 input is in its receive register in the cycle after its handshake, and output valid rises two cycles after
@@ -267,38 +287,39 @@ its last chunk taken before the new bitmap B arrives. Under load the latency is 
 retiring issue drives an output, so a pair with one issue is measured directly. For a pair with more issues
 the bench predicts every issue from the rule and checks the retiring issue's output cycle against the
 prediction, and the first-operand count is the rule's. The run checks every pair this way, holds pairs whose
-first match lies in chunk 1 to 4 cycles (7 at the ports for those with one issue), and holds column-only
-pairs of at most four matches with late value beats to 2 cycles from the last beat of the chunk that holds
-their last match. The table gives the counts of seed 8, from a local Verilator run of the patched RTL, not a
-sign-off run.
+first match lies in chunk 1, and wide-mode pairs whose first match lies in chunk 2 or 3 with its round in by
+cycle 2, to 4 cycles (7 at the ports for those with one issue), and holds column-only pairs of at most four
+matches with late value beats to 2 cycles from the last beat of the chunk that holds their last match. Its
+``FIGURE sparse_latency_cycles`` is the largest count over the pairs that it holds to 4. The table gives the
+counts of seed 8 from ``signoff run`` of the patched RTL's bench (``--only bench``), with the chunk-skip rule.
 
-.. list-table:: Sparse latency, tile testbench run ``test=sparse_latency``, seed 8, release 1.1 RTL
+.. list-table:: Sparse latency, tile testbench run ``test=sparse_latency``, seed 8, release 1.1 RTL with the chunk-skip rule
    :header-rows: 1
 
    * - Pairs
      - Column only
      - Wide
      - Pairs in the run, column only / wide (of them with one issue)
-   * - First match in chunk 1, ``L`` 7 to 128, from bitmap B
+   * - First match in chunk 1, ``L`` 14 to 128, from bitmap B
      - 4
      - 4
      - 55 / 55 (11 / 11)
    * - First match in chunk 2, from bitmap B
      - 6
-     - 5
-     - 2 / 3 (1 / 0)
+     - 4
+     - 10 / 14 (9 / 10)
    * - First match in chunk 3, from bitmap B
      - 8
-     - 6
-     - 3 / 4 (1 / 1)
+     - 4
+     - 11 / 12 (9 / 9)
    * - First match in chunk 4, from bitmap B
      - 10
-     - 7
-     - 2 / 3 (0 / 0)
+     - 5
+     - 2 / 1 (0 / 0)
    * - First match in chunk 5 (``L`` = 65), from bitmap B
      - 11
-     - 8
-     - 5 / 2 (5 / 2)
+     - 6
+     - 5 / 1 (5 / 1)
    * - No match, from bitmap B to the retiring issue's operands
      - 3
      - 3
@@ -313,11 +334,14 @@ sign-off run.
      -
      - 17
 
-Over seeds 1 to 40 the run passes with the same counts, except that column-only pairs with the first match in
-chunk 2 or 3 also gave 5 and 7, where that chunk was the pair's last and held one beat. The other late-value
-cases, counted from the arrival of the last value that the retiring issue needs, depend on how many rounds wait
-and how many issues the last chunk completes. At seed 8 they gave 2 to 4 cycles, and over seeds 1 to 40 up to
-7 in wide mode with more than four matches. Each of them matched the rule through its retiring issue.
+Over seeds 1 to 40 (local runs of the same bench binary, ``+test=sparse_latency`` alone) every run passes
+and prints 4, over 5,326 pairs held to 4, of them 882 wide-mode pairs with the first match in chunk 2 or 3.
+The counts are those of the table, except that column-only pairs with the first match in chunk 2 or 3 also
+gave 5 and 7, where that chunk was the pair's last and held one beat. The other late-value cases, counted from
+the arrival of the last value that the retiring issue needs, depend on how many rounds wait and how many
+issues the last chunk completes. At seed 8 they gave 2 to 6 cycles, and over seeds 1 to 40 up to 7 in wide
+mode with more than four matches and the rounds sent before the bitmaps. Each of them matched the rule through
+its retiring issue.
 
 Job end and stop
 ^^^^^^^^^^^^^^^^
@@ -379,10 +403,11 @@ The top testbench's workload run prints ``FIGURE dense_macs_per_cycle`` over a s
 last accepted bitmap pair divided by the sum of ``max(4, ceil(m / 4))`` over those pairs, with full, disjoint,
 random, widely spread and alternating bitmaps at full input rate. The goals are at least 64 and at most 1.0.
 
-With the 1.1 rule the ``sparse_rate`` run (seed 6) gives ``sparse_cycle_ratio`` 0.9769, 930 cycles for 952
-budgeted, in a local Verilator run of the patched RTL and not a sign-off run. v1.0's RTL gives 0.9758 at the
-same seed, 929 cycles. The one cycle lies in the run's last segment, 32 pairs of kinds drawn at random,
-whose own ratio is 1.024 (v1.0 1.018). The goal is set on the whole run, not on a segment.
+With the 1.1 rule and the chunk-skip rule the ``sparse_rate`` run (seed 6) gives ``sparse_cycle_ratio``
+0.9748, 928 cycles for 952 budgeted, in ``signoff run`` of the patched RTL's bench (``--only bench``). The 1.1
+rule alone gave 0.9769 (930 cycles) in a local Verilator run, and v1.0's RTL gives 0.9758 at the same seed
+(929 cycles). The run's last segment, 32 pairs of kinds drawn at random, has a ratio of 1.012 with the
+chunk-skip rule (1.1 rule alone 1.024, v1.0 1.018). The goal is set on the whole run, not on a segment.
 
 Clocks, resets and modes
 ------------------------

@@ -228,6 +228,28 @@ routing.
      - 0
      - 4,712.62
      - 37,538
+   * - r19
+     - 0b40384, clean clone
+     - v1.0 both levels, tile (release 1.1 ECO, issue rule alone), top on the new tile
+     - both levels signed off (cgra_tile_eco, cgra_top_eco), own checks pass
+     - +5.2
+     - 0.0
+     - 34.7 / 10.9
+     - 0
+     - 0
+     - 4,712.62
+     - 37,538
+   * - r20
+     - 3fb12be scripts; v1.0 tile from r19
+     - tile (release 1.1 ECO with the chunk-skip rule)
+     - tile signed off (cgra_tile_eco); top not signed off
+     - +5.1
+     - 0.0
+     - 32.6 / 10.1
+     - 0
+     - 0
+     - 4,935.24
+     - 39,782
 
 Records: r01 first synthesis and the register-file depth, r02 placed tile timing, r03 both levels placed,
 r04 the tile to GDS on an earlier RTL, r05 the top's clock tree, r06 the tile to GDS on 47f0ea7, r07 the tile's
@@ -236,5 +258,6 @@ levels from one clean export with sign-off and the own checks, r12 and r13 the t
 new grid, scan wiring and long-wire repair (runs/r12-r13-top-closure.rst), r14 and r15 the top's routed ECO,
 hold at the scratchpad ports and the scan_out[0] crossing (runs/r14-r15-top-eco.rst), r16 the release build of
 both levels from a clean checkout, with the third attempt at an incremental ECO route (runs/r16-release.rst), r17 the first pass of release 1.1's functional ECO on the routed tile
-(runs/r17-eco-tile.rst), and r18 the proved ECO patch and the sign-off of release 1.1
-(runs/r18-eco-signoff.rst).
+(runs/r17-eco-tile.rst), r18 the proved ECO patch and the sign-off of release 1.1
+(runs/r18-eco-signoff.rst), r19 the clean build of 0b40384 (runs/r19-clean-1.1.rst), and r20 the chunk-skip rule
+as a tile ECO (runs/r20-chunk-skip.rst).

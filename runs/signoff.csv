@@ -13,20 +13,20 @@ cgra_tile,setup_slack_ns,0.005826
 cgra_tile,synth_cells,34701
 cgra_tile,timed_endpoints,24294
 cgra_tile,wire_length_um,179858
-cgra_tile_eco,bench_sparse_cycle_ratio,0.9769
+cgra_tile_eco,bench_sparse_cycle_ratio,0.9748
 cgra_tile_eco,bench_sparse_latency_cycles,4
-cgra_tile_eco,cell_area_um2,4712.62
+cgra_tile_eco,cell_area_um2,4935.24
 cgra_tile_eco,core_area_um2,8407.41
 cgra_tile_eco,die_area_um2,8848.78
 cgra_tile_eco,excepted_endpoints,0
 cgra_tile_eco,exceptions,6
-cgra_tile_eco,hold_slack_ns,0.010865
+cgra_tile_eco,hold_slack_ns,0.010101
 cgra_tile_eco,period_ns,1.111
-cgra_tile_eco,power_mw,8.41485
-cgra_tile_eco,setup_slack_ns,0.005191
-cgra_tile_eco,synth_cells,34876
-cgra_tile_eco,timed_endpoints,24318
-cgra_tile_eco,wire_length_um,185640
+cgra_tile_eco,power_mw,8.53809
+cgra_tile_eco,setup_slack_ns,0.005133
+cgra_tile_eco,synth_cells,36031
+cgra_tile_eco,timed_endpoints,24330
+cgra_tile_eco,wire_length_um,192112
 cgra_top,bench_cycles,2181
 cgra_top,bench_dense_macs_per_cycle,64
 cgra_top,bench_dense_window_end_ns,1840.9

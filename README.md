@@ -73,33 +73,48 @@ repository passes. Runs are recorded in `runs/` (table in `runs/index.rst`);
 
 Release 1.1 changes the tile's sparse issue rule as a functional ECO on v1.0's routed tile, so that a pair's
 first gathered operands reach the multipliers within four cycles (specification, Sparse). v1.0 stays
-buildable as it is (`make top`, `make signoff-1.0`). `make signoff` now builds v1.0, applies the ECO
+buildable as it is (`make top`, `make signoff-1.0`). `make signoff` builds v1.0, applies the ECO
 (`make eco-tile`, `make eco-top`) and signs off the ECO configurations `signoff/cgra_tile_eco.toml` and
-`signoff/cgra_top_eco.toml`, then runs the own checks on the ECO'd netlists and views (`eco/checks.mk`). The
-figures below come from working runs in run r17's build folder (record `runs/r18-eco-signoff.rst`), not yet
-from a clean `make signoff`; no v1.1 tag exists. Both ECO configurations give SIGNOFF PASS there.
+`signoff/cgra_top_eco.toml`, then runs the own checks on the ECO'd netlists and views (`eco/checks.mk`).
+The ECO applies `eco/sparse_issue.patch` (the 1.1 issue rule) and then `eco/sparse_skip.patch` (the
+chunk-skip rule, design review DR-28) to a copy of the tree. No v1.1 tag exists yet: the tag goes on the
+commit of the first clean `make signoff` that passes at both levels with the chunk-skip rule.
 
-![Routed tile after the ECO, new and changed cells in red](runs/cgra_tile_eco.png)
+Two runs stand behind the figures below. Run r20 (record `runs/r20-chunk-skip.rst`) is the chunk-skip state
+on working runs: the tile's ECO and its sign-off, and the function checks of both levels. Its top has not
+been signed off with the new tile. Run r19 (record `runs/r19-clean-1.1.rst`) is a clean `make signoff` of
+0b40384, the state before the chunk-skip rule: SIGNOFF PASS at both levels (tile 29 checks, top 31) and every
+own check passes, in 5 h 25 min, with figures equal to run r18's.
+
+![Routed tile after the ECO with the chunk-skip rule (run r20), new and changed cells in red](runs/cgra_tile_eco_r20.png)
 
 | Target | Goal | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Tile sign-off, ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen pins, pin order, outline and clock tree; equiv, rtl, gatesim 24 of 24) | bdead17 scripts, r18 | closed on a working run |
-| Top sign-off, ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen: every cell, wire and pin of v1.0's top kept; DRC on 387 of 1,935 windows; gatesim 24 of 24; setup +3.7 ps, hold +11.9 ps; power 143.28 mW at TT, tile 8.415 mW) | 84c00be scripts, r18 | closed on a working run |
-| Tile setup and hold | 0 ps at SS; hold at SS, TT and FF | setup +5.2 ps, hold +10.9 ps (sign-off); 41 cells swapped to SLVT after the ECO route | bdead17 scripts, r18 (tile flow's stage reports; sign-off figures from its run) | closed |
-| ECO size | reported | 137 register inputs rewired, 4 registers added, 917 cells added, 1,277 removed, 1,093 new or changed after repair, 8,434 nets routed again (0 violations) | bdead17 scripts, r18 (patch and route stage reports) | reported |
-| Register file per tile | reported | 377.04 um2, read +582.0 ps, write +6.2 ps (flow's extracted timing) | bdead17 scripts, r18 (final stage report) | reported |
-| Sparse latency | at most 4 cycles where the values are present | 4 for every pair whose first match lies in its first 16 stream bytes, any length, both modes; wide mode with the first match in chunk 2 or 3 and its rounds waiting: 5 and 6 (DR-28). The sign-off goal's figure (`bench_sparse_latency_cycles` 4) counts only pairs whose first match is in the first chunk, so it passes while this case misses | 8ed2566 bench, r18 tile sign-off (`test=sparse_latency`, seed 8, RTL and both netlists) | open: `signoff/pending` row `requirements:sparse_latency`; a second attempt (`eco/candidates/dr28_chunk_skip.diff`) meets 4 on RTL, its ECO crashed the router |
-| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9769 | 8ed2566 bench, r18 tile sign-off (`test=sparse_rate`) | closed |
-| Mutants (ECO configurations) | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 19 of 20; top one survivor of 30 | counts from function runs of the patched tree at -j 3 (8ed2566); the mutants check passes in both r18 sign-off runs | closed; survivors (`tile_sparse_compress.sv` lines 56 and 62, `tile_context.sv` line 385) shown equivalent by our own proofs, sign-off's proofs undecided |
-| Own checks on the ECO'd netlists and views | as for 1.0 | all pass, each fault case fails as it must: scan shift (tile 8 chains, 3,931 flops; top 32 chains, 66,616 flops); flat timing every mode, setup +4.4 ps (SS), hold +5.6 ps (FF), register-file write slack +8.8 to +10.8 ps in every copy (v1.0 +36.5 to +38.4); targets (tile SLVT 1.0%, top 1.9%); hand-off views of both levels read back within 2.0 ps | 21616ef, r18 (`make eco-own-checks`, `make eco-views-check`) | closed on a working run |
-| CI | `.ci/run` passes with an empty HOME, near 20 min | 10 passed, 0 failed, 1,515 s (25 min) from a fresh clone, on a machine loaded by the own checks | 84c00be, fresh clone; later commits change documents and the `eco-own-checks` recipe, which CI does not run | closed |
+| Tile sign-off, ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen pins, pin order, outline and clock tree; equiv, rtl, gatesim 24 of 24, bench 15 of 15, mutants; setup +5.133 ps, hold +10.101 ps, power 8.538 mW at TT); record written with `--record` | 3fb12be scripts, r20 (working run) | closed on a working run |
+| Top sign-off, ECO configuration | SIGNOFF PASS | with the chunk-skip tile: not run. Function checks only (lock, design, bench 16 of 16, mutants, coverage): pass. Without it (1.1 rule alone): SIGNOFF PASS, 31 checks, setup +3.682 ps, hold +11.901 ps, power 143.28 mW, from the clean `make signoff` | r20 (function checks); 0b40384, r19 | open for the chunk-skip state |
+| Tile setup and hold | 0 ps at SS; hold at SS, TT and FF | setup +5.1 ps, hold +32.6 ps (SS) and +10.1 ps (FF) in the final stage; sign-off setup +5.133 ps, hold +10.101 ps | 3fb12be scripts, r20 | closed on a working run |
+| ECO size | reported | 932 register inputs rewired, 6 registers added, 7,246 cells added, 6,004 removed, 8,540 new or changed after repair; every signal net routed again (40,009), 0 violations | r20 (patch and route stage reports) | reported |
+| Register file per tile | reported | 377.13 um2, read +589.8 ps, write +30.9 ps (flow's extracted timing, one tile alone; not yet read in the top) | r20 (final stage report) | reported |
+| Sparse latency | at most 4 cycles where the values are present | 4 for every pair whose first match lies in its first 16 stream bytes, any length, both modes, and in wide mode for pairs whose first match lies in chunk 2 or 3 with their rounds waiting; seeds 1 to 40: 4 in every run over 5,326 pairs held to 4. Late values: 2 cycles from the value (column only, at most four matches) | r20 tile bench `test=sparse_latency`, seed 8 (RTL in `--only bench`; RTL and both netlists in the tile sign-off); seeds 1 to 40 local | closed at the tile (goal `bench_sparse_latency_cycles` at most 4 passes on RTL and both netlists in the r20 sign-off); the `signoff/pending` row is gone |
+| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9748 | r20 tile bench `test=sparse_rate` | closed |
+| Mutants (ECO configurations) | 85% of 30 and 70% of 20 at each level | pass at both levels; survivors `tile_sparse_compress.sv` line 62 and `tile_context.sv` line 385 (tile), line 56 (top) | r20 function checks | closed; survivors listed, shown equivalent by our own proofs for r18's tree |
+| Own checks on the ECO'd netlists and views | as for 1.0 | chunk-skip state: not run. 1.1 rule alone: all pass, each fault case fails as it must: scan shift (tile 8 chains, 3,931 flops; top 32 chains, 66,616 flops); flat timing every mode, setup +4.4 ps (SS), hold +5.6 ps (FF), register-file write slack +8.8 to +10.8 ps in every copy; targets (tile SLVT 1.0%, top 1.9%); views of both levels read back within 2.0 ps | r19 (`make signoff`'s own checks) | open for the chunk-skip state |
+| Four-state reset (xcheck) on the patched tree | no unknown control output after reset | pass, 400 cycles; fails without reset, as it must | r20 | closed |
+| CI | `.ci/run` passes with an empty HOME, near 20 min | not run from a fresh clone of the chunk-skip state; its function steps ran alone on the patched tree: tile and top `--only lock,design,bench,mutants,coverage` pass, xcheck passes and fails without reset | r20 | open: the landing's CI is the first whole run |
 
 ## Known weaknesses
 
+- The chunk-skip state is signed off at the tile only (run r20). The top has not been signed off with the new
+  tile's views and layout, the own checks (scan shift, flat timing, targets, view readback) have not run on
+  it, and no clean `make signoff` of it exists. The register-file write slack and the top's paths into the
+  tile are therefore not yet known for it.
+- The tile's ECO now routes every signal net again, not only what it changed: the chunk-skip patch is too
+  large for the incremental route, which crashed, and its cells overflowed the global route until they were
+  spread (design review DR-36). The cause of the crash is not known.
 - In v1.0 the sparse latency bound of 4 cycles holds only for pairs of at most 16 value bytes; by v1.0's own rule
-  a longer pair takes up to 11 cycles in column-only mode and 8 in wide mode (specification, Sparse). Release
-  1.1 still misses it in wide mode when the first match lies in chunk 2 or 3 with its rounds already waiting
-  (5 and 6 cycles, DR-28).
+  a longer pair takes up to 11 cycles in column-only mode and 8 in wide mode (specification, Sparse). The 1.1
+  issue rule alone (run r19) still misses it in wide mode when the first match lies in chunk 2 or 3 with its
+  rounds already waiting (5 and 6 cycles); the chunk-skip rule meets it there (DR-28, run r20).
 - Mutant survivors: `tile_sparse_compress.sv` line 62 in the tile bench, and mutant 7 (line 56, `present[22]` stuck
   at 1 in tile (3,0)) in the top bench; their equivalence proofs did not decide.
 - Bench findings left in the RTL: a second tile error is not reported while `stat_error` is set; errors that
