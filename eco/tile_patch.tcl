@@ -308,7 +308,7 @@ check_placement -verbose
 # Every signal wire is destroyed and the tile is routed globally again; the detailed route then routes
 # every net. Unchanged cells keep their places, and the clock tree its cells. The incremental global
 # route of a window around the changed cells stopped with a segmentation fault in updateDirtyRoutes on
-# this patch (design review DR-28).
+# this patch (design review DR-36).
 set nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
