@@ -100,7 +100,7 @@ own check passes, in 5 h 25 min, with figures equal to run r18's.
 | Mutants (ECO configurations) | 85% of 30 and 70% of 20 at each level | pass at both levels; survivors `tile_sparse_compress.sv` line 62 and `tile_context.sv` line 385 (tile), line 56 (top) | r20 function checks | closed; survivors listed, shown equivalent by our own proofs for r18's tree |
 | Own checks on the ECO'd netlists and views | as for 1.0 | chunk-skip state: not run. 1.1 rule alone: all pass, each fault case fails as it must: scan shift (tile 8 chains, 3,931 flops; top 32 chains, 66,616 flops); flat timing every mode, setup +4.4 ps (SS), hold +5.6 ps (FF), register-file write slack +8.8 to +10.8 ps in every copy; targets (tile SLVT 1.0%, top 1.9%); views of both levels read back within 2.0 ps | r19 (`make signoff`'s own checks) | open for the chunk-skip state |
 | Four-state reset (xcheck) on the patched tree | no unknown control output after reset | pass, 400 cycles; fails without reset, as it must | r20 | closed |
-| CI | `.ci/run` passes with an empty HOME, near 20 min | 10 passed, 0 failed, 16 min 36 s (04:38:48 to 04:55:24) from a fresh clone with an empty HOME | 31209e4, fresh clone; the next commit changes only this row | closed |
+| CI | `.ci/run` passes with an empty HOME, near 20 min | 10 passed, 0 failed, 16 min 36 s (04:38:48 to 04:55:24) from a fresh clone with an empty HOME | 31209e4, fresh clone; later commits change only this README row and a comment in `eco/tile_patch.tcl`, which CI does not run | closed |
 
 ## Known weaknesses
 
