@@ -164,7 +164,6 @@ ci:
 	bash tests/ci.sh
 
 # Four-state check that no control output of the top is unknown after reset (Icarus).
-# CI passes XCHECK_DESIGN=build/eco/design.json, so that the check reads the patched RTL that 1.1 ships.
 XCHECK_ARGS ?=
 XCHECK_DESIGN ?= design.json
 XCHECK_DIR := build/xcheck
@@ -176,7 +175,7 @@ xcheck: $(XCHECK_DESIGN)
 	vvp -n $(XCHECK_DIR)/xcheck.vvp $(XCHECK_ARGS)
 
 # OWN CHECKS
-# Each level's final files, and the folder under which the checks write. Release 1.1 moves all three.
+# Each level's final files, and the folder under which the checks write.
 # Only these go to the scripts' environment: a derived name such as FLAT_DIR, once exported, would
 # reach a sub-make as its environment's value and hold there against the sub-make's own settings.
 TILE_BUILD ?= build/cgra_tile
@@ -321,42 +320,46 @@ views-clock:
 	done
 
 # SIGN-OFF
-# Release 1.1: v1.0's databases are built and the tile takes the ECO beside the top's build. The tile's
-# ECO configuration is signed off while the top is still building; the top's follows, since it reads
-# the tile's report. The own checks run on the ECO'd netlists and views beside the top's sign-off, once
-# the top's views are written. The top's sign-off runs in a make of its own: under one -j 3 jobserver the
-# own checks' flat timing runs took every slot and the sign-off waited for them (run r19). -j 2 keeps the
-# flat timing runs to two at a time, about 8 GB each.
-# v1.0's sign-off stays runnable as signoff-1.0.
-.PHONY: signoff-tile signoff-top signoff-1.0 signoff-tile-eco signoff-top-eco
+# The tile's sign-off runs while the top is built. The top's sign-off then runs in a make of its own beside
+# the own checks: under one jobserver the flat timing runs took every slot and the sign-off waited for
+# them. -j 2 keeps the flat timing runs to two at a time, about 8 GB each.
+.PHONY: signoff-tile signoff-top checks
 TILE_SIGNOFF_CORES ?= 4
 TOP_SIGNOFF_CORES ?= 8
 
-signoff-tile-eco: eco-tile
-	signoff run signoff/cgra_tile_eco.toml -j $(TILE_SIGNOFF_CORES) --out build/signoff/cgra_tile_eco
+signoff-tile: tile
+	signoff run signoff/cgra_tile.toml -j $(TILE_SIGNOFF_CORES) --out build/signoff/cgra_tile
 
-signoff-top-eco: eco-top eco-views
-	signoff run signoff/cgra_top_eco.toml -j $(TOP_SIGNOFF_CORES) --out build/signoff/cgra_top_eco
+signoff-top: views
+	signoff run signoff/cgra_top.toml -j $(TOP_SIGNOFF_CORES) --out build/signoff/cgra_top
 
 signoff:
 	status=0; \
-	$(MAKE) -k -j2 signoff-tile-eco top || status=1; \
-	$(MAKE) eco-top eco-views || status=1; \
-	$(MAKE) -k signoff-top-eco & top=$$!; \
-	$(MAKE) -k -j2 eco-own-checks eco-views-check || status=1; \
+	$(MAKE) -k -j2 signoff-tile views || status=1; \
+	$(MAKE) -k signoff-top & top=$$!; \
+	$(MAKE) -k checks || status=1; \
 	wait $$top || status=1; \
 	exit $$status
 
-signoff-tile: tile
-	signoff run signoff/cgra_tile.toml -j $(TILE_SIGNOFF_CORES)
+# OWN CHECKS WITH THEIR FAULT CASES
+# $(call fault_case,TARGET,PATTERN[,PATTERN]): the fault case must end in success and its log must hold the
+# check's own verdict on the fault, so that a tool stopping on the faulty input fails the case.
+FAULT_LOGS := $(CHECKS_DIR)/fault_logs
+fault_case = { $(MAKE) $(1) > $(FAULT_LOGS)/$(1).log 2>&1; code=$$?; cat $(FAULT_LOGS)/$(1).log; \
+    test $$code -eq 0 && grep -q '$(2)' $(FAULT_LOGS)/$(1).log $(if $(3),&& grep -q '$(3)' $(FAULT_LOGS)/$(1).log) || \
+    { echo "$(1): no fault found by the check itself, see $(FAULT_LOGS)/$(1).log"; false; }; }
 
-signoff-top: views
-	signoff run signoff/cgra_top.toml -j $(TOP_SIGNOFF_CORES)
-
-signoff-1.0:
+# check-targets reads the flat timing's figures, so it starts only once they are written.
+checks: views
+	mkdir -p $(FAULT_LOGS) $(CHECKS_DIR)/cgra_tile $(CHECKS_DIR)/cgra_top
 	status=0; \
-	$(MAKE) -k -j2 signoff-tile signoff-top || status=1; \
-	$(MAKE) -k own-checks views-check || status=1; \
+	$(MAKE) -k -j2 scan-shift flat-timing views-check || status=1; \
+	$(MAKE) check-targets || status=1; \
+	$(call fault_case,scan-shift-fault,SCAN SHIFT FAIL,FAIL chain) || status=1; \
+	$(call fault_case,flat-timing-fault,^FLAT TIMING FAIL) || status=1; \
+	$(call fault_case,check-targets-fault,^FAIL cgra_tile has .* SLVT cells) || status=1; \
+	$(call fault_case,views-check-fault,pin north_in\[5\] of the database is not in the LEF,cgra_tile_ff.lib is characterised at) \
+	    || status=1; \
 	exit $$status
 
 # BUMPS
@@ -387,82 +390,3 @@ plan-picture:
 
 clean:
 	rm -rf $(BUILD_DIR)/*
-
-# RELEASE 1.1: FUNCTIONAL ECO OF THE TILE
-# v1.0's routed tile is the start. The patches in eco/ are applied to a copy of the tree, the copy is
-# synthesized, and the tile's database takes the difference as a scripted stage: the changed registers'
-# fan-in cones, new registers stitched into the chains, dead gates removed, the new cells placed with
-# every other cell locked, and the changed nets routed again. The top keeps its database and takes the
-# new tile's views and layout.
-.PHONY: eco-tree eco-synth eco-tile eco-tile-stages eco-top eco-picture
-ECO_DIR := build/eco
-ECO_TREE := $(ECO_DIR)/tree
-ECO_TILE := $(ECO_DIR)/cgra_tile
-ECO_TOP := $(ECO_DIR)/cgra_top
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TREE_SOURCES = $(shell git ls-files rtl tb model designs design.json flow constraints)
-ECO_TILE_SCRIPTS := eco/tile_patch.tcl eco/tile_route.tcl eco/tile_eco.sh $(COMMON) flow/scan.tcl flow/report_regfile.tcl constraints/cgra_tile.sdc
-
-eco-tree:
-	$(STAGE) $(ECO_DIR)/tree.stamp $(ECO_DIR)/tree.log "eco/tree.sh eco/design_json.py $(ECO_PATCHES) $(ECO_TREE_SOURCES)" "" \
-	    sh eco/tree.sh $(ECO_TREE) $(ECO_DIR)
-
-eco-synth: eco-tree
-	$(STAGE) $(ECO_TILE)/1_synth.v $(ECO_TILE)/1_synth.log "$(ECO_DIR)/tree.stamp" \
-	    "SYNTH_VT=$(SYNTH_VT) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)" \
-	    sh -c "cd $(ECO_TREE) && env LEVEL=cgra_tile BUILD_DIR=$(abspath $(ECO_TILE)) RF_ENTRIES= TMPDIR=/tmp yosys -c flow/synth.tcl"
-
-# The start is the tile's database before fill, as v1.0's final stage takes it.
-eco-tile: eco-synth tile
-	$(STAGE) $(ECO_TILE)/6_start.odb $(ECO_TILE)/6_start.log "eco/tile_start.tcl build/cgra_tile/6_eco.odb build/cgra_tile/6_eco.spef" "" \
-	    env LEVEL=cgra_tile BUILD_DIR=$(ECO_TILE) THREADS=$(TILE_THREADS) openroad -no_init -no_splash -exit eco/tile_start.tcl
-	$(STAGE) $(ECO_TILE)/patch.json $(ECO_TILE)/patch.log "eco/netlist_patch.py flow/platform.tcl $(ECO_TILE)/6_start.v $(ECO_TILE)/1_synth.v" "" \
-	    python3 eco/netlist_patch.py --old $(ECO_TILE)/6_start.v --new $(ECO_TILE)/1_synth.v --scratch $(ECO_TILE) --out $(ECO_TILE)/patch.json
-	$(STAGE) $(ECO_TILE)/6_route.odb $(ECO_TILE)/6_eco_tile.log \
-	    "$(ECO_TILE_SCRIPTS) $(ECO_TILE)/patch.json $(ECO_TILE)/6_start.odb $(ECO_TILE)/6_start.spef" "THREADS=$(TILE_THREADS)" \
-	    env LEVEL=cgra_tile BUILD_DIR=$(ECO_TILE) THREADS=$(TILE_THREADS) sh eco/tile_eco.sh
-	$(MAKE) LEVEL=cgra_tile BUILD_DIR=$(ECO_TILE) THREADS=$(TILE_THREADS) eco-tile-stages
-
-# v1.0's stages after its timing ECO: Vt swaps, fill, GDS and views, after the clock tree's cells are given
-# their start cells back. v1.0's timing ECO itself is left out; the patch's own route is the routed database.
-eco-tile-stages:
-	$(STAGE) $(BUILD_DIR)/6_eco_routed.odb $(BUILD_DIR)/6_eco_clock.log \
-	    "eco/tile_clock_restore.tcl $(COMMON) $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_start.v" "" \
-	    $(OPENROAD) eco/tile_clock_restore.tcl
-	$(STAGE) $(BUILD_DIR)/6_eco.spef $(BUILD_DIR)/6_eco_spef.log "$(BUILD_DIR)/6_route.spef" "" \
-	    cp $(BUILD_DIR)/6_route.spef $(BUILD_DIR)/6_eco.spef
-	$(STAGE) $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco_vt.log \
-	    "flow/eco_vt.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_eco_routed.odb $(BUILD_DIR)/6_eco.spef" "" $(OPENROAD) flow/eco_vt.tcl
-	$(STAGE) $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.log \
-	    "flow/final.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/6_eco.odb" "" $(OPENROAD) flow/final.tcl
-	$(STAGE) $(BUILD_DIR)/7_final.gds $(BUILD_DIR)/7_final_gds.log "flow/stream.py $(BUILD_DIR)/7_final.def" "" \
-	    klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(BUILD_DIR)/7_final.def \
-	    -rd gds=$(BUILD_DIR)/7_final.gds -rd top=cgra_tile -rd "lefs=$(KIT_LEFS)" -rd "layouts=$(KIT_GDS)"
-	for view in lef:SS lib:SS lib:FF lib:TT; do \
-	    kind=$${view%%:*}; corner=$${view##*:}; \
-	    out=$(BUILD_DIR)/cgra_tile$$( [ $$kind = lef ] && echo .lef || echo _$$(echo $$corner | tr A-Z a-z).lib ); \
-	    $(STAGE) $$out $(BUILD_DIR)/5_views_$${kind}_$${corner}.log "flow/abstract.tcl $(COMMON) $(SDC) $(BUILD_DIR)/7_final.odb" \
-	        "VIEW=$$kind CORNER=$$corner VIEW_SOURCE=7_final" \
-	        env VIEW=$$kind CORNER=$$corner VIEW_SOURCE=7_final $(OPENROAD) flow/abstract.tcl || exit 1; \
-	done
-
-# The routed tile with the ECO's new, resized and swapped cells drawn solid red.
-eco-picture:
-	env BUILD_DIR=$(ECO_TILE) openroad -no_init -no_splash -exit eco/picture_marks.tcl
-	klayout -zz -r flow/picture.py -rd def=$(ECO_TILE)/7_final.def -rd png=$(ECO_TILE)/7_final_eco.png \
-	    -rd "lefs=$(KIT_LEFS)" -rd marks=$(ECO_TILE)/eco_marks.txt
-
-# The top's layout and netlist stay v1.0's; its GDS is streamed again with the new tile's layout, and its
-# database is v1.0's with the tile instances on the new tile's abstract.
-eco-top: eco-tile top
-	mkdir -p $(ECO_TOP)
-	$(STAGE) $(ECO_TOP)/7_final.gds $(ECO_TOP)/7_final_gds.log \
-	    "flow/stream.py build/cgra_top/7_final.def $(ECO_TILE)/cgra_tile.lef $(ECO_TILE)/7_final.gds" "" \
-	    klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=build/cgra_top/7_final.def \
-	    -rd gds=$(ECO_TOP)/7_final.gds -rd top=cgra_top -rd "lefs=$(KIT_LEFS) $(ECO_TILE)/cgra_tile.lef" \
-	    -rd "layouts=$(KIT_GDS) $(ECO_TILE)/7_final.gds"
-	$(STAGE) $(ECO_TOP)/7_final.odb $(ECO_TOP)/7_final_odb.log "eco/top_db.tcl build/cgra_top/7_final.odb $(ECO_TILE)/cgra_tile.lef" "" \
-	    env ECO_TILE=$(ECO_TILE) ECO_TOP=$(ECO_TOP) openroad -no_init -no_splash -exit eco/top_db.tcl
-
-# Own checks, views and their fail-once cases on the ECO'd tile and the top that holds it.
-include eco/checks.mk

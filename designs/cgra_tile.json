@@ -46,7 +46,7 @@
       "+test=broadcast +seed=5",
       "+test=sparse_rate +seed=6",
       "+test=sparse_column +seed=7",
-      "+test=sparse_latency +seed=8",
+      "+test=sparse_latency,sparse_issue +seed=8,13",
       "+test=sparse_mixed +seed=9",
       "+test=errors +seed=10",
       "+test=reset_traffic +seed=11",

@@ -163,6 +163,82 @@ package cgra_tile_model;
     return sum;
   endfunction
 
+  // ISSUE SPLIT HAZARDS
+  // How many issues a sparse slot makes depends on when its values arrive, so a register read close behind a
+  // sparse accumulate can see an arrival-dependent partial sum. Schedules keep such reads away, and the
+  // model refuses a job that has one.
+  function automatic bit alu_lands(instr_t instr);
+    return alu_writes(instr.alu_op) && int'(instr.alu_dst) < RF_ENTRIES;
+  endfunction
+
+  function automatic bit accumulates_into(instr_t instr, int entry);
+    return (instr.mac_op == MAC_DENSE || instr.mac_op == MAC_SPARSE) && int'(instr.mac_acc) == entry && entry < RF_ENTRIES;
+  endfunction
+
+  // Entry that read port 0, 1 or 2 gives to a value that reaches a register or an output, else -1
+  function automatic int port_read(instr_t instr, int port, bit outputs_act); /* verilator no_inline_task */
+    bit port2_out;
+    case (port)
+      0: return (alu_lands(instr) && instr.alu_op != ALU_MOVE) ? int'(instr.alu_a) : -1;
+      1: return (alu_lands(instr) && (instr.alu_bsel == BSEL_RF || instr.alu_bsel == 2'd3)) ? int'(instr.alu_b) : -1;
+      default: begin
+        port2_out = 0;
+        for (int d = 0; d < 4; d++) port2_out |= outputs_act && output_select(instr, d) == OUT_RP2;
+        return (instr.mac_op == MAC_DENSE || port2_out) ? int'(instr.mac_w) : -1;
+      end
+    endcase
+  endfunction
+
+  // Ports 0 to 2 see an accumulate from the third issue after it. So the read on a port by slot occurrence q (slots
+  // counted across iterations) is exposed when an occurrence w that accumulates into the entry lies zero to two
+  // before q and a sparse slot lies in w..q. w = q only for a sparse slot, whose own earlier issues write its
+  // accumulator. Port 2 also sees an ALU result only from the second issue after it, so a sparse slot that reads
+  // on port 2 what the ALU of the slot before it writes sees that value only when it makes more than one issue.
+  function automatic bit split_exposed(instr_t schedule [$], int iterations, int q, int port); /* verilator no_inline_task */
+    int slots;
+    int entry;
+    bit sparse_between;
+    instr_t reader;
+    instr_t previous;
+    slots = schedule.size();
+    reader = schedule[q % slots];
+    entry = port_read(reader, port, !reader.out_last || q / slots == iterations - 1);
+    if (entry < 0) return 0;
+    sparse_between = 0;
+    for (int w = q; w >= 0 && w >= q - 2; w--) begin
+      sparse_between |= schedule[w % slots].mac_op == MAC_SPARSE;
+      if (sparse_between && accumulates_into(schedule[w % slots], entry)) return 1;
+    end
+    if (port == 2 && q > 0 && reader.mac_op == MAC_SPARSE) begin
+      previous = schedule[(q - 1) % slots];
+      if (alu_lands(previous) && int'(previous.alu_dst) == entry) return 1;
+    end
+    return 0;
+  endfunction
+
+  // The retiring issue's ALU write replaces the accumulate of the issue before it (write port 0 wins), so a
+  // sparse slot whose ALU writes its own accumulator keeps only the products of its last issue.
+  function automatic bit sum_exposed(instr_t instr);
+    return instr.mac_op == MAC_SPARSE && alu_lands(instr) && instr.alu_dst == instr.mac_acc;
+  endfunction
+
+  // First exposed read or sum of a job, or an empty string
+  function automatic string split_hazard(instr_t schedule [$], int iterations); /* verilator no_inline_task */
+    if (iterations == 0) return "";
+    foreach (schedule[slot]) begin
+      if (sum_exposed(schedule[slot])) return $sformatf("sparse slot %0d writes its own accumulator with its ALU", slot);
+    end
+    for (int q = 0; q < schedule.size() * iterations; q++) begin
+      for (int port = 0; port < 3; port++) begin
+        if (split_exposed(schedule, iterations, q, port)) begin
+          return $sformatf("slot %0d of iteration %0d reads an issue-split dependent value on port %0d", q % schedule.size(),
+                           q / schedule.size(), port);
+        end
+      end
+    end
+    return "";
+  endfunction
+
   // SPARSE OPERANDS
   function automatic int popcount64(logic [63:0] bits);
     int count;
@@ -330,6 +406,7 @@ package cgra_tile_model;
     column_beat_t col_out [$];
 
     bit starved;
+    string hazard;
     int issue_count;
     int job_count;
 
@@ -355,6 +432,7 @@ package cgra_tile_model;
       end
       col_out = {};
       starved = 0;
+      hazard = "";
     endfunction
 
     function void flag_error();
@@ -519,8 +597,10 @@ package cgra_tile_model;
     endfunction
 
     // JOB
-    // Runs one job from its start to its end. Returns 0 when an input that the job reads was never fed.
+    // Runs one job from its start to its end. Returns 0 when an input that the job reads was never fed, or when a
+    // result of the job depends on how its sparse slots split into issues (hazard says which).
     function bit run_job();
+      instr_t schedule [$];
       issue_t issues [$];
       issue_t entry;
       instr_t instr;
@@ -541,6 +621,12 @@ package cgra_tile_model;
       starved = 0;
       job_count++;
       issues = {};
+
+      // ISSUE SPLIT CHECK
+      schedule = {};
+      for (int slot = 0; slot <= int'(interval); slot++) schedule.push_back(context_store[slot]);
+      hazard = split_hazard(schedule, int'(iterations));
+      if (hazard != "") $display("model: job %0d: %s", job_count, hazard);
 
       // ISSUE LIST
       for (int iteration = 0; iteration < int'(iterations); iteration++) begin
@@ -650,7 +736,7 @@ package cgra_tile_model;
 
       // END OF JOB
       pairs = {};
-      return !starved;
+      return !starved && hazard == "";
     endfunction
   endclass
 

@@ -40,3 +40,7 @@ reason = "scan flops are swapped and chains stitched on the database after synth
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no test-mode logic; the port keeps the top's scan wiring uniform and the top uses test_mode for its reset bypass"
+
+[[goal]]
+figure = "bench_sparse_latency_cycles"
+max = 4

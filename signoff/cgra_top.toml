@@ -13,6 +13,7 @@ name = "cgra_tile"
 lef = "build/cgra_tile/cgra_tile.lef"
 gds = "build/cgra_tile/7_final.gds"
 lib = { slow = "build/cgra_tile/cgra_tile_ss.lib", typical = "build/cgra_tile/cgra_tile_tt.lib", fast = "build/cgra_tile/cgra_tile_ff.lib" }
+report = "build/signoff/cgra_tile/report.json"
 
 # MODES
 [[mode]]

@@ -378,7 +378,10 @@ module cgra_tile_tb;
   endtask
 
   task automatic expect_job();
-    if (!model.run_job()) fail("stimulus does not cover the job (bench fault)");
+    bit covered;
+    covered = model.run_job();
+    if (model.hazard != "") fail($sformatf("%s (bench fault)", model.hazard));
+    else if (!covered) fail("stimulus does not cover the job (bench fault)");
   endtask
 
   task automatic set_rates(int low, int high);
@@ -737,22 +740,30 @@ module cgra_tile_tb;
       for (int i = 0; i < RF_ENTRIES; i++) write(ADDR_RF + 8'(i), random_word());
     endfunction
 
-    function void pair(logic [63:0] a_map, logic [63:0] b_map, bit wide, logic [3:0] rows);
+    // Random values of a pair, as its merged stream, its column beats and its link rounds
+    function void pair_values(logic [63:0] a_map, logic [63:0] b_map, bit wide, output byte stream [$],
+                              output logic [63:0] value_beats [$], output logic [127:0] rounds [$]);
       byte a_values [$];
       byte b_values [$];
-      byte stream [$];
-      logic [63:0] value_beats [$];
-      logic [127:0] rounds [$];
       for (int i = 0; i < popcount64(a_map); i++) a_values.push_back(random_value());
       for (int i = 0; i < popcount64(b_map); i++) b_values.push_back(random_value());
       merge_values(a_map, b_map, a_values, b_values, stream);
       pack_values(wide, stream, value_beats, rounds);
+    endfunction
+
+    function void round(logic [127:0] words);
+      for (int d = 0; d < 4; d++) link(d, words[32 * d +: 32]);
+    endfunction
+
+    function void pair(logic [63:0] a_map, logic [63:0] b_map, bit wide, logic [3:0] rows);
+      byte stream [$];
+      logic [63:0] value_beats [$];
+      logic [127:0] rounds [$];
+      pair_values(a_map, b_map, wide, stream, value_beats, rounds);
       col(KIND_BITMAP_A, rows, a_map);
       col(KIND_BITMAP_B, rows, b_map);
       foreach (value_beats[k]) col(KIND_VALUES, rows, value_beats[k]);
-      foreach (rounds[k]) begin
-        for (int d = 0; d < 4; d++) link(d, rounds[k][32 * d +: 32]);
-      end
+      foreach (rounds[k]) round(rounds[k]);
     endfunction
 
     // A schedule, its ARM write and every input that it consumes
@@ -809,6 +820,7 @@ module cgra_tile_tb;
                              int rate_low, int rate_high);
     instr_t schedule [$];
     int slots;
+    int iterations;
     for (int job = 0; job < count; job++) begin
       schedule = {};
       slots = $urandom_range(1, max_slots);
@@ -816,7 +828,15 @@ module cgra_tile_tb;
       close_reads(schedule);
       set_rates(rate_low, rate_high);
       if ($urandom_range(2) == 0) stage_random_registers();
-      run_program(schedule, $urandom_range(1, max_iterations), wide, pair_category);
+      iterations = $urandom_range(1, max_iterations);
+
+      // A schedule whose result depends on the sparse issue split is drawn again.
+      while (split_hazard(schedule, iterations) != "") begin
+        schedule = {};
+        for (int slot = 0; slot < slots; slot++) schedule.push_back(random_instr(style));
+        close_reads(schedule);
+      end
+      run_program(schedule, iterations, wide, pair_category);
       if ($urandom_range(2) == 0) dump_registers();
     end
   endtask
@@ -1560,47 +1580,314 @@ module cgra_tile_tb;
   // TEST: SPARSE LATENCY
   // The bench sees only ports, in RTL and on the netlists alike. An input is in its receive register in the cycle
   // after its handshake, and output valid rises two cycles after the operands reach the multipliers, behind the
-  // pair-sum and link output registers. The count from bitmap B is therefore the port figure less three.
+  // pair-sum and link output registers. Cycle 0 is bitmap B in the column receive register.
   localparam int SPARSE_LATENCY = 4;
-  localparam int PORT_STAGES = 3;
   localparam int PORT_LATENCY = 7;
-  localparam int LATE_LATENCY = 2;         // last value beat in the column receive register to the operands
+  localparam int LATE_LATENCY = 2;         // last needed value beat in the column receive register to the operands
 
   localparam int LATENCY_BEHIND = 0;       // every input of the pair right behind its bitmaps
   localparam int LATENCY_SPREAD = 1;       // value beats spread out after bitmap B, rounds after them
   localparam int LATENCY_ROUNDS_FIRST = 2; // rounds before the bitmaps, value beats spread out
 
-  typedef struct {
+  // Pair shapes, as the kinds of the used positions in stream order
+  localparam int SHAPE_FEW = 0;            // at most four matches, all in the first chunk
+  localparam int SHAPE_STRADDLE = 1;       // at most four matches, the first in the first chunk, some later
+  localparam int SHAPE_FOURTH_LATER = 2;   // more than four matches, the fourth past the first chunk
+  localparam int SHAPE_FOURTH_FIRST = 3;   // more than four matches, four in the first chunk
+  localparam int SHAPE_LATER = 4;          // first match in chunk 2 to 5
+  localparam int SHAPE_NONE = 5;           // no match
+  localparam int SHAPE_FULL = 6;           // every position used, most or all of them matched
+  localparam int SHAPES = 7;
+
+  localparam int KIND_A_ONLY = 0;
+  localparam int KIND_B_ONLY = 1;
+  localparam int KIND_MATCH = 2;
+
+  class latency_pair;
     bit wide;
     int style;
+    logic [63:0] a_map;
+    logic [63:0] b_map;
+    int length;
+    int match_total;
     int beats;
     int rounds;
-    int length;
-  } latency_pair_t;
+    int couples [$];             // couples that each 16-byte chunk completes
+    int first_chunk;             // chunk of the first, fourth and last match, from 1, or 0
+    int fourth_chunk;
+    int last_chunk;
+    longint b_cycle;
+    longint arrive [$];          // cycle in which each chunk is whole in its receive registers
+    longint chunk_take [$];
+    longint issue_take [$];      // lane take of each issue of the pair
+    int issue_size [$];
+  endclass
 
-  // Operand cycle of a pair with at most four matches, whose one issue waits for every chunk of the pair. The
-  // filter takes the first chunk (the first two value beats) no earlier than two cycles after bitmap B is in its
-  // register, then one chunk a cycle, each once it is whole in its registers. The lanes load two cycles after
-  // the filter takes the last chunk.
-  function automatic longint operand_cycle(latency_pair_t pair, longint b_cycle, int value_base, int link_base [4]);
+  function automatic int smallest(int a, int b);
+    return a < b ? a : b;
+  endfunction
+
+  // Bitmaps whose used positions, spread at random over the 64, have the given kinds in stream order
+  function automatic void layout_maps(int kinds [$], output logic [63:0] a_map, output logic [63:0] b_map); /* verilator no_inline_task */
+    logic [63:0] used;
+    int position;
+    used = random_positions(kinds.size(), 64'd0);
+    a_map = 64'd0;
+    b_map = 64'd0;
+    position = 0;
+    foreach (kinds[k]) begin
+      while (!used[position]) position++;
+      a_map[position] = kinds[k] != KIND_B_ONLY;
+      b_map[position] = kinds[k] != KIND_A_ONLY;
+      position++;
+    end
+  endfunction
+
+  // Leading single-operand positions, a first group of matches, single positions, then further matches mixed with
+  // single positions. A match ends in the chunk that holds its B byte.
+  function automatic void shape_maps(int shape, output logic [63:0] a_map, output logic [63:0] b_map); /* verilator no_inline_task */
+    int kinds [$];
+    int rest [$];
+    int lead;
+    int first;
+    int gap;
+    int more;
+    int tail;
+    int chunk;
+    case (shape)
+      SHAPE_FEW: begin
+        lead = $urandom_range(14);
+        first = $urandom_range(1, smallest(4, (16 - lead) / 2));
+        gap = 0;
+        more = 0;
+      end
+      SHAPE_STRADDLE: begin
+        lead = $urandom_range(12);
+        first = $urandom_range(1, smallest(3, (16 - lead) / 2));
+        gap = 16 - lead - 2 * first + $urandom_range(20);
+        more = $urandom_range(1, 4 - first);
+      end
+      SHAPE_FOURTH_LATER: begin
+        lead = $urandom_range(10);
+        first = $urandom_range(1, smallest(3, (16 - lead) / 2));
+        gap = 16 - lead - 2 * first + $urandom_range(6);
+        more = $urandom_range(5 - first, 40);
+      end
+      SHAPE_FOURTH_FIRST: begin
+        lead = $urandom_range(8);
+        first = $urandom_range(4, (16 - lead) / 2);
+        gap = 0;
+        more = $urandom_range(1, 40);
+      end
+      SHAPE_LATER: begin
+        chunk = $urandom_range(2, 5);
+        lead = $urandom_range(16 * (chunk - 1) - 1, smallest(16 * chunk - 2, 63));
+        first = $urandom_range(1, 3);
+        gap = 0;
+        more = $urandom_range(8);
+      end
+      SHAPE_NONE: begin
+        lead = $urandom_range(64);
+        first = 0;
+        gap = 0;
+        more = 0;
+      end
+      default: begin
+        lead = 0;
+        first = 0;
+        gap = $urandom_range(1) ? 0 : $urandom_range(16);
+        more = 64 - gap;
+      end
+    endcase
+    first = smallest(first, 64 - lead - gap);
+    more = smallest(more, 64 - lead - first - gap);
+    tail = 64 - lead - first - gap - more;
+    if (shape != SHAPE_FULL) tail = $urandom_range(tail);
+
+    // Short streams, which fit the first two value beats, half the time
+    if ((shape == SHAPE_FEW || shape == SHAPE_NONE) && $urandom_range(1)) begin
+      lead = smallest(lead, 16 - 2 * first);
+      tail = $urandom_range(16 - lead - 2 * first);
+    end
+    for (int k = 0; k < lead + first + gap; k++) kinds.push_back(k < lead || k >= lead + first ? int'($urandom_range(1)) : KIND_MATCH);
+    for (int k = 0; k < more + tail; k++) rest.push_back(k < more ? KIND_MATCH : int'($urandom_range(1)));
+    rest.shuffle();
+    foreach (rest[k]) kinds.push_back(rest[k]);
+    layout_maps(kinds, a_map, b_map);
+  endfunction
+
+  // One to four matches, all inside chunk 2 or 3, behind single-operand positions that fill the chunks before it
+  function automatic void quiet_lead_maps(int chunk, output logic [63:0] a_map, output logic [63:0] b_map); /* verilator no_inline_task */
+    int kinds [$];
+    int used_matches;
+    int lead;
+    int tail;
+    used_matches = $urandom_range(1, 4);
+    lead = 16 * (chunk - 1) + $urandom_range(16 - 2 * used_matches);
+    tail = $urandom_range(64 - lead - used_matches);
+    for (int k = 0; k < lead; k++) kinds.push_back(int'($urandom_range(1)));
+    for (int k = 0; k < used_matches; k++) kinds.push_back(KIND_MATCH);
+    for (int k = 0; k < tail; k++) kinds.push_back(int'($urandom_range(1)));
+    layout_maps(kinds, a_map, b_map);
+  endfunction
+
+  function automatic latency_pair new_latency_pair(bit wide, int style, logic [63:0] a_map, logic [63:0] b_map); /* verilator no_inline_task */
+    latency_pair pair;
+    int offset;
+    int chunk;
+    int seen;
+    pair = new();
+    pair.wide = wide;
+    pair.style = style;
+    pair.a_map = a_map;
+    pair.b_map = b_map;
+    pair.length = stream_length(a_map, b_map);
+    pair.match_total = match_count(a_map, b_map);
+    pair.beats = value_beats(wide, pair.length);
+    pair.rounds = value_rounds(wide, pair.length);
+    for (int c = 0; c < (pair.length + 15) / 16 || c == 0; c++) pair.couples.push_back(0);
+    pair.first_chunk = 0;
+    pair.fourth_chunk = 0;
+    pair.last_chunk = 0;
+    offset = 0;
+    seen = 0;
+    for (int position = 0; position < 64; position++) begin
+      if (a_map[position] && b_map[position]) begin
+        chunk = (offset + 1) / 16;
+        pair.couples[chunk]++;
+        seen++;
+        if (seen == 1) pair.first_chunk = chunk + 1;
+        if (seen == 4) pair.fourth_chunk = chunk + 1;
+        pair.last_chunk = chunk + 1;
+      end
+      offset += int'(a_map[position]) + int'(b_map[position]);
+    end
+    return pair;
+  endfunction
+
+  // Chunk arrivals from the port records: the first chunk is the first two value beats, a later chunk the next two
+  // beats (or the last one alone) in column-only mode and one link round in wide mode.
+  task automatic record_arrivals(latency_pair pair, int bitmap_base, int value_base, int link_base [4]);
     longint whole;
-    longint filter;
     int last;
-    filter = b_cycle + 3;
-    if (value_cycles[value_base + 1] + 1 > filter) filter = value_cycles[value_base + 1] + 1;
-    for (int chunk = 1; chunk < (pair.wide ? pair.rounds + 1 : (pair.beats + 1) / 2); chunk++) begin
+    pair.b_cycle = bitmap_b_cycles[bitmap_base];
+    pair.arrive = {};
+    pair.arrive.push_back(value_cycles[value_base + 1] + 1);
+    for (int chunk = 1; chunk < pair.couples.size(); chunk++) begin
       whole = 0;
       if (pair.wide) begin
         for (int d = 0; d < 4; d++) begin
           if (link_in_cycles[d][link_base[d] + chunk - 1] + 1 > whole) whole = link_in_cycles[d][link_base[d] + chunk - 1] + 1;
         end
       end else begin
-        last = 2 * chunk + 1 < pair.beats ? 2 * chunk + 1 : pair.beats - 1;
+        last = smallest(2 * chunk + 1, pair.beats - 1);
         whole = value_cycles[value_base + last] + 1;
       end
-      filter = whole > filter + 1 ? whole : filter + 1;
+      pair.arrive.push_back(whole);
     end
-    return filter + 2;
+  endtask
+
+  // Every issue of a pair on an otherwise idle tile, from the issue rule. The pair enters the count queue in cycle 1.
+  // The filter takes the first chunk from cycle 2, each later chunk from the cycle after the one before it, each once
+  // it is whole and the buffer holds at most 24 couples. In wide mode chunk 2 is dropped in cycle 1 when it completes
+  // no couple and its round is in, and a first chunk that completes no couple is taken together with the next chunk
+  // left when that chunk's round is in. ready, grab and last are formed at the end of each cycle for the next:
+  // a pair's first issue needs one couple, a later issue four or the rest, an issue takes up to four of the couples
+  // there, and the issue that can take the pair's rest retires it. The lanes wait in R for every issue.
+  function automatic bit predict_issues(latency_pair pair); /* verilator no_inline_task */
+    int stored;
+    int used;
+    int remaining;
+    int need;
+    int written;
+    int chunk;
+    int grab;
+    bit ready;
+    bit last;
+    bit retired;
+    bit dropped;
+    longint previous_take;
+    pair.chunk_take = {};
+    pair.issue_take = {};
+    pair.issue_size = {};
+    foreach (pair.couples[c]) pair.chunk_take.push_back(0);
+    stored = 0;
+    used = 0;
+    chunk = 0;
+    grab = 0;
+    ready = 0;
+    last = 0;
+    retired = 0;
+    previous_take = 0;
+    dropped = pair.wide && pair.couples.size() > 1 && pair.couples[1] == 0 && pair.arrive[1] <= pair.b_cycle + 2;
+    if (dropped) pair.chunk_take[1] = pair.b_cycle + 2;
+    for (longint t = pair.b_cycle + 2; !retired || chunk < pair.couples.size(); t++) begin
+      if (t > pair.b_cycle + 400) return 0;
+
+      // filter
+      written = 0;
+      if (chunk < pair.couples.size() && stored <= 24 && t >= pair.arrive[chunk] &&
+          t >= (chunk == 0 ? pair.b_cycle + 3 : previous_take + 1)) begin
+        pair.chunk_take[chunk] = t;
+        written = pair.couples[chunk];
+        chunk += chunk == 0 && dropped ? 2 : 1;
+        if (previous_take == 0 && pair.wide && pair.couples[0] == 0 && chunk < pair.couples.size() && t >= pair.arrive[chunk]) begin
+          pair.chunk_take[chunk] = t;
+          written += pair.couples[chunk];
+          chunk++;
+        end
+        previous_take = t;
+      end
+
+      // lanes
+      if (ready) begin
+        pair.issue_take.push_back(t);
+        pair.issue_size.push_back(grab);
+        used += grab;
+        stored -= grab;
+        retired = last;
+      end
+      stored += written;
+
+      // flags for the next cycle
+      remaining = pair.match_total - used;
+      need = (used == 0 && remaining != 0) ? 1 : smallest(4, remaining);
+      ready = !retired && stored >= need;
+      grab = smallest(smallest(4, remaining), stored);
+      last = remaining <= 4 && stored >= remaining;
+    end
+    return 1;
+  endfunction
+
+  function automatic string describe_pair(latency_pair pair); /* verilator no_inline_task */
+    string text;
+    text = $sformatf("%s, style %0d, L %0d, m %0d, couples per chunk", mode_name(pair.wide), pair.style, pair.length,
+                     pair.match_total);
+    foreach (pair.couples[c]) text = {text, $sformatf(" %0d", pair.couples[c])};
+    text = {text, ", chunks taken in cycle"};
+    foreach (pair.chunk_take[c]) text = {text, $sformatf(" %0d", pair.chunk_take[c] - pair.b_cycle - 1)};
+    text = {text, ", issues in cycle"};
+    foreach (pair.issue_take[i]) text = {text, $sformatf(" %0d (%0d)", pair.issue_take[i] - pair.b_cycle - 1, pair.issue_size[i])};
+    return text;
+  endfunction
+
+  function automatic string mode_name(bit wide);
+    string name;
+    name = "column only";
+    if (wide) name = "wide";
+    return name;
+  endfunction
+
+  function automatic string latency_case(latency_pair pair); /* verilator no_inline_task */
+    string mode;
+    mode = mode_name(pair.wide);
+    if (pair.match_total == 0) return $sformatf("%s, no match", mode);
+    if (pair.first_chunk > 1) return $sformatf("%s, first match in chunk %0d", mode, pair.first_chunk);
+    if (pair.match_total <= 4 && pair.last_chunk == 1 && pair.length <= 16) return $sformatf("%s, m <= 4 all in chunk 1, L <= 16", mode);
+    if (pair.match_total <= 4 && pair.last_chunk == 1) return $sformatf("%s, m <= 4 all in chunk 1, L > 16", mode);
+    if (pair.match_total <= 4) return $sformatf("%s, m <= 4, first in chunk 1, last in a later chunk", mode);
+    if (pair.fourth_chunk == 1) return $sformatf("%s, m > 4, fourth match in chunk 1", mode);
+    return $sformatf("%s, m > 4, first in chunk 1, fourth in a later chunk", mode);
   endfunction
 
   task automatic test_sparse_latency();
@@ -1608,38 +1895,48 @@ module cgra_tile_tb;
     instr_t instr;
     logic [63:0] a_map;
     logic [63:0] b_map;
-    logic [63:0] match_map;
-    latency_pair_t pairs [$];
-    latency_pair_t pair;
-    int match_total;
+    latency_pair pairs [$];
+    latency_pair pair;
+    latency_pair previous;
+    int shape;
     int bitmap_base;
     int value_base;
     int link_base [4];
+    int rise_base;
     int words;
-    longint b_cycle;
-    longint last_input;
+    bit inputs_in;
     longint rise;
-    longint operands;
     longint limit;
-    longint worst_count;
-    longint worst_port;
+    longint first_count;
     longint late;
-    longint late_low [2];
-    longint late_high [2];
-    longint long_count [2];
-    longint long_port [2];
-    longint rounds_first_high;
-    int late_pairs [2];
+    longint needed;
+    longint worst_count;
+    int figure_pairs;
+    int measured_pairs;
+    bit waiting;
+    int waiting_pairs;
+    int waiting_measured;
     int config_beats;
+    string key;
+    string keys [$];
+    int case_pairs [string];
+    int case_multi [string];
+    int length_low [string];
+    int length_high [string];
+    longint first_low [string];
+    longint first_high [string];
+    longint port_low [string];
+    longint port_high [string];
+    string late_keys [$];
+    int late_pairs [string];
+    longint late_low [string];
+    longint late_high [string];
 
     worst_count = 0;
-    worst_port = 0;
-    late_low = '{1000, 1000};
-    late_high = '{0, 0};
-    long_count = '{0, 0};
-    long_port = '{0, 0};
-    rounds_first_high = 0;
-    late_pairs = '{0, 0};
+    figure_pairs = 0;
+    measured_pairs = 0;
+    waiting_pairs = 0;
+    waiting_measured = 0;
     schedule = {};
     instr = '0;
     instr.mac_op = MAC_SPARSE;
@@ -1653,39 +1950,38 @@ module cgra_tile_tb;
       for (int d = 0; d < 4; d++) link_rate[d] = 100;
       out_rate[NORTH] = 100;
 
-      stage_program(schedule, 36, 1'(wide));
+      // Every shape right behind the bitmaps, a full pair (L = 128) first, then late values, then pairs with one to
+      // four matches inside chunk 2 or 3 right behind the bitmaps.
+      pairs = {};
+      for (int k = 0; k < 126; k++) begin
+        if (k == 0) begin
+          a_map = '1;
+          b_map = '1;
+        end else if (k < 110) begin
+          shape = k < 78 ? k % SHAPES : int'($urandom_range(SHAPE_LATER));
+          shape_maps(shape, a_map, b_map);
+        end else begin
+          quiet_lead_maps(2 + k % 2, a_map, b_map);
+        end
+        pair = new_latency_pair(1'(wide), k < 78 || k >= 110 ? LATENCY_BEHIND :
+                                (wide == 1 && k % 3 == 0 ? LATENCY_ROUNDS_FIRST : LATENCY_SPREAD), a_map, b_map);
+        pairs.push_back(pair);
+      end
+      stage_program(schedule, pairs.size(), 1'(wide));
       stage_arm();
       config_beats = stage.beats.size();
-
-      // Short pairs fit two value beats. Long pairs run past 16 stream bytes, with at most four matches too.
-      pairs = {};
-      for (int k = 0; k < 36; k++) begin
-        pair.wide = 1'(wide);
-        pair.style = k < 20 ? LATENCY_BEHIND : (wide == 1 && k % 4 == 3 ? LATENCY_ROUNDS_FIRST : LATENCY_SPREAD);
-        if (k < 12 || k % 2 == 0) begin
-          make_maps(PAIR_FEW, a_map, b_map);
-        end else begin
-          match_total = $urandom_range(4);
-          match_map = random_positions(match_total, 64'd0);
-          a_map = match_map | random_positions($urandom_range(9, 24), match_map);
-          b_map = match_map | random_positions($urandom_range(9, 24), a_map);
-        end
-        if (match_count(a_map, b_map) > 4) fail("latency pair with more than four matches (bench fault)");
-        pair.length = stream_length(a_map, b_map);
-        pair.beats = value_beats(1'(wide), pair.length);
-        pair.rounds = value_rounds(1'(wide), pair.length);
-        pairs.push_back(pair);
-        stage_pair(a_map, b_map, 1'(wide), own_rows());
-      end
+      foreach (pairs[k]) stage_pair(pairs[k].a_map, pairs[k].b_map, 1'(wide), own_rows());
       expect_job();
       release_col(config_beats);
       start_level = 1;
       wait_idle(10);
       if (!stat_busy) fail("tile not running before the first pair");
 
+      previous = null;
       foreach (pairs[k]) begin
         pair = pairs[k];
         words = link_out_count[NORTH];
+        rise_base = out_rise_cycles[NORTH].size();
         bitmap_base = bitmap_b_cycles.size();
         value_base = value_cycles.size();
         for (int d = 0; d < 4; d++) link_base[d] = link_in_cycles[d].size();
@@ -1721,68 +2017,503 @@ module cgra_tile_tb;
           end
         endcase
 
-        while (link_out_count[NORTH] == words) begin
+        // The sum may leave before the pair's last chunks, which hold no match, so wait for both.
+        do begin
           @(posedge clk);
-          if (cycle > limit) fail($sformatf("no sum for latency pair %0d: %s", k, pending_state()));
-        end
+          if (cycle > limit) fail($sformatf("no sum or inputs left for latency pair %0d: %s", k, pending_state()));
+          inputs_in = value_cycles.size() == value_base + pair.beats;
+          for (int d = 0; d < 4; d++) inputs_in &= link_in_cycles[d].size() == link_base[d] + pair.rounds;
+        end while (link_out_count[NORTH] == words || !inputs_in);
+        repeat (3) @(posedge clk);
         for (int d = 0; d < 4; d++) link_rate[d] = 100;
-        if (value_cycles.size() != value_base + pair.beats || link_in_cycles[0].size() != link_base[0] + pair.rounds) begin
-          fail($sformatf("latency pair %0d: sum out before all its %0d value beats and %0d rounds were taken", k, pair.beats, pair.rounds));
+
+        // every issue from the rule, and the retiring one at the port
+        record_arrivals(pair, bitmap_base, value_base, link_base);
+        if (!predict_issues(pair)) begin
+          fail($sformatf("latency pair %0d: the rule gives no retiring issue (%s)", k, describe_pair(pair)));
           continue;
         end
-
-        // measured against the chunk rule, for every pair
-        b_cycle = bitmap_b_cycles[bitmap_base];
-        rise = out_rise_cycles[NORTH][$];
-        operands = operand_cycle(pair, b_cycle, value_base, link_base);
-        if (rise != operands + 2) begin
-          fail($sformatf("latency pair %0d (wide %0d, %0d bytes, style %0d): operands at the multipliers %0d cycles after bitmap B, rule gives %0d",
-                         k, wide, pair.length, pair.style, rise - 2 - (b_cycle + 1), operands - (b_cycle + 1)));
+        if (previous != null && (previous.chunk_take[$] > pair.b_cycle || previous.issue_take[$] > pair.b_cycle)) begin
+          fail($sformatf("latency pair %0d: the pair before it was still in the tile at bitmap B (bench fault)", k));
+        end
+        previous = pair;
+        if (out_rise_cycles[NORTH].size() != rise_base + 1) begin
+          fail($sformatf("latency pair %0d: %0d rises of north_out_valid, expected 1", k, out_rise_cycles[NORTH].size() - rise_base));
+          continue;
+        end
+        rise = out_rise_cycles[NORTH][rise_base];
+        if (rise != pair.issue_take[$] + 3) begin
+          fail($sformatf("latency pair %0d: retiring operands at the multipliers in cycle %0d, the rule gives %0d (%s)", k,
+                         rise - 2 - (pair.b_cycle + 1), pair.issue_take[$] + 1 - (pair.b_cycle + 1), describe_pair(pair)));
         end
 
-        // the requirement: values within two beats, right behind the bitmaps
-        if (pair.style == LATENCY_BEHIND && pair.beats == 2 && pair.rounds == 0) begin
-          if (rise - b_cycle - PORT_STAGES > SPARSE_LATENCY) begin
-            fail($sformatf("latency pair %0d: operands at the multipliers %0d cycles after bitmap B, limit %0d", k, rise - b_cycle - PORT_STAGES,
-                           SPARSE_LATENCY));
+        // first operands with every input right behind the bitmaps
+        // A single issue is measured at the port. An earlier first issue is the rule's, and the rule has just been
+        // checked on the same pair through its retiring issue.
+        if (pair.style == LATENCY_BEHIND) begin
+          first_count = pair.issue_size.size() == 1 ? rise - 2 - (pair.b_cycle + 1) : pair.issue_take[0] + 1 - (pair.b_cycle + 1);
+          key = latency_case(pair);
+          if (!case_pairs.exists(key)) begin
+            keys.push_back(key);
+            case_pairs[key] = 0;
+            case_multi[key] = 0;
+            length_low[key] = 1000;
+            length_high[key] = 0;
+            first_low[key] = 1000;
+            first_high[key] = 0;
+            port_low[key] = 1000;
+            port_high[key] = 0;
           end
-          if (rise - b_cycle > PORT_LATENCY) fail($sformatf("latency pair %0d: output valid %0d cycles after bitmap B, bound %0d", k, rise - b_cycle, PORT_LATENCY));
-          if (rise - b_cycle - PORT_STAGES > worst_count) worst_count = rise - b_cycle - PORT_STAGES;
-          if (rise - b_cycle > worst_port) worst_port = rise - b_cycle;
-        end else if (pair.style == LATENCY_BEHIND) begin
-          if (rise - b_cycle - PORT_STAGES > long_count[wide]) long_count[wide] = rise - b_cycle - PORT_STAGES;
-          if (rise - b_cycle > long_port[wide]) long_port[wide] = rise - b_cycle;
+          case_pairs[key]++;
+          if (pair.issue_size.size() > 1) case_multi[key]++;
+          if (pair.length < length_low[key]) length_low[key] = pair.length;
+          if (pair.length > length_high[key]) length_high[key] = pair.length;
+          if (first_count < first_low[key]) first_low[key] = first_count;
+          if (first_count > first_high[key]) first_high[key] = first_count;
+          if (rise - pair.b_cycle < port_low[key]) port_low[key] = rise - pair.b_cycle;
+          if (rise - pair.b_cycle > port_high[key]) port_high[key] = rise - pair.b_cycle;
+          // In wide mode a first match in chunk 2 or 3 whose round is in by cycle 2 is held to the same bound.
+          waiting = pair.wide && (pair.first_chunk == 2 || pair.first_chunk == 3) && pair.arrive[pair.first_chunk - 1] <= pair.b_cycle + 3;
+          if (waiting) begin
+            waiting_pairs++;
+            if (pair.issue_size.size() == 1) waiting_measured++;
+          end
+          if (pair.first_chunk == 1 || waiting) begin
+            if (first_count > worst_count) worst_count = first_count;
+            figure_pairs++;
+            if (pair.issue_size.size() == 1) measured_pairs++;
+            if (first_count > SPARSE_LATENCY) begin
+              fail($sformatf("latency pair %0d: first operands in cycle %0d, limit %0d (%s)", k, first_count, SPARSE_LATENCY, describe_pair(pair)));
+            end
+            if (pair.issue_size.size() == 1 && rise - pair.b_cycle > PORT_LATENCY) begin
+              fail($sformatf("latency pair %0d: output valid %0d cycles after bitmap B, bound %0d", k, rise - pair.b_cycle, PORT_LATENCY));
+            end
+          end
         end
 
-        // late values, counted from the last value beat or round in its receive register
-        last_input = value_cycles[value_base + pair.beats - 1];
-        for (int d = 0; d < 4; d++) begin
-          if (pair.rounds > 0 && link_in_cycles[d][link_base[d] + pair.rounds - 1] > last_input) last_input = link_in_cycles[d][link_base[d] + pair.rounds - 1];
+        // late values, from the last value that the retiring issue needs in its receive register
+        if (pair.style != LATENCY_BEHIND && pair.match_total > 0) begin
+          needed = pair.arrive[0];
+          for (int c = 1; c < pair.last_chunk; c++) if (pair.arrive[c] > needed) needed = pair.arrive[c];
+          late = rise - 2 - needed;
+          key = $sformatf("%s, value beats spread out after bitmap B", mode_name(pair.wide));
+          if (pair.wide && pair.style == LATENCY_SPREAD) key = {key, ", rounds spread out after them"};
+          if (pair.style == LATENCY_ROUNDS_FIRST) key = {key, ", rounds sent before the bitmaps"};
+          if (pair.match_total <= 4) key = {key, ", m <= 4"};
+          else key = {key, ", m > 4"};
+          if (!late_pairs.exists(key)) begin
+            late_keys.push_back(key);
+            late_pairs[key] = 0;
+            late_low[key] = 1000;
+            late_high[key] = 0;
+          end
+          late_pairs[key]++;
+          if (late < late_low[key]) late_low[key] = late;
+          if (late > late_high[key]) late_high[key] = late;
+          if (!pair.wide && pair.match_total <= 4 && late > LATE_LATENCY) begin
+            fail($sformatf("latency pair %0d: operands %0d cycles after the last needed value beat, bound %0d (%s)", k, late, LATE_LATENCY,
+                           describe_pair(pair)));
+          end
         end
-        late = rise - 2 - (last_input + 1);
-        if (pair.style == LATENCY_SPREAD) begin
-          late_pairs[wide]++;
-          if (late < late_low[wide]) late_low[wide] = late;
-          if (late > late_high[wide]) late_high[wide] = late;
-          if (wide == 0 && late > LATE_LATENCY) fail($sformatf("latency pair %0d: operands %0d cycles after the last value beat, bound %0d", k, late, LATE_LATENCY));
-        end
-        if (pair.style == LATENCY_ROUNDS_FIRST && late > rounds_first_high) rounds_first_high = late;
-        repeat (12) @(posedge clk);
+        repeat ($urandom_range(0, 6)) @(posedge clk);
       end
       wait_done(2000);
+      if (wide == 1 && waiting_measured == 0) fail("no wide pair with its first match in chunk 2 or 3 and its round waiting was measured at the port");
     end
 
-    $display("sparse latency: at most %0d cycles from bitmap B in the column receive register to the first gathered operands at the multipliers (limit %0d)",
-             worst_count, SPARSE_LATENCY);
-    $display("sparse latency at the ports: at most %0d cycles from the bitmap B handshake to output valid (bound %0d)", worst_port, PORT_LATENCY);
-    $display("sparse latency with late values, column only: %0d to %0d cycles from the last value beat in the column receive register to the operands (%0d pairs)",
-             late_low[0], late_high[0], late_pairs[0]);
-    $display("sparse latency with late values, wide: %0d to %0d cycles from the last value beat or round in its receive register to the operands (%0d pairs)",
-             late_low[1], late_high[1], late_pairs[1]);
-    $display("sparse latency of pairs past 16 bytes with values right behind: up to %0d cycles from bitmap B column only (%0d at the ports), %0d wide (%0d)",
-             long_count[0], long_port[0], long_count[1], long_port[1]);
-    $display("sparse latency with rounds sent before the bitmaps: up to %0d cycles from the last value beat or round to the operands", rounds_first_high);
+    keys.sort();
+    late_keys.sort();
+    $display("sparse latency with every input right behind the bitmaps, counted from bitmap B in the column receive register:");
+    foreach (keys[i]) begin
+      key = keys[i];
+      $display("  %s: %0d pairs, L %0d to %0d, first operands in cycle %0d to %0d, output valid %0d to %0d cycles after the bitmap B handshake%s",
+               key, case_pairs[key], length_low[key], length_high[key], first_low[key], first_high[key], port_low[key], port_high[key],
+               case_multi[key] == 0 ? "" : $sformatf(" (%0d pairs with an earlier first issue, whose first-operand cycle is the rule's, checked through the retiring issue's output cycle)",
+                                                    case_multi[key]));
+    end
+    $display("sparse latency with late values, counted from the last value that the retiring issue needs in its receive register to its operands:");
+    foreach (late_keys[i]) begin
+      key = late_keys[i];
+      $display("  %s: %0d to %0d cycles (%0d pairs)", key, late_low[key], late_high[key], late_pairs[key]);
+    end
+    $display("sparse latency figure: first operands by cycle %0d over %0d pairs with the first match in chunk 1, or in wide mode in chunk 2 or 3 with its round in by cycle 2 (%0d pairs, %0d of them with one issue), measured at the port on the %0d with one issue, from the rule on the others",
+             worst_count, figure_pairs, waiting_pairs, waiting_measured, measured_pairs);
     $display("FIGURE sparse_latency_cycles %0d", worst_count);
+  endtask
+
+  // TEST: SPARSE ISSUE RULE CASES
+  function automatic instr_t sparse_slot(logic [3:0] entry, int direction);
+    instr_t instr;
+    instr = '0;
+    instr.mac_op = MAC_SPARSE;
+    instr.mac_clear = 1'b1;
+    instr.mac_acc = entry;
+    return set_output(instr, direction, OUT_ACC);
+  endfunction
+
+  // Kinds of used positions: count single positions (A or B at random), or count matches
+  function automatic void push_kinds(ref int kinds [$], input int count, input int kind); /* verilator no_inline_task */
+    for (int k = 0; k < count; k++) kinds.push_back(kind == KIND_MATCH ? KIND_MATCH : int'($urandom_range(1)));
+  endfunction
+
+  function automatic logic [31:0] pair_total(logic [63:0] a_map, logic [63:0] b_map, byte stream [$]); /* verilator no_inline_task */
+    byte a_matched [$];
+    byte b_matched [$];
+    logic [31:0] total;
+    matched_pairs(a_map, b_map, stream, a_matched, b_matched);
+    total = 32'd0;
+    foreach (a_matched[k]) total += product(a_matched[k], b_matched[k]);
+    return total;
+  endfunction
+
+  task automatic wait_words(int direction, int count, int timeout, string what);
+    longint limit;
+    limit = cycle + timeout;
+    while (link_out_count[direction] < count) begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        fail($sformatf("%s: %0d words on %s, expected %0d: %s", what, link_out_count[direction], direction_name[direction], count,
+                       pending_state()));
+        return;
+      end
+    end
+  endtask
+
+  // A stall (output without room) from the cycle in which a pair's first issue is ready with one couple, held
+  // across the cycle in which its second chunk is written. Slot 0 only sends read port 2 north, where nothing is
+  // taken until the end, so its third issue stalls the datapath from the cycle after the second pair retires. The
+  // second pair retires in its cycle 4 and the third pair's bitmap B follows it by four cycles, so the stall starts
+  // in the third pair's cycle 3. The held issue must take all four couples and retire the pair in one issue.
+  task automatic issue_stall(bit wide);
+    instr_t schedule [$];
+    instr_t instr;
+    logic [63:0] a_maps [3];
+    logic [63:0] b_maps [3];
+    int kinds [$];
+    int config_beats;
+    int pair_beats [3];
+    int east_base;
+    int rise_base;
+    int north_base;
+    int bitmap_base;
+    longint b_second;
+    longint b_third;
+    longint drain;
+
+    kinds = {};
+    push_kinds(kinds, 1, KIND_MATCH);
+    push_kinds(kinds, 2, KIND_A_ONLY);
+    layout_maps(kinds, a_maps[0], b_maps[0]);
+    kinds = {};
+    push_kinds(kinds, 5, KIND_MATCH);
+    layout_maps(kinds, a_maps[1], b_maps[1]);
+    kinds = {};
+    push_kinds(kinds, 1, KIND_MATCH);
+    push_kinds(kinds, 14, KIND_A_ONLY);
+    push_kinds(kinds, 3, KIND_MATCH);
+    if (!wide) push_kinds(kinds, 10, KIND_A_ONLY);
+    layout_maps(kinds, a_maps[2], b_maps[2]);
+
+    schedule = {};
+    instr = '0;
+    instr.mac_w = 2;
+    schedule.push_back(set_output(instr, NORTH, OUT_RP2));
+    schedule.push_back(sparse_slot(1, EAST));
+    set_rates(100, 100);
+    out_rate[NORTH] = 0;
+    stage_program(schedule, 3, wide);
+    stage_arm();
+    config_beats = stage.beats.size();
+    foreach (a_maps[k]) begin
+      stage_pair(a_maps[k], b_maps[k], wide, own_rows());
+      pair_beats[k] = value_beats(wide, stream_length(a_maps[k], b_maps[k]));
+    end
+    expect_job();
+    release_col(config_beats);
+    start_level = 1;
+    east_base = link_out_count[EAST];
+    rise_base = out_rise_cycles[EAST].size();
+    release_col(2 + pair_beats[0]);
+    wait_words(EAST, east_base + 1, 400, "stall case, first pair");
+
+    // the second and third pairs back to back, the third pair's round already waiting
+    repeat (6) @(posedge clk);
+    bitmap_base = bitmap_b_cycles.size();
+    release_words(1);
+    release_col(4 + pair_beats[1] + pair_beats[2]);
+    wait_words(EAST, east_base + 2, 400, "stall case, second pair");
+    repeat (20) @(posedge clk);
+    b_second = bitmap_b_cycles[bitmap_base];
+    b_third = bitmap_b_cycles[bitmap_base + 1];
+    if (b_third != b_second + 2 + pair_beats[1]) fail($sformatf("stall case: pairs not back to back (B at %0d and %0d, bench fault)", b_second, b_third));
+    if (out_rise_cycles[EAST][rise_base + 1] != b_second + 8) begin
+      fail($sformatf("stall case: second pair retired in its cycle %0d, expected 4", out_rise_cycles[EAST][rise_base + 1] - 3 - (b_second + 1)));
+    end
+    if (link_out_count[EAST] != east_base + 2) fail("stall case: third pair retired through a stall");
+
+    // end the stall, then the held issue goes in the next cycle
+    north_base = out_word_cycles[NORTH].size();
+    out_rate[NORTH] = 100;
+    wait_words(EAST, east_base + 3, 400, "stall case, third pair");
+    drain = out_word_cycles[NORTH][north_base];
+    if (out_rise_cycles[EAST][rise_base + 2] != drain + 4) begin
+      fail($sformatf("stall case (%s): third pair's sum rose %0d cycles after the stall ended, expected 4 for one issue of four couples",
+                     mode_name(wide), out_rise_cycles[EAST][rise_base + 2] - drain));
+    end
+    $display("stall case, %s: stall from the third pair's cycle %0d across the write of its second chunk, then one issue of four couples",
+             mode_name(wide), b_second + 8 - (b_third + 1));
+    wait_done(2000);
+  endtask
+
+  // Pairs of 8, 6, 8 and 8 couples per chunk in wide mode at full rate, so two chunks are often written in one
+  // cycle with the buffer close to full. The sums show the buffer never overflowed, the bitmap cycles the rate.
+  task automatic issue_room();
+    instr_t schedule [$];
+    logic [63:0] a_map;
+    logic [63:0] b_map;
+    int kinds [$];
+    int pair_count;
+    int bitmap_base;
+    longint span;
+    longint budget;
+
+    pair_count = 24;
+    schedule = {};
+    schedule.push_back(sparse_slot(1, NORTH));
+    set_rates(100, 100);
+    stage_program(schedule, pair_count, 1);
+    stage_arm();
+    for (int k = 0; k < pair_count; k++) begin
+      kinds = {};
+      push_kinds(kinds, 8, KIND_MATCH);
+      push_kinds(kinds, 4, KIND_A_ONLY);
+      push_kinds(kinds, 22, KIND_MATCH);
+      layout_maps(kinds, a_map, b_map);
+      stage_pair(a_map, b_map, 1, own_rows());
+    end
+    expect_job();
+    bitmap_base = bitmap_b_cycles.size();
+    launch(1, 4000);
+
+    // The first four pairs enter the pair queue early, as in the rate run.
+    span = bitmap_b_cycles[bitmap_base + pair_count - 1] - bitmap_b_cycles[bitmap_base + 4];
+    budget = (pair_count - 5) * sparse_pair_cycles(30);
+    $display("room case: pairs of 8, 6, 8 and 8 couples per chunk, %0d cycles for %0d budgeted, ratio %0.3f", span, budget,
+             real'(span) / real'(budget));
+    if (span > budget) fail($sformatf("room case: %0d cycles for %0d budgeted", span, budget));
+  endtask
+
+  // A pair with one match in its first chunk retires while its last rounds are held back, and a pair with no
+  // match behind it retires too. Two retired pairs then owe chunks. The job (these two pairs) must not end before
+  // the rounds come, and the next job must be right.
+  task automatic issue_behind_tail();
+    instr_t schedule [$];
+    logic [63:0] a_maps [2];
+    logic [63:0] b_maps [2];
+    byte stream [$];
+    logic [63:0] value_beats [2][$];
+    logic [127:0] rounds [2][$];
+    int kinds [$];
+    int config_beats;
+    int north_base;
+
+    kinds = {};
+    push_kinds(kinds, 1, KIND_MATCH);
+    push_kinds(kinds, 63, KIND_A_ONLY);
+    layout_maps(kinds, a_maps[0], b_maps[0]);
+    a_maps[1] = 64'h0000_0000_FFFF_FFFF;
+    b_maps[1] = 64'hFFFF_FFFF_0000_0000;
+
+    schedule = {};
+    schedule.push_back(sparse_slot(2, NORTH));
+    set_rates(100, 100);
+    stage_program(schedule, 2, 1);
+    stage_arm();
+    config_beats = stage.beats.size();
+    foreach (a_maps[k]) begin
+      stage.pair_values(a_maps[k], b_maps[k], 1, stream, value_beats[k], rounds[k]);
+      stage_col(KIND_BITMAP_A, own_rows(), a_maps[k]);
+      stage_col(KIND_BITMAP_B, own_rows(), b_maps[k]);
+      foreach (value_beats[k][i]) stage_col(KIND_VALUES, own_rows(), value_beats[k][i]);
+    end
+    foreach (rounds[k]) foreach (rounds[k][i]) stage.round(rounds[k][i]);
+    expect_job();
+    release_col(config_beats);
+    start_level = 1;
+    north_base = link_out_count[NORTH];
+    release_col(8);
+    wait_words(NORTH, north_base + 2, 400, "two retired pairs owing chunks");
+    repeat (30) @(posedge clk);
+    if (!stat_busy) fail("two retired pairs owing chunks: the job ended before their rounds came");
+    release_all();
+    wait_done(2000);
+
+    schedule = {};
+    schedule.push_back(sparse_slot(2, NORTH));
+    set_rates(40, 100);
+    run_program(schedule, 4, 1, PAIR_ANY);
+  endtask
+
+  // A job whose last pair retires with its tail held back must not end until the tail is in. The next job follows.
+  task automatic issue_job_end_tail(bit wide);
+    instr_t schedule [$];
+    logic [63:0] a_maps [2];
+    logic [63:0] b_maps [2];
+    int kinds [$];
+    int config_beats;
+    int north_base;
+    int tail_beats;
+    longint held;
+    longint tail_in;
+    longint idle;
+
+    make_maps(PAIR_FEW, a_maps[0], b_maps[0]);
+    kinds = {};
+    push_kinds(kinds, 2, KIND_MATCH);
+    push_kinds(kinds, 50, KIND_A_ONLY);
+    layout_maps(kinds, a_maps[1], b_maps[1]);
+
+    schedule = {};
+    schedule.push_back(sparse_slot(5, NORTH));
+    set_rates(100, 100);
+    stage_program(schedule, 2, wide);
+    stage_arm();
+    config_beats = stage.beats.size();
+    foreach (a_maps[k]) stage_pair(a_maps[k], b_maps[k], wide, own_rows());
+    expect_job();
+    tail_beats = wide ? 0 : value_beats(0, stream_length(a_maps[1], b_maps[1])) - 2;
+    release_col(config_beats);
+    start_level = 1;
+    north_base = link_out_count[NORTH];
+    release_col(stage.beats.size() - tail_beats);
+    wait_words(NORTH, north_base + 2, 400, "job end behind a held tail");
+    held = cycle;
+    while (cycle < held + 40) begin
+      @(posedge clk);
+      if (!stat_busy) begin
+        fail($sformatf("job end behind a held tail (%s): stat_busy low while the last pair's tail is held", mode_name(wide)));
+        break;
+      end
+    end
+    release_all();
+    while (!queues_empty()) @(posedge clk);
+    tail_in = cycle;
+    while (stat_busy && cycle < tail_in + 40) @(posedge clk);
+    idle = cycle - tail_in;
+    $display("job end behind a held tail, %s: stat_busy low %0d cycles after the last tail input was taken", mode_name(wide), idle);
+    if (idle > 8) fail($sformatf("job end behind a held tail (%s): stat_busy low %0d cycles after the tail came, expected at most 8", mode_name(wide), idle));
+    wait_done(2000);
+
+    schedule = {};
+    schedule.push_back(sparse_slot(5, NORTH));
+    set_rates(40, 100);
+    run_program(schedule, 4, wide, PAIR_ANY);
+  endtask
+
+  // A stop while a retired pair still owes its tail. The stop clears the sparse unit. What the tile then does with
+  // a tail that comes after the stop is shown, and the next job must be right:
+  // 0  wide, the tail never comes
+  // 1  wide, the tail rounds come after the stop, wait in the link receive buffers and are passed out by a job
+  // 2  column only, the tail beats come after the stop and are dropped with an error
+  task automatic issue_stop_tail(int variant);
+    instr_t schedule [$];
+    instr_t instr;
+    logic [63:0] a_map;
+    logic [63:0] b_map;
+    byte stream [$];
+    logic [63:0] value_beats [$];
+    logic [127:0] rounds [$];
+    int kinds [$];
+    int config_beats;
+    int north_base;
+    bit wide;
+    logic [31:0] total;
+
+    wide = variant < 2;
+    kinds = {};
+    push_kinds(kinds, 1, KIND_MATCH);
+    push_kinds(kinds, 63, KIND_A_ONLY);
+    layout_maps(kinds, a_map, b_map);
+    schedule = {};
+    schedule.push_back(sparse_slot(3, NORTH));
+    set_rates(100, 100);
+    stage_program(schedule, 2, wide);
+    stage_arm();
+    config_beats = stage.beats.size();
+    stage.pair_values(a_map, b_map, wide, stream, value_beats, rounds);
+    stage_col(KIND_BITMAP_A, own_rows(), a_map);
+    stage_col(KIND_BITMAP_B, own_rows(), b_map);
+    for (int k = 0; k < 2; k++) stage_col(KIND_VALUES, own_rows(), value_beats[k]);
+
+    // The stopped job gives the first pair's sum and writes it, by hand because the model runs whole jobs.
+    total = pair_total(a_map, b_map, stream);
+    model.link_out[NORTH].push_back(total);
+    model.regs[3] = total;
+    release_col(config_beats);
+    start_level = 1;
+    north_base = link_out_count[NORTH];
+    release_col(4);
+    wait_words(NORTH, north_base + 1, 400, "stop with a tail owed");
+    repeat (10) @(posedge clk);
+    if (!stat_busy) fail("stop with a tail owed: tile idle before the stop");
+    start_level = 0;
+    stop_left = 1;
+    model.stop();
+    repeat (20) @(posedge clk);
+    if (stat_busy) fail($sformatf("stop with a tail owed (variant %0d): stat_busy high after the stop", variant));
+    check_error(0, $sformatf("stop with a tail owed (variant %0d)", variant));
+
+    case (variant)
+      1: begin
+        foreach (rounds[k]) stage.round(rounds[k]);
+        release_all();
+        repeat (20) @(posedge clk);
+        for (int d = 0; d < 4; d++) begin
+          if (link_queue[d].size() != rounds.size() - 2) begin
+            fail($sformatf("stop with a tail owed: %0d words of the late tail taken on %s, expected 2 in the receive buffer",
+                           rounds.size() - link_queue[d].size(), direction_name[d]));
+          end
+        end
+        check_error(0, "stop with a tail owed, rounds after the stop");
+
+        // A job that passes every link input out shows the late rounds first.
+        schedule = {};
+        instr = '0;
+        for (int d = 0; d < 4; d++) begin
+          instr = set_output(instr, d, OUT_PASS);
+          instr.take[take_bit(d)] = 1'b1;
+        end
+        schedule.push_back(instr);
+        stage_program(schedule, rounds.size(), 0);
+        stage_arm();
+        expect_job();
+        launch(1, 2000);
+        $display("stop with a tail owed: the %0d late rounds waited in the link receive buffers and went to the next job's link inputs",
+                 rounds.size());
+      end
+      2: begin
+        for (int k = 2; k < value_beats.size(); k++) stage_col(KIND_VALUES, own_rows(), value_beats[k]);
+        release_all();
+        wait_idle(20);
+        check_error(1, "stop with a tail owed, beats after the stop");
+      end
+      default: ;
+    endcase
+
+    schedule = {};
+    schedule.push_back(sparse_slot(3, NORTH));
+    set_rates(40, 100);
+    run_program(schedule, 4, wide, PAIR_ANY);
+    check_error(0, $sformatf("job after a stop with a tail owed (variant %0d)", variant));
+  endtask
+
+  task automatic test_sparse_issue();
+    for (int wide = 0; wide < 2; wide++) issue_stall(1'(wide));
+    issue_room();
+    issue_behind_tail();
+    for (int wide = 0; wide < 2; wide++) issue_job_end_tail(1'(wide));
+    for (int variant = 0; variant < 3; variant++) issue_stop_tail(variant);
+    dump_registers();
   endtask
 
   // TEST: SPARSE SCHEDULES MIXED WITH DENSE, ALU AND PASS-THROUGH
@@ -2174,16 +2905,67 @@ module cgra_tile_tb;
   endtask
 
   // MAIN
+  // A run can hold several tests (+test=sparse_latency,sparse_issue +seed=8,13), so that the bench stays within
+  // twelve runs. Each test after the first starts from a reset of its own, with its own seed and straps.
+  function automatic void split_list(string text, ref string items [$]); /* verilator no_inline_task */
+    int start;
+    items = {};
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "rf_timing": test_rf_timing();
+      "alu": test_alu();
+      "dense": test_dense();
+      "links": test_links();
+      "broadcast": test_broadcast();
+      "sparse_rate": test_sparse_rate();
+      "sparse_column": test_sparse_column();
+      "sparse_latency": test_sparse_latency();
+      "sparse_issue": test_sparse_issue();
+      "sparse_mixed": test_sparse_mixed();
+      "errors": test_errors();
+      "reset_traffic": test_reset_traffic();
+      "reset_random": test_reset_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(posedge clk);
+    if (!expectations_empty()) fail($sformatf("words still expected at the end: %s", pending_state()));
+    $display("jobs %0d, words out %0d/%0d/%0d/%0d, column beats in %0d, passed %0d, cycles %0d", model.job_count,
+             link_out_count[0], link_out_count[1], link_out_count[2], link_out_count[3], col_in_count, col_out_count, cycle);
+  endtask
+
   initial begin
+    string test_text;
+    string seed_text;
+    string tests [$];
+    string seeds [$];
+
     direction_name = '{"north", "east", "south", "west"};
-    if (!$value$plusargs("test=%s", test_name)) test_name = "rf_timing";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_text)) test_text = "rf_timing";
+    if (!$value$plusargs("seed=%s", seed_text)) seed_text = "1";
+    split_list(test_text, tests);
+    split_list(seed_text, seeds);
+    test_name = tests[0];
+    seed = seeds[0].atoi();
     void'($urandom(seed));
     void'($value$plusargs("period_ns=%f", period_ns));
 
     cycle = 0;
     watchdog_cycles = 400000;
     min_reset_cycles = int'($ceil(80.0 / (period_ns > 0.0 ? period_ns : 1.111)));
+    if (seeds.size() != tests.size()) fail($sformatf("%0d tests and %0d seeds", tests.size(), seeds.size()));
+    foreach (tests[t]) begin
+      if (tests.size() > 1 && tests[t] == "reset_random") fail("reset_random drives every input from time zero and runs alone");
+    end
     random_drive = test_name == "reset_random";
     check_reset_ready = test_name == "reset_random" || test_name == "reset_traffic";
     rst_n = random_drive;
@@ -2208,27 +2990,31 @@ module cgra_tile_tb;
 
     if (!random_drive) wait (rst_n === 1'b1);
     repeat (2) @(posedge clk);
+    run_test();
 
-    case (test_name)
-      "rf_timing": test_rf_timing();
-      "alu": test_alu();
-      "dense": test_dense();
-      "links": test_links();
-      "broadcast": test_broadcast();
-      "sparse_rate": test_sparse_rate();
-      "sparse_column": test_sparse_column();
-      "sparse_latency": test_sparse_latency();
-      "sparse_mixed": test_sparse_mixed();
-      "errors": test_errors();
-      "reset_traffic": test_reset_traffic();
-      "reset_random": test_reset_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    for (int t = 1; t < tests.size(); t++) begin
+      start_level = 0;
+      stop_left = 0;
+      reset_left = min_reset_cycles;
+      wait (rst_n === 1'b0);
+      test_name = tests[t];
+      seed = seeds[t].atoi();
+      void'($urandom(seed));
+      check_reset_ready = test_name == "reset_traffic";
+      tile_row = 2'($urandom);
+      if (test_name == "links") tile_row = 2'($urandom_range(2));
+      tile_col = 2'($urandom);
+      set_rates(100, 100);
+      model = new(int'(tile_row), int'(tile_col));
+      stage = new(model);
+      set_straps(int'(tile_row), int'(tile_col));
+      $display("test %s seed %0d row %0d column %0d period %0.3f ns reset %0d cycles", test_name, seed, tile_row, tile_col,
+               period_ns, min_reset_cycles);
+      wait (rst_n === 1'b1);
+      repeat (2) @(posedge clk);
+      run_test();
+    end
 
-    repeat (20) @(posedge clk);
-    if (!expectations_empty()) fail($sformatf("words still expected at the end: %s", pending_state()));
-    $display("jobs %0d, words out %0d/%0d/%0d/%0d, column beats in %0d, passed %0d, cycles %0d", model.job_count,
-             link_out_count[0], link_out_count[1], link_out_count[2], link_out_count[3], col_in_count, col_out_count, cycle);
     $display("BENCH PASS");
     $finish;
   end

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Runs every check of a landing: sign-off's function checks of release 1.1's patched tree and v1.0's early
-# checks at both levels, the tile flow through placement with its floorplan check, and the project's own
+# Runs every check of a landing: sign-off's function checks and early checks at both levels, the tile flow through placement with its floorplan check, and the project's own
 # checks with their fail-once cases.
 set -u
 cd "$(dirname "$0")/.."
@@ -40,26 +39,22 @@ step_fails() {
   fi
 }
 
-# RELEASE 1.1 TREE
-# Release 1.1 ships the patched copy, so the function and four-state checks read it and its design files.
-step eco-tree "" make eco-tree
-
 # LANES
 # The top's function check is the longest step, so it has eight cores to itself; the tile's function
 # check and the flow steps share the rest.
 top_lane() {
   step top-function "^SIGNOFF (PASS|OPEN|PARTIAL)" \
-    signoff run signoff/cgra_top_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out $out/signoff_top_function
+    signoff run signoff/cgra_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $out/signoff_top_function
 }
 
 tile_lane() {
   step tile-function "^SIGNOFF (PASS|OPEN|PARTIAL)" \
-    signoff run signoff/cgra_tile_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out $out/signoff_tile_function
-  step xcheck "^XCHECK PASS" make xcheck XCHECK_DESIGN=build/eco/design.json
-  step_fails xcheck-no-reset "XCHECK FAIL" make xcheck XCHECK_DESIGN=build/eco/design.json XCHECK_ARGS=+skip_reset
+    signoff run signoff/cgra_tile.toml --only lock,design,bench,mutants,coverage -j 4 --out $out/signoff_tile_function
+  step xcheck "^XCHECK PASS" make xcheck
+  step_fails xcheck-no-reset "XCHECK FAIL" make xcheck XCHECK_ARGS=+skip_reset
 }
 
-# The tile flow through placement, and v1.0's early sign-off of both levels.
+# The tile flow through placement, and the early sign-off of both levels.
 flow_lane() {
   step tile-place "" make ci-flow THREADS=3
   step floorplan-fault "failed on the faulty database, as it must" make check-floorplan-fault CHECK_DB=build/cgra_tile/4_place.odb
@@ -76,7 +71,7 @@ flow_lane &
 wait
 
 # VERDICT
-expected=(eco-tree top-function tile-function xcheck xcheck-no-reset tile-place floorplan-fault tile-early top-synth top-early)
+expected=(top-function tile-function xcheck xcheck-no-reset tile-place floorplan-fault tile-early top-synth top-early)
 passed=0
 failures=()
 for name in "${expected[@]}"; do

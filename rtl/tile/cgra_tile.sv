@@ -110,6 +110,7 @@ module cgra_tile #(
   logic         match_ready;
   logic         match_last;
   logic         match_take;
+  logic         tail_open;
   logic [31:0]  lane_a;
   logic [31:0]  lane_b;
   logic         sparse_error;
@@ -196,6 +197,7 @@ module cgra_tile #(
     .arm_write       (arm_write),
     .issuing         (issuing),
     .pipe_busy       (pipe_busy),
+    .tail_open       (tail_open),
     .stall           (stall),
     .start           (start),
     .job_active      (job_active),
@@ -441,7 +443,8 @@ module cgra_tile #(
     .match_take   (match_take),
     .lane_a       (lane_a),
     .lane_b       (lane_b),
-    .sparse_error (sparse_error)
+    .sparse_error (sparse_error),
+    .tail_open    (tail_open)
   );
 
 endmodule

@@ -15,6 +15,7 @@ module tile_ctrl (
   input  logic       arm_write,
   input  logic       issuing,
   input  logic       pipe_busy,
+  input  logic       tail_open,
   input  logic       stall,
   output logic       start,
   output logic       job_active,
@@ -39,7 +40,7 @@ module tile_ctrl (
 
   // START AND STOP
   assign start   = arm_q & ctrl_start & !ctrl_stop & !job_active_q;
-  assign job_end = job_active_q & !issuing & !pipe_busy;
+  assign job_end = job_active_q & !issuing & !pipe_busy & !tail_open;
 
   // An ARM write in the start cycle arms the tile again for a later job.
   always_ff @(posedge clk) begin

@@ -19,16 +19,21 @@ module tile_gather
   input  logic [15:0]  pend_next,
   input  logic [2:0]   pend_chunks,
   input  logic         pend_single,
+  input  logic         pend_skip,
   output logic         pend_take,
   input  logic         count_push,
   input  logic [6:0]   count_matches,
   output logic         count_room,
+  input  logic         early_quiet,    // the block-stage pair's chunk 2 completes no couple
+  input  logic         early_carry,
+  output logic         early_drop,
   output logic         match_ready,
   output logic         match_last,
   input  logic         match_take,
   output logic [31:0]  lane_a,
   output logic [31:0]  lane_b,
-  output logic         values_error
+  output logic         values_error,
+  output logic         tail_open
 );
 
   // A chunk is 16 bytes of the merged stream. The first chunk comes from the
@@ -43,6 +48,7 @@ module tile_gather
   logic         rest_single;
   logic [111:0] rest_keep;
   logic [3:0]   rest_couples;          // couples the current later chunk completes
+  logic         rest_idle;             // rest_left is zero, as a flop of its own
 
   logic [15:0]  couple [0:31];         // B byte high, A byte low
   logic [4:0]   write_pointer;
@@ -54,9 +60,10 @@ module tile_gather
   logic [1:0]   queue_tail;
   logic [2:0]   queue_count;
   logic [6:0]   used;
-  logic [2:0]   filled;                // queued pairs with every value in
+  logic signed [3:0] filled;           // pairs made whole less pairs retired
   logic         ready_q;
   logic         last_q;
+  logic [2:0]   grab_q;
 
   // BEAT ROUTING
   logic rest_busy;
@@ -74,6 +81,9 @@ module tile_gather
   logic hold_load;
   logic rest_fit;
   logic first_fit;
+  logic pend_quiet;
+  logic start_fire;
+  logic rest_any;
 
   assign rest_busy = rest_left != 3'd0;
   assign rest_last = rest_left == 3'd1;
@@ -114,13 +124,26 @@ module tile_gather
 
   assign chunk_low = wide_mode ? round_data[63:0] : (hold_valid ? hold_data : values_data);
   assign chunk_high = wide_mode ? round_data[127:64] : values_data;
-  assign rest_bytes = {chunk_high, chunk_low, carry_byte};
+
+  // An idle rest lane looks at the pending pair's first later chunk, which it can take together with a first
+  // chunk that completes no couple. The carry then comes from that first chunk's last byte, or from the chunk 2
+  // dropped in the block stage.
+  logic        carry_held;
+  logic [15:0] rest_window;
+  logic        rest_carry_in;
+  logic [7:0]  rest_carry_byte;
+
+  assign carry_held = !rest_idle || pend_skip;
+  assign rest_window = rest_idle ? pend_next : rest_keep[15:0];
+  assign rest_carry_in = carry_held ? carry_valid : pend_keep[15];
+  assign rest_carry_byte = carry_held ? carry_byte : values_data[63:56];
+  assign rest_bytes = {chunk_high, chunk_low, rest_carry_byte};
 
   tile_sparse_compress #(
     .N(17),
     .W(8)
   ) u_rest (
-    .keep      ({rest_keep[15:0], carry_valid}),
+    .keep      ({rest_window, rest_carry_in}),
     .data_in   (rest_bytes),
     .data_out  (rest_packed),
     .valid_out (rest_unused),
@@ -146,7 +169,15 @@ module tile_gather
   assign rest_fire = rest_busy && rest_fit && (wide_mode ? round_valid : (values_valid && (hold_valid || lone)));
   assign first_fire = values_valid && first_ready;
   assign hold_load = values_valid && hold_ready;
-  assign round_take = wide_mode && rest_fire;
+
+  // WIDE-MODE EARLY CHUNKS
+  // A first chunk that completes no couple writes nothing, so the pair's next later chunk can be filtered in the
+  // same cycle. Chunk 2 can already be dropped in the block stage when it completes no couple.
+  assign pend_quiet = pend_keep[14:0] == 15'd0;
+  assign start_fire = first_fire && wide_mode && rest_idle && pend_quiet && pend_chunks != 3'd0 && round_valid && rest_fit;
+  assign early_drop = wide_mode && count_push && !pend_valid && rest_idle && round_valid && early_quiet;
+  assign rest_any = rest_fire || start_fire;
+  assign round_take = early_drop || (wide_mode && rest_any);
   assign pend_take = first_fire;
   assign values_error = values_valid && to_none;
 
@@ -169,17 +200,21 @@ module tile_gather
   always_ff @(posedge clk) begin
     if (!rst_n || sparse_clear) begin
       carry_valid <= 1'b0;
-    end else if (first_fire) begin
+    end else if (early_drop) begin
+      carry_valid <= early_carry;
+    end else if (first_fire && !start_fire && !pend_skip) begin
       carry_valid <= first_kept[0];
-    end else if (rest_fire) begin
+    end else if (rest_any) begin
       carry_valid <= rest_kept[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (first_fire) begin
+    if (early_drop) begin
+      carry_byte <= round_data[127:120];
+    end else if (first_fire && !start_fire && !pend_skip) begin
       carry_byte <= first_carry;
-    end else if (rest_fire) begin
+    end else if (rest_any) begin
       carry_byte <= rest_carry;
     end
   end
@@ -188,16 +223,26 @@ module tile_gather
     if (!rst_n || sparse_clear) begin
       rest_left <= 3'd0;
     end else if (first_fire) begin
-      rest_left <= pend_chunks;
+      rest_left <= pend_chunks - 3'(start_fire);
     end else if (rest_fire) begin
       rest_left <= rest_left - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || sparse_clear) begin
+      rest_idle <= 1'b1;
+    end else if (first_fire) begin
+      rest_idle <= pend_chunks == 3'(start_fire);
+    end else if (rest_fire) begin
+      rest_idle <= rest_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (first_fire) begin
       rest_single <= pend_single;
-      rest_keep <= pend_rest;
+      rest_keep <= start_fire ? {16'd0, pend_rest[111:16]} : pend_rest;
     end else if (rest_fire) begin
       rest_keep <= {16'd0, rest_keep[111:16]};
     end
@@ -205,17 +250,26 @@ module tile_gather
 
   // Couples of the next later chunk, counted one cycle ahead from its keep bits
   // and the A byte carried into it.
-  logic [3:0] next_from_pend;
-  logic [3:0] next_from_rest;
+  // The carry out of the rest lane is the parity of its keep bits, and both
+  // it and the count of the chunk after are formed ahead of the idle select
+  // to keep the compress network off this path.
+  logic [3:0]  next_from_pend;
+  logic [3:0]  next_from_rest;
+  logic [3:0]  start_couples;
+  logic [4:0]  after_count;
+  logic        rest_odd;
 
-  assign next_from_pend = 4'((count16(pend_next) + 5'(^pend_keep)) >> 1);
-  assign next_from_rest = 4'((count16(rest_keep[31:16]) + 5'(rest_kept[0])) >> 1);
+  assign after_count = rest_idle ? count16(pend_rest[31:16]) : count16(rest_keep[31:16]);
+  assign rest_odd = rest_idle ? (^pend_next ^ rest_carry_in) : (^rest_keep[15:0] ^ carry_valid);
+  assign next_from_pend = 4'((count16(pend_next) + 5'(pend_skip ? carry_valid : ^pend_keep)) >> 1);
+  assign next_from_rest = 4'((after_count + 5'(rest_odd)) >> 1);
+  assign start_couples = 4'((count16(pend_next) + 5'(rest_carry_in)) >> 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n || sparse_clear) begin
       rest_couples <= 4'd0;
     end else if (first_fire) begin
-      rest_couples <= next_from_pend;
+      rest_couples <= start_fire ? next_from_rest : next_from_pend;
     end else if (rest_fire) begin
       rest_couples <= next_from_rest;
     end
@@ -249,7 +303,7 @@ module tile_gather
     end
   end
 
-  assign rest_written = rest_fire ? rest_couples : 4'd0;
+  assign rest_written = start_fire ? start_couples : (rest_fire ? rest_couples : 4'd0);
   assign first_written = first_fire ? first_couples : 4'd0;
   assign written = 5'(rest_written) + 5'(first_written);
 
@@ -261,9 +315,9 @@ module tile_gather
       logic [1:0] first_row;
       rest_row = 2'((5'(e) - write_pointer) >> 3);
       first_row = 2'((5'(e) - first_base) >> 3);
-      if (first_fire && first_row == 2'd0) begin
+      if (first_fire && !start_fire && first_row == 2'd0) begin
         couple[e] <= first_bank[e % 8];
-      end else if (rest_fire && rest_row == 2'd0) begin
+      end else if (rest_any && rest_row == 2'd0) begin
         couple[e] <= rest_bank[e % 8];
       end
     end
@@ -272,7 +326,6 @@ module tile_gather
   // LANE SIDE
   logic       take;
   logic       retire;
-  logic [6:0] remaining;
   logic [2:0] grab;
   logic [6:0] used_next;
   logic [2:0] queue_count_next;
@@ -285,42 +338,47 @@ module tile_gather
 
   assign take = match_take && ready_q;
   assign retire = take && last_q;
-  assign remaining = queue_matches[queue_head] - used;
-  assign grab = (remaining > 7'd4) ? 3'd4 : remaining[2:0];
+  assign grab = grab_q;
   assign used_next = retire ? 7'd0 : (take ? used + 7'(grab) : used);
   assign queue_count_next = queue_count + 3'(count_push) - 3'(retire);
   assign queue_head_next = queue_head + 2'(retire);
 
-  // The next count and its ready test are formed for each pair of lane fire
-  // outcomes in parallel with the fire decisions, which then only select.
-  // The retiring issue also waits until the pair's last beat or round is in,
-  // so a job never ends with values of its own still to come.
-  logic [5:0] base;
-  logic [5:0] stored_choice [0:3];
-  logic       ready_choice [0:3];
-  logic [2:0] filled_base;
-  logic [2:0] filled_choice [0:3];
-  logic       first_whole;
-  logic       head_whole;
-  logic       whole_choice [0:3];
-  logic [2:0] filled_next;
+  // The next count, ready test, take size and last flag are formed for each pair of lane fire outcomes in
+  // parallel with the fire decisions, which then only select. A pair's first issue goes with whatever of its
+  // couples are in, later issues wait for four or the pair's rest, and the retiring issue waits for nothing
+  // else. Job end waits instead for the chunks of retired pairs (tail_open).
+  logic [5:0]        base;
+  logic [5:0]        stored_choice [0:4];
+  logic              ready_choice [0:4];
+  logic [2:0]        grab_choice [0:4];
+  logic              last_choice [0:4];
+  logic [2:0]        pick;
+  logic              first_whole;
+  logic signed [3:0] filled_next;
+  logic [2:0]        need_next;
 
   assign base = stored - (take ? 6'(grab) : 6'd0);
-  assign filled_base = filled - 3'(retire);
   assign first_whole = pend_chunks == 3'd0;
-  assign head_whole = retire ? (filled > 3'd1) : (filled != 3'd0);
+  assign filled_next = filled - 4'(retire) + 4'(rest_fire && rest_last) + 4'(first_fire && first_whole) +
+                       4'(start_fire && pend_chunks == 3'd1);
+  assign need_next = (used_next == 7'd0 && remaining_next != 7'd0) ? 3'd1 : grab_next;
 
+  // Choice 4 is a first chunk taken together with the pair's next later chunk.
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      stored_choice[c] = base + ((c & 1) != 0 ? 6'(rest_couples) : 6'd0) + ((c & 2) != 0 ? 6'(first_couples) : 6'd0);
-      filled_choice[c] = filled_base + ((c & 1) != 0 ? 3'(rest_last) : 3'd0) + ((c & 2) != 0 ? 3'(first_whole) : 3'd0);
-      whole_choice[c] = head_whole || ((c & 1) != 0 && rest_last) || ((c & 2) != 0 && first_whole);
-      ready_choice[c] = (stored_choice[c] >= 6'(grab_next)) && ((remaining_next > 7'd4) || whole_choice[c]);
+    for (int c = 0; c < 5; c++) begin
+      if (c == 4) begin
+        stored_choice[c] = base + 6'(start_couples);
+      end else begin
+        stored_choice[c] = base + ((c & 1) != 0 ? 6'(rest_couples) : 6'd0) + ((c & 2) != 0 ? 6'(first_couples) : 6'd0);
+      end
+      ready_choice[c] = stored_choice[c] >= 6'(need_next);
+      grab_choice[c] = (stored_choice[c] < 6'(grab_next)) ? stored_choice[c][2:0] : grab_next;
+      last_choice[c] = (remaining_next <= 7'd4) && (stored_choice[c] >= 6'(remaining_next));
     end
   end
 
-  assign stored_next = stored_choice[{first_fire, rest_fire}];
-  assign filled_next = filled_choice[{first_fire, rest_fire}];
+  assign pick = start_fire ? 3'd4 : {1'b0, first_fire, rest_fire};
+  assign stored_next = stored_choice[pick];
 
   assign count_room = queue_count != 3'd4;
 
@@ -347,9 +405,10 @@ module tile_gather
       queue_tail <= 2'd0;
       queue_count <= 3'd0;
       used <= 7'd0;
-      filled <= 3'd0;
+      filled <= 4'sd0;
       ready_q <= 1'b0;
       last_q <= 1'b0;
+      grab_q <= 3'd0;
     end else begin
       write_pointer <= write_pointer + written;
       read_pointer <= read_pointer + (take ? 5'(grab) : 5'd0);
@@ -359,8 +418,9 @@ module tile_gather
       queue_count <= queue_count_next;
       used <= used_next;
       filled <= filled_next;
-      ready_q <= (queue_count_next != 3'd0) && ready_choice[{first_fire, rest_fire}];
-      last_q <= remaining_next <= 7'd4;
+      ready_q <= (queue_count_next != 3'd0) && ready_choice[pick];
+      last_q <= last_choice[pick];
+      grab_q <= grab_choice[pick];
     end
   end
 
@@ -372,6 +432,7 @@ module tile_gather
 
   assign match_ready = ready_q;
   assign match_last = last_q;
+  assign tail_open = filled < 4'sd0;
 
   // LANE OPERANDS
   logic [15:0] bank_head [0:7];

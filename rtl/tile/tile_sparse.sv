@@ -21,7 +21,8 @@ module tile_sparse
   input  logic         match_take,
   output logic [31:0]  lane_a,
   output logic [31:0]  lane_b,
-  output logic         sparse_error
+  output logic         sparse_error,
+  output logic         tail_open
 );
 
   logic        first_valid;            // bitmap A waiting for B
@@ -40,8 +41,12 @@ module tile_sparse
   logic [2:0]   pend_chunks;
   logic         pend_single;
   logic [111:0] pend_rest;
-  logic [15:0]  pend_next;             // keep bits of the second chunk
+  logic [15:0]  pend_next;             // keep bits of the first later chunk still to take
+  logic         pend_skip;             // chunk 2 dropped in the block stage
   logic         pend_take;
+  logic         early_quiet;
+  logic         early_carry;
+  logic         early_drop;
 
   logic         count_room;
   logic [6:0]   count_matches;
@@ -150,6 +155,7 @@ module tile_sparse
   logic [3:0]  last_eighth;           // beat of the last stream byte
   logic [15:0] first_chunk;
   logic [15:0] second_chunk;
+  logic [15:0] third_chunk;
   logic [63:0] low_half;
   logic [63:0] high_half;
 
@@ -165,6 +171,12 @@ module tile_sparse
     return (amount >= 7'd32) ? 16'd0 : moved;
   endfunction
 
+  function automatic logic [15:0] third(input logic [31:0] bits, input logic [6:0] amount);
+    logic [63:0] moved;
+    moved = {32'd0, bits} << amount[5:0];
+    return (amount >= 7'd48) ? 16'd0 : moved[47:32];
+  endfunction
+
   assign offset[1] = {1'b0, block_bytes[0]};
   assign offset[2] = offset[1] + 7'(block_bytes[1]);
   assign offset[3] = offset[2] + 7'(block_bytes[2]);
@@ -176,14 +188,23 @@ module tile_sparse
   // filtered in the next cycle, before the full merge below.
   assign first_chunk = block_keep[0][15:0] | window(block_keep[1][15:0], offset[1]) | window(block_keep[2][15:0], offset[2]) | window(block_keep[3][15:0], offset[3]);
   assign second_chunk = block_keep[0][31:16] | upper(block_keep[1], offset[1]) | upper(block_keep[2], offset[2]) | upper(block_keep[3], offset[3]);
+  assign third_chunk = third(block_keep[1], offset[1]) | third(block_keep[2], offset[2]) | third(block_keep[3], offset[3]);
+
+  // In wide mode a chunk 2 that completes no couple is dropped here when its round already waits and no earlier
+  // pair has chunks to come, so that a first match in chunk 3 is filtered with the first chunk. Its last byte may
+  // be the A byte of that match and is then carried.
+  assign early_quiet = (total_bytes > 8'd16) && (second_chunk[14:0] == 15'd0);
+  assign early_carry = second_chunk[15];
   assign low_half = {32'd0, block_keep[0]} | ({32'd0, block_keep[1]} << block_bytes[0]);
   assign high_half = {32'd0, block_keep[2]} | ({32'd0, block_keep[3]} << block_bytes[2]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || sparse_clear) begin
       pend_valid <= 1'b0;
+      pend_skip <= 1'b0;
     end else if (block_advance) begin
       pend_valid <= 1'b1;
+      pend_skip <= early_drop;
     end else if (pend_take) begin
       pend_valid <= 1'b0;
     end
@@ -195,8 +216,8 @@ module tile_sparse
       pend_high <= high_half;
       pend_split <= offset[2];
       pend_keep <= first_chunk;
-      pend_next <= second_chunk;
-      pend_chunks <= (total_bytes > 8'd16) ? last_eighth[3:1] : 3'd0;
+      pend_next <= early_drop ? third_chunk : second_chunk;
+      pend_chunks <= ((total_bytes > 8'd16) ? last_eighth[3:1] : 3'd0) - 3'(early_drop);
       pend_single <= (total_bytes > 8'd16) && !last_eighth[0];
     end
   end
@@ -205,7 +226,7 @@ module tile_sparse
   logic [127:0] merged;
 
   assign merged = {64'd0, pend_low} | ({64'd0, pend_high} << pend_split);
-  assign pend_rest = 112'(merged >> 16);
+  assign pend_rest = pend_skip ? 112'(merged >> 32) : 112'(merged >> 16);
 
   // GATHER
   tile_gather u_gather (
@@ -226,16 +247,21 @@ module tile_sparse
     .pend_next     (pend_next),
     .pend_chunks   (pend_chunks),
     .pend_single   (pend_single),
+    .pend_skip     (pend_skip),
     .pend_take     (pend_take),
     .count_push    (block_advance),
     .count_matches (count_matches),
     .count_room    (count_room),
+    .early_quiet   (early_quiet),
+    .early_carry   (early_carry),
+    .early_drop    (early_drop),
     .match_ready   (match_ready),
     .match_last    (match_last),
     .match_take    (match_take),
     .lane_a        (lane_a),
     .lane_b        (lane_b),
-    .values_error  (values_error)
+    .values_error  (values_error),
+    .tail_open     (tail_open)
   );
 
   // PROTOCOL ERRORS
