@@ -68,6 +68,7 @@ module cgra_tile #(
   logic         job_active;
   logic         job_end;
   logic         abort;
+  logic         link_flush;
   logic         issuing;
   logic         pipe_busy;
   logic         stall;
@@ -203,6 +204,7 @@ module cgra_tile #(
     .job_active      (job_active),
     .job_end         (job_end),
     .abort           (abort),
+    .link_flush      (link_flush),
     .sparse_clear    (sparse_clear),
     .dp_clk          (dp_clk),
     .column_error    (column_error),
@@ -229,7 +231,7 @@ module cgra_tile #(
     .col_out_rows  (col_out_rows),
     .col_out_data  (col_out_data),
     .col_out_ready (col_out_ready),
-    .job_active    (job_active),
+    .config_hold   (job_active | start),
     .job_end       (job_end),
     .stop          (ctrl_stop_q),
     .bitmap_valid  (bitmap_valid),
@@ -380,6 +382,7 @@ module cgra_tile #(
     .clk             (clk),
     .dp_clk          (dp_clk),
     .rst_n           (rst_n),
+    .flush           (link_flush),
     .north_in        (north_in),
     .north_in_valid  (north_in_valid),
     .north_in_ready  (north_in_ready),

@@ -20,7 +20,7 @@ module tile_column #(
   input  logic        col_out_ready,
 
   // JOB STATE
-  input  logic        job_active,
+  input  logic        config_hold,
   input  logic        job_end,
   input  logic        stop,
 
@@ -124,14 +124,15 @@ module tile_column #(
   assign out_room = !out_second_valid;
   assign pass_ok  = !pass | out_room;
 
-  // Configuration is held while a job runs, and a kept beat of a full destination waits with its pass copy.
+  // Configuration is held from the start cycle until the job ends, and a kept beat of a full destination waits with its
+  // pass copy.
   always_comb begin
     unique case (head_kind)
       KIND_VALUES:   keep_ok = values_ready;
       KIND_BITMAP_A: keep_ok = bitmap_ready;
       KIND_BITMAP_B: keep_ok = bitmap_ready;
       KIND_DENSE:    keep_ok = !operand_valid | operand_take;
-      KIND_CONFIG:   keep_ok = !job_active;
+      KIND_CONFIG:   keep_ok = !config_hold;
       default:       keep_ok = 1'b1;
     endcase
   end

@@ -21,6 +21,7 @@ module tile_ctrl (
   output logic       job_active,
   output logic       job_end,
   output logic       abort,
+  output logic       link_flush,
   output logic       sparse_clear,
   output logic       dp_clk,
 
@@ -58,6 +59,10 @@ module tile_ctrl (
   assign job_active = job_active_q;
   assign abort      = abort_q;
 
+  // LINK FLUSH
+  // From a stop until the stopped job ends, the links drop every word of it, those that neighbours still send too.
+  assign link_flush = ctrl_stop | abort_q;
+
   // The sparse clear reaches many flops, so it takes the stop from a flop, one cycle after the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,17 +84,24 @@ module tile_ctrl (
 
   // STATUS
   // The bottom row's south output feeds the partial-sum writer, so a word held there keeps the tile busy.
+  // The strip reports only a rising error, so the error is cleared at each rise of ctrl_start as well as at a
+  // start, and a tile that started no job since its last error can raise a new one.
   logic south_pending;
+  logic ctrl_start_prev;
+  logic error_clear;
 
   assign south_pending = (tile_row == 2'd0) & south_out_valid;
+  assign error_clear   = start | (ctrl_start & !ctrl_start_prev);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_q <= 1'b0;
-      busy_q  <= 1'b0;
+      error_q         <= 1'b0;
+      busy_q          <= 1'b0;
+      ctrl_start_prev <= 1'b0;
     end else begin
-      error_q <= column_error | sparse_error | (error_q & !start);
-      busy_q  <= arm_q | job_active_q | column_busy | south_pending;
+      error_q         <= column_error | sparse_error | (error_q & !error_clear);
+      busy_q          <= arm_q | job_active_q | column_busy | south_pending;
+      ctrl_start_prev <= ctrl_start;
     end
   end
 

@@ -3,6 +3,7 @@ module tile_links (
   input  logic         clk,
   input  logic         dp_clk,
   input  logic         rst_n,
+  input  logic         flush,
 
   // LINK PORTS
   input  logic [31:0]  north_in,
@@ -77,7 +78,8 @@ module tile_links (
   assign out_ready = {west_out_ready, south_out_ready, east_out_ready, north_out_ready};
 
   // RECEIVE BUFFERS
-  // Ready is a flop of its own, low in reset, so no word is taken while the tile is in reset.
+  // Ready is a flop of its own, low in reset, so no word is taken while the tile is in reset. A flush empties the
+  // buffer and takes every word offered without keeping it.
   for (genvar d = 0; d < 4; d++) begin : g_rx
     logic        first_valid;
     logic        second_valid;
@@ -98,9 +100,9 @@ module tile_links (
         second_valid <= 1'b0;
         ready_q      <= 1'b0;
       end else begin
-        first_valid  <= second_valid | push | (first_valid & !pop);
-        second_valid <= second_next;
-        ready_q      <= !second_next;
+        first_valid  <= !flush & (second_valid | push | (first_valid & !pop));
+        second_valid <= !flush & second_next;
+        ready_q      <= flush | !second_next;
       end
     end
 
@@ -145,6 +147,7 @@ module tile_links (
     logic [31:0] first_data;
     logic [31:0] second_data;
     logic        drain;
+    logic        load;
 
     logic port2_word;
 
@@ -160,13 +163,16 @@ module tile_links (
     assign out_word = (a_out_sel[2*d +: 2] == 2'd1) ? a_result : a_word;
     assign drain    = first_valid & out_ready[d];
 
+    // A flush loads no new word, but a word already offered stays until its handshake.
+    assign load = out_load[d] & !flush;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         first_valid  <= 1'b0;
         second_valid <= 1'b0;
       end else begin
-        first_valid  <= second_valid | out_load[d] | (first_valid & !drain);
-        second_valid <= (second_valid & !drain) | (first_valid & !drain & out_load[d]);
+        first_valid  <= second_valid | load | (first_valid & !drain);
+        second_valid <= (second_valid & !drain) | (first_valid & !drain & load);
       end
     end
 
@@ -178,7 +184,7 @@ module tile_links (
         if (!first_valid | drain) begin
           first_data <= second_valid ? second_data : out_word;
         end
-        if (out_load[d]) begin
+        if (load) begin
           second_data <= out_word;
         end
       end

@@ -87,6 +87,7 @@ module cgra_top (
   logic [39:0] config_data;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        config_last;
+  logic        job_abort;
 
   config_decoder u_config_decoder (
     .clk               (clk),
@@ -94,6 +95,7 @@ module cgra_top (
     .config_valid      (config_valid),
     .config_address    (config_data[39:32]),
     .config_value      (config_data[15:0]),
+    .abort             (job_abort),
     .stream_base       (stream_base),
     .stream_stride     (stream_stride),
     .stream_inner      (stream_inner),
@@ -111,7 +113,6 @@ module cgra_top (
   logic [15:0] descriptor_base;
   logic [15:0] descriptor_count;
   logic        stream_load;
-  logic        job_abort;
   logic        clear;
   logic [3:0]  stream_idle;
   logic [3:0]  column_idle;

@@ -7,6 +7,7 @@ module config_decoder (
   input  logic         config_valid,
   input  logic [7:0]   config_address,
   input  logic [15:0]  config_value,
+  input  logic         abort,
 
   // TOP REGISTERS
   output logic [63:0]  stream_base,
@@ -29,14 +30,18 @@ module config_decoder (
   logic        stream_write;
   logic        psum_write;
   logic        descriptor_write;
+  logic        write_ok;
 
   assign address = config_address;
   assign value   = config_value;
   assign index   = address[3:2];
 
-  assign stream_write     = config_valid & (address[7:4] == 4'h0);
-  assign psum_write       = config_valid & (address[7:2] == ADDR_PSUM_BASE[7:2]);
-  assign descriptor_write = config_valid & (address == ADDR_DESCRIPTOR);
+  // The error and the abort come a cycle and two after a bad address, so the beats behind it are blocked here.
+  assign write_ok = config_valid & !address_error & !abort;
+
+  assign stream_write     = write_ok & (address[7:4] == 4'h0);
+  assign psum_write       = write_ok & (address[7:2] == ADDR_PSUM_BASE[7:2]);
+  assign descriptor_write = write_ok & (address == ADDR_DESCRIPTOR);
 
   // REGISTER WRITES
   always_ff @(posedge clk) begin
@@ -66,7 +71,7 @@ module config_decoder (
       if (descriptor_write) begin
         descriptor_address <= value;
       end
-      address_error <= config_valid & !stream_write & !psum_write & !descriptor_write;
+      address_error <= write_ok & !stream_write & !psum_write & !descriptor_write;
     end
   end
 
