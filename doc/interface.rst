@@ -6,9 +6,10 @@ This note gives what is seen at the ports and programmer-visible registers of bo
 issue rule in the specification (Sparse). Rates, floorplan and the derivation of the sizes are in the
 specification.
 
-Release 1.1 changes only the tile's sparse issue rule. Every port, register and instruction field of both
-levels is as in v1.0. What the rule changes at the ports is the latency of sparse pairs, the end of a sparse
-job, and which register reads near a sparse slot are repeatable.
+Release 1.1 changes the tile's sparse issue rule, what a stop does to the links, when a configuration beat
+waits for a job, when a tile's error is cleared, and what follows a bad top register address. Every port,
+register and instruction field of both levels is as in v1.0. What the sparse rule changes at the ports is the
+latency of sparse pairs, the end of a sparse job, and which register reads near a sparse slot are repeatable.
 
 Conventions
 -----------
@@ -148,7 +149,8 @@ Address generators
 Stream k issues ``COUNT_OUTER[k] x COUNT_INNER[k]`` reads. Read number ``(j1, j0)``, with ``j0`` the inner
 index, has the address ``BASE[k] + j1 * STRIDE[k] + j0``, modulo 2\ :sup:`16`. Reads are issued in order of
 increasing ``j1``, then ``j0``. The descriptor fetch reads ``DESC_ADDR`` and then, once the header has arrived,
-the number of payload beats that it gives, at consecutive addresses.
+the number of payload beats that it gives, at consecutive addresses. A stream's count must end at the last
+beat of a packet, otherwise the job's outcome is undefined.
 
 Packets
 ~~~~~~~
@@ -176,8 +178,9 @@ Packets
      - Zero
 
 A header with kind 6 or 7, or a top configuration packet anywhere but in the descriptor fetch, is an error. A
-header with zero beats is accepted and has no effect. Top configuration payload beats carry a register
-address in bits ``[39:32]`` and a value in bits ``[31:0]``.
+descriptor header of any other kind is an error too. A header of an allowed kind with zero beats is accepted and
+has no effect. Top configuration payload beats carry a register address in bits ``[39:32]`` and a value in bits
+``[31:0]``.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -235,9 +238,10 @@ Partial-sum writer
 Each bottom-row tile's ``south_out`` feeds a queue of its column. The writer takes a word on the link
 handshake, once. It packs four consecutive words of one column into a line, first word in word 0, and writes
 the line to that column's next line address, starting at ``PSUM_BASE[k]`` for each job and increasing by one
-for each line. Full lines are written round-robin over the columns. When the job's other end conditions hold,
-every partial line is written with its unused words set to zero. ``event_done`` follows the handshake of the
-last line. Output regions are counted in whole lines.
+for each line. Full lines are picked round-robin among the columns that hold one, and up to two picked lines
+wait for ``sp_wr_ready``. When the job's other end conditions hold, every partial line is written with its
+unused words set to zero. ``event_done`` follows the handshake of the last line. Output regions are counted in
+whole lines.
 
 Event port
 ~~~~~~~~~~
@@ -302,14 +306,15 @@ Column bus and tile ports
    * - ``stat_error``
      - out
      - 1
-     - Sticky error, cleared by reset and by the start of a job
+     - Sticky error, cleared by reset, by the start of a job and by each rise of ``ctrl_start``
    * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, in, out
      -
      - Scan
 
 Every link output and ``col_out`` comes from a register, and every ``_in_ready`` and ``col_in_ready`` from a
-flop. A receiver has a two-word buffer, so words flow at one a cycle, and a word is never lost or repeated.
+flop. A receiver has a two-word buffer, so words flow at one a cycle, and a word is never lost or repeated
+except after a stop, which drops words (see Start, stop and status).
 Inside the array, tile (r, c) ``north_out`` drives tile (r+1, c) ``south_in``, and ``east_out`` drives tile (r,
 c+1) ``west_in``, with the matching valids and readies. At the array's edges, inputs are never valid and
 outputs other than the bottom row's ``south_out`` are always ready, so a word sent off the array is dropped.
@@ -338,10 +343,13 @@ passed leaves the receive buffer only when both can take it. Beats of one column
      - The column operand register, eight INT8 values
    * - 4
      - configuration
-     - Tile registers. Held in the receive buffer while the tile is busy running a job
+     - Tile registers. Held in the receive buffer from the cycle in which the tile starts a job until the job
+       ends. A tile that is armed and has not started takes them, for the job that it is armed for
    * - 5, 6, 7
      - none
      - Dropped, error
+
+A tile checks the kind only of a copy that it keeps.
 
 A configuration beat carries the register address in bits ``[39:32]``, the target column in bits ``[41:40]``
 and the value in bits ``[31:0]``. A beat whose column differs from ``tile_col`` is dropped with an error.
@@ -383,19 +391,27 @@ Start, stop and status
 
 ``ctrl_start`` and ``ctrl_stop`` are registered at the tile's edge, so each acts one cycle after it is seen at
 the port. Counting from the registered copy, a tile starts a job in the cycle after it is armed while
-``ctrl_start`` is high, or in the cycle after ``ctrl_start`` rises while it is armed. Starting clears ``ARM`` and ``stat_error``. A job issues slots 0, 1,
+``ctrl_start`` is high, or in the cycle after ``ctrl_start`` rises while it is armed. Starting clears ``ARM``
+and ``stat_error``, and each rise of ``ctrl_start`` clears ``stat_error`` as well. A job issues slots 0, 1,
 ... ``II`` - 1, then again, for ``ITER`` iterations, and ends when the last issue has left the pipeline and,
 from release 1.1, the tile has taken every value beat and round of every pair that has retired. A job
 with ``ITER`` = 0 ends at once. At the end of a job the column operand register and all sparse state are
 cleared.
 
-``ctrl_stop`` aborts: no slot issues after the cycle in which it is seen, ``ARM``, the column operand
-register and the sparse state are cleared, and the issues in flight complete. While ``ctrl_stop`` is high the
-tile still passes beats north, but discards its own copies of every kind. The link receive buffers are not
-cleared. In wide mode, rounds of the stopped pair that were waiting or arrive later stay there and are the next
-job's link inputs, and in column-only mode value beats that arrive after ``ctrl_stop`` has fallen are dropped
-with an error (specification, Sparse). ``stat_busy`` is high while the tile is armed, running or draining,
-while its column receive buffer holds a beat, and while ``col_out_valid`` is high.
+``ctrl_stop`` aborts: no slot issues after the cycle in which it is seen, and ``ARM``, the column operand
+register and the sparse state are cleared. After ``ctrl_stop`` the issues in flight complete without waiting
+for room at their outputs, and their output words are dropped. While ``ctrl_stop`` is high the tile still passes
+beats north, but discards its own copies of every kind.
+
+The tile flushes its links while ``ctrl_stop`` is high and, in a tile that runs a job, until the stopped job has
+ended. It empties its four link receive buffers, takes every word offered without keeping it, and loads no new
+word into a link output register. A word already in an output register stays until its handshake. At the top
+``ctrl_stop`` is held until the aborted job has ended, so every tile flushes over the same cycles and an aborted
+job leaves no word in any link, in both value modes. In column-only mode, value beats that arrive after
+``ctrl_stop`` has fallen are dropped with an error (specification, Sparse).
+
+``stat_busy`` is high while the tile is armed, running or draining, while its column receive buffer holds a
+beat, while ``col_out_valid`` is high, and, in row 0, while ``south_out_valid`` is high.
 
 Instructions
 ------------
@@ -442,7 +458,7 @@ Each slot holds a 64-bit instruction. Every field acts in the same issue.
    * - ``[39:37]``
      - ``in_src``
      - Input word: 0 column operand low half (bytes 0 to 3), 1 high half (bytes 4 to 7), 2 north, 3 east, 4
-       south, 5 west, 6 and 7 none
+       south, 5 west, 6 and 7 none (a zero word, and no input is read)
    * - ``[44:40]``
      - ``take``
      - Consume: bit 0 column operand, bits 1 to 4 north, east, south, west input
@@ -457,19 +473,20 @@ Each slot holds a 64-bit instruction. Every field acts in the same issue.
      - reserved
      - Zero
 
-An issue reads an input when its ``in_src`` word is used (``mac_op`` dense, or ``alu_bsel`` 2), when an output
-passes it, or when its ``take`` bit is set. The issue waits until every input that it reads is valid, and until
-every output that it writes has room. While an issue waits for an input, no later issue enters stage R and
-the older issues complete behind it. An output without room stops the whole datapath through its clock gate.
-In both cases the result latencies below, counted in issues, stay as they are. An input whose ``take`` bit is clear is left in place for a later issue. A link input in wide value
-mode must not be read by instructions.
+An issue reads an input when its ``in_src`` word is used (``mac_op`` dense, or ``alu_bsel`` 2 with ``alu_op`` 1
+to 11), when an output passes it, or when its ``take`` bit is set. The issue waits until every input that it
+reads is valid, and until every output that it writes has room. While an issue waits for an input, no later
+issue enters stage R and the older issues complete behind it. An output without room stops the whole datapath
+through its clock gate. In both cases the result latencies below, counted in issues, stay as they are. An input
+whose ``take`` bit is clear is left in place for a later issue. A link input in wide value mode must not be read
+by instructions.
 
 Dense MAC: lane ``i`` (0 to 3) multiplies byte ``i`` of the read port 2 word by byte ``i`` of the input word.
 The accumulate result is the entry's value (or zero, with ``mac_clear`` in iteration 0) plus the sum of the
 four products, modulo 2\ :sup:`32`. It is written back to ``mac_acc``. With ``mac_op`` 1 and ``mac_acc`` equal
 in consecutive issues, the accumulation closes every cycle.
 
-An output with ``out_sel`` 1 takes the issue's accumulate result (zero when ``mac_op`` is 0).
+An output with ``out_sel`` 1 takes the issue's accumulate result (zero when ``mac_op`` is 0 or 3).
 
 Register-file timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -503,7 +520,7 @@ write is readable in the cycle after it. In slots, counting issue ``n`` and the 
 Write port 0 (ALU of issue ``n + 1``) and write port 1 (accumulate of issue ``n``) reach the register file in
 the same cycle. When both hit one entry, the ALU result is written and the accumulate result is lost. The
 accumulate result still goes to any output of issue ``n`` that selects it. A configuration write to ``RF``
-happens only while the tile is idle.
+happens only while the tile runs no job.
 
 Sparse operands
 ---------------
@@ -539,7 +556,9 @@ takes the matches already filtered in, so the split depends on when the values a
 matches left after the issue, the slot issues again, in the same iteration, and only the MAC acts on these
 repeated issues. The issue that takes the pair's last matches, or the only issue of a pair with no match,
 retires the pair and carries all the instruction's other fields. So one iteration of a schedule with one
-sparse slot is one pair.
+sparse slot is one pair. A pair cut by a stop ends with the issue then in stage R, which carries the
+instruction's other fields with the products taken so far. Its output words are dropped, like every word after
+a stop.
 
 The tile accepts one pair every ``max(4, ceil(m / 4))`` cycles for a pair with ``m`` matches, with its inputs
 at full rate in wide mode. With bitmap B in the tile's column receive register in cycle 0 and every value
@@ -557,14 +576,15 @@ error. In wide mode a link round that arrives before its pair is ready waits in 
 Errors
 ------
 
-A tile's errors set ``stat_error``, which holds until reset or the start of the next job. At the top, the rise of
-a tile's ``stat_error``, a bad header kind, a bad top configuration address and a stale read beat raise an error.
-A tile that has not started a job since its last error still holds ``stat_error``, so a further error in that tile
-raises nothing at the top, and the job runs to its end. An error during a job aborts it: the tiles get
-``ctrl_stop``, the streams issue no more reads, the outstanding reads are received and discarded, the column buses
-are drained, and the job ends with ``event_done`` and ``event_error`` together. A bad top register address in
-the descriptor, in its last payload beat as well, ends the job before the streams start, so the job reads nothing
-beyond its descriptor. An error outside a job pulses ``event_error`` alone.
+A tile's errors set ``stat_error``, which holds until reset, the tile's next start or the next rise of its
+``ctrl_start``. At the top, the rise of a tile's ``stat_error``, a bad header kind, a bad top configuration
+address and a stale read beat raise an error. ``ctrl_start`` rises at the start of every job's streams, so every
+tile error in a job reaches ``event_error``. An error during a job aborts it: the tiles get ``ctrl_stop`` until
+the job ends and flush their links, the streams issue no more reads, the outstanding reads are received and
+discarded, the column buses are drained, and the job ends with ``event_done`` and ``event_error`` together. The
+lines that an aborted job writes are not results. A bad top register address in the descriptor, in its last
+payload beat as well, ends the job before the streams start, so the job reads nothing beyond its descriptor.
+No payload beat after the bad one is applied. An error outside a job pulses ``event_error`` alone.
 
 Conflicts
 ---------
@@ -616,9 +636,6 @@ be free. The last column names the top testbench run (``test=NAME``) and the ste
        Event port).
      - ``errors``: an unrequested beat in each cycle from 25 ns before ``event_done`` to 5 ns after it, at a
        clean and at a failed job
-   * - A second error in a tile that has not started a job since its first
-     - Not reported (see Errors)
-     - ``errors``: the bad tile register address twice
    * - A reset during a start, done or error transfer
      - See Resets
      - ``cdc_start``, ``cdc_done``, ``errors``
@@ -634,8 +651,9 @@ Inside a tile, requests meet at the register file and at the configuration regis
      - The ALU result is written and the accumulate result is lost. The accumulate result still goes to any
        output of its own issue that selects it (see Register-file timing).
    * - A configuration beat for a tile that runs a job
-     - The beat waits in the column receive buffer until the job has ended, and the beats behind it wait too.
-       The write then acts, so a configuration write to ``RF`` happens only while the tile is idle.
+     - From the cycle in which the job starts, the beat waits in the column receive buffer until the job has
+       ended, and the beats behind it wait too. The write then acts for the next job, so a configuration write
+       to ``RF`` happens only while the tile runs no job.
    * - A register read within two slots of an accumulate into the same entry, with a sparse slot among them
      - From release 1.1 the value read depends on when the sparse pair's values arrive. Schedules must not
        contain such a read (specification, Sparse, with the two further cases given there).
@@ -665,10 +683,10 @@ test mode the synchronizers are bypassed and the pins act at the next edge. Each
 synchronizers in series (four cycles of the slower clock), the three-stage reset tree to the tiles, and the
 clock-gate latches, which open while their domain is in reset, with margin. After a reset is released,
 ``event_start`` is dropped when sampled before the eighth rising edge of ``ev_clk`` after the release, and is
-taken from the tenth; at the eighth and ninth edges after a release of ``rst_n`` it may be taken or dropped,
-because the core reset reaches the event side through its own synchronizer. The scratchpad ports accept
-their first transfer in the cycle after the core's synchronized reset ends: ``sp_rd_ready`` and
-``sp_wr_valid`` are low while the core is in reset, and ``sp_rd_req_valid`` is low until a job starts.
+taken from the tenth. At the eighth and ninth edges after a release of either reset it may be taken or
+dropped. The scratchpad ports accept their first transfer in the cycle after the core's synchronized reset
+ends: ``sp_rd_ready`` and ``sp_wr_valid`` are low while the core is in reset, and ``sp_rd_req_valid`` is low
+until a job starts.
 
 A core reset alone aborts a job without ``event_done``. A pending ``event_start`` crossing is cleared, so no job
 starts after the reset that was not asked for after it. An event reset alone clears the event side. A job
