@@ -239,8 +239,9 @@ The specification sets no order between the two resets, since either one alone c
 handshake. Both clocks must run while a reset is asserted, because every flop has a synchronous reset or none
 (the kit has no scan flop with an asynchronous reset) and the minimum length is counted in clock edges. After
 the release of either reset, ``event_start`` is dropped before the eighth rising edge of ``ev_clk`` and taken
-from the tenth. The SoC must also reset its port logic for the four read streams with ``rst_n``, because the read response carries no tag and the block cannot tell stale
-data from new after a core reset.
+from the tenth. At the eighth and ninth edges after a release of either reset it may be taken or dropped. The
+SoC must also reset its port logic for the four read streams with ``rst_n``, because the read response carries
+no tag and the block cannot tell stale data from new after a core reset.
 
 Port budgets
 ------------
@@ -412,10 +413,8 @@ The SoC's software and the schedule compiler must take care of the following:
   pair into issues by its match count alone, so the same reads were repeatable there.
 - A sparse job ends only when every pair that has retired has delivered all its values, so the streams must
   deliver every pair in full, as in v1.0.
-- After a sparse job in wide mode has been aborted (``event_error`` with its ``event_done``), the tiles' link
-  receive buffers can still hold rounds of the stopped pair, which the next job would read as its own link
-  inputs. The SoC should reset the core (``rst_n``) before the next job, because only a reset clears those
-  buffers. v1.0 has the same weakness.
+- The lines that an aborted job (``event_error`` with its ``event_done``) writes are not results. The job
+  leaves no word in the tiles' links, in both value modes, so the next job needs no core reset.
 
 Not signed off
 --------------

@@ -356,14 +356,15 @@ retired pair's tail back, sees ``stat_busy`` stay high, and sees it fall three c
 is taken, in both modes. The -2 count is derived and has not been observed.
 
 A stop (``ctrl_stop``) or a core reset clears the sparse unit, the signed count included, and does not wait
-for a tail. What is left of the stopped pair outside the sparse unit is not cleared:
+for a tail. The stop also flushes the tile's links until the stopped job has ended (interface note, Start,
+stop and status). What becomes of the rest of the stopped pair depends on when it arrives:
 
-- In wide mode the link receive buffers are cleared only by reset. Rounds of the stopped pair that the filter
-  has not taken stay there, up to two words a link with the rest held at the sender, and the next job reads
-  them as its own link inputs. The ``sparse_issue`` run shows this for four rounds sent after the stop. Rounds
-  already waiting at the stop stay as well, which is read from the RTL. v1.0 behaves the same.
+- In wide mode, rounds that wait in the link receive buffers at the stop, or arrive while the links are
+  flushed, are dropped. A round that reaches a tile after its flush has ended waits in the link receive
+  buffers and is read by the next job as its own link input. At the top ``ctrl_stop`` is held until the aborted
+  job has ended and every tile flushes over those cycles, so no round is left for the next job.
 - In column-only mode, value beats of the stopped pair that arrive after ``ctrl_stop`` has fallen find no pair
-  waiting and are dropped with an error, also in v1.0.
+  waiting and are dropped with an error. At the top the column buses are drained before ``ctrl_stop`` falls.
 
 Register reads near a sparse slot
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
