@@ -1,10 +1,11 @@
 Design review
 =============
 
-The table lists the faults found in the plan and the requirements before design work (DR-1 to DR-16) and
-the faults of the design or of its checks that came to light later in runs r10 to r16 (DR-17 to DR-27), and
-the faults found in the release 1.1 change plan for the sparse issue rule, by a review that received only the
-requirements, the specification and the plan, and by the first runs of the patched RTL (DR-28 onward). Each
+The table lists the faults found in the plan and the requirements before design work (DR-1 to DR-16), the
+faults of the design or of its checks that came to light later in runs r10 to r16 (DR-17 to DR-27), the faults
+found in the release 1.1 change plan for the sparse issue rule, by a review that received only the
+requirements, the specification and the plan, and by the first runs of the patched RTL (DR-28 to DR-36), and
+the faults seen at the ports of both levels in simulation of the release 1.1 RTL (DR-37 onward). Each
 row gives the failing case, its severity, the fix and the test or run that covers it. A row whose test or run
 has not given a result yet says so, and a fault that is still open is named as such.
 
@@ -354,3 +355,37 @@ has not given a result yet says so, and a fault that is still open is named as s
      - Run r20: 0 routing violations, setup -4.3 ps after the route; after the clock tree's restore and 24 Vt
        swaps, setup +5.1 ps, hold +32.6 ps (SS) and +10.1 ps (FF) in the flow's final report; tile sign-off in
        the same run.
+   * - DR-37
+     - A configuration beat at the head of a tile's column receive buffer in the cycle in which the tile starts
+       is written in that cycle, so a write to ``CTX``, ``RF``, ``II``, ``ITER`` or ``MODE`` right behind
+       ``ARM`` acts on the starting job instead of the next.
+     - serious
+     - Fixed. A configuration beat is held in the column receive buffer from the cycle in which the tile starts
+       until the job ends.
+     - No test yet. No bench has run on the mended RTL.
+   * - DR-38
+     - A descriptor payload beat right behind a bad top register address is written, because the address
+       error and the job's abort follow the bad beat by one and two cycles. A ``COUNT_INNER`` or ``DESC_ADDR``
+       written there acts on the next job.
+     - serious
+     - Fixed. The configuration decoder writes nothing while the address error or the job's abort is high.
+     - No test yet. No bench has run on the mended RTL.
+   * - DR-39
+     - A tile's ``stat_error`` is held until its next start and the strip reports only its rise, so a further
+       error in a tile that has started no job since its last error is not reported, and a job whose
+       configuration beat was dropped ends as clean.
+     - serious
+     - Fixed. ``stat_error`` is also cleared at each rise of the tile's registered ``ctrl_start``, so every tile
+       error in a job reaches ``event_error``.
+     - No test yet. No bench has run on the mended RTL, and the top bench's ``errors`` run still expects no
+       ``event_error`` for the second error in one tile.
+   * - DR-40
+     - A stop clears neither a tile's link receive buffers nor its link output registers, and a stopped tile
+       still takes its neighbours' words, so words of an aborted job stay in the links and become the next
+       job's inputs, in both value modes.
+     - serious
+     - Fixed. From ``ctrl_stop`` until the stopped job ends, each tile empties its link receive buffers, takes
+       every word offered without keeping it and loads no new word into a link output register. A word already
+       offered stays until its handshake. The top holds ``ctrl_stop`` until the aborted job ends, so the job
+       leaves no word in any link and the core needs no reset after it.
+     - No test yet. No bench has run on the mended RTL.
