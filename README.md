@@ -117,9 +117,8 @@ own check passes, in 5 h 25 min, with figures equal to run r18's.
   rounds already waiting (5 and 6 cycles); the chunk-skip rule meets it there (DR-28, run r20).
 - Mutant survivors: `tile_sparse_compress.sv` line 62 in the tile bench, and mutant 7 (line 56, `present[22]` stuck
   at 1 in tile (3,0)) in the top bench; their equivalence proofs did not decide.
-- Bench findings left in the RTL: a second tile error is not reported while `stat_error` is set; errors that
-  arrive about 12 clk cycles after an event reset are lost; the decision at `loop_sequencer.sv` line 161 is
-  redundant with the abort path.
+- Bench findings left in the RTL: errors that arrive about 12 clk cycles after an event reset are lost; the
+  decision at `loop_sequencer.sv` line 161 is redundant with the abort path.
 - The top's ECO routes every signal net again in a session of its own (38 minutes at 8 threads in r16),
   not only what it changed (`signoff/pending` row `flow:eco_incremental_route`). Routed incrementally it stopped on DRT-1231 at an untouched scan-enable pin in
   r12 to r14 and left violations at untouched cells. A third attempt in r16, outside the flow, routed the
@@ -127,10 +126,6 @@ own check passes, in 5 h 25 min, with figures equal to run r18's.
   net; it is not in the flow yet (record r16).
 - The top's `6_eco` stage prints a stale setup WNS of -1521 ps; the saved database reads +5.0 ps and
   sign-off +3.682 ps (design review DR-27).
-- After a stop in mid-pair in wide mode, link rounds of the pair that arrive later wait in the link receive
-  buffers and reach the next job's link inputs unless the tile is drained; found by the 1.1 bench on a copy of
-  the RTL (record r17), true of 1.0 as well; the specification (Sparse, job end and stop) and the integration
-  note say so, and the SoC must reset the core before the next job.
 - The tile's Liberty views carry no derates, so the top reads hold at the tile pins optimistic by up to 34 ps at
   SS when sign-off's drivers and derates are applied to both (`make views-check`); flat timing covers those paths.
 
