@@ -43,7 +43,7 @@ module tile_ctrl (
   assign start   = arm_q & ctrl_start & !ctrl_stop & !job_active_q;
   assign job_end = job_active_q & !issuing & !pipe_busy & !tail_open;
 
-  // An ARM write in the start cycle arms the tile again for a later job.
+  // An ARM write never meets a start, because configuration waits from the start cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arm_q        <= 1'b0;

@@ -72,7 +72,7 @@ module loop_sequencer (
   logic        tile_error_rise;
   logic        any_error;
 
-  // Tile errors are sticky until the tile starts its next job, so only a rising edge is new.
+  // A tile holds its error until its next start or rise of ctrl_start, so only a rising edge is new.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_error_prev <= '0;
