@@ -302,7 +302,7 @@ Column bus and tile ports
    * - ``stat_busy``
      - out
      - 1
-     - Tile armed, running, draining or holding a column beat
+     - Tile armed, running, draining, holding a column beat, or in row 0 holding a ``south_out`` word
    * - ``stat_error``
      - out
      - 1
