@@ -1,5 +1,6 @@
 # MODE
-# Sign-off names the mode; the flow names none, so scan_en and test_mode stay free and shift paths get hold repair.
+# Sign-off names the mode. The flow names none and leaves scan_en and test_mode free, so that shift paths
+# get hold repair.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -29,9 +30,8 @@ switch $mode {
         set_case_analysis 0 [get_ports test_mode]
     }
     shift {
-        # Shift mode holds scan_en and test_mode high, at the slow scan clock.
-        set_case_analysis 1 [get_ports scan_en]
-        set_case_analysis 1 [get_ports test_mode]
+        # Shift mode leaves scan_en and test_mode free at the slow scan clock, which they switch against,
+        # so that their setup to every scan flop and clock gate is timed here.
     }
     capture {
         # Capture mode pulses the functional clock with scan_en low and test_mode high.
@@ -87,12 +87,14 @@ tile_outputs {stat_busy stat_error}
 tile_inputs {tile_row tile_col}
 
 # Scan
-# Chains run from tile to tile like the links.
+# Chains and the test pins run from tile to tile like the links.
 tile_inputs {scan_en test_mode scan_in}
 tile_outputs {scan_out}
 if {$mode eq ""} {
-    # With no mode named, scan_en and test_mode are left free only so that shift paths get
-    # hold repair. They switch only while the clock is stopped or slow, and their setup is
-    # timed in shift mode at 10 ns, so the flow drops it here.
-    set_false_path -setup -from [get_ports {scan_en test_mode}]
+    # The flow takes the setup of scan_en and test_mode over nine core cycles (10 ns, the scan clock), so
+    # that repair does not size the scan-enable network for 1.111 ns. The views keep true setup arcs,
+    # since write_timing_model takes them from the path delays and not from the cycle count.
+    set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
+    # Hold stays at the launch edge.
+    set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
 }

@@ -1,5 +1,6 @@
 # MODE
-# Sign-off names the mode; the flow names none, so scan_en and test_mode stay free and shift paths get hold repair.
+# Sign-off names the mode. The flow names none and leaves scan_en and test_mode free, so that shift paths
+# get hold repair.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -31,9 +32,11 @@ switch $mode {
         set_case_analysis 0 [get_ports test_mode]
     }
     shift {
-        # Shift mode holds scan_en and test_mode high, at the slow scan clock.
-        set_case_analysis 1 [get_ports scan_en]
-        set_case_analysis 1 [get_ports test_mode]
+        # Shift mode leaves scan_en and test_mode free at the slow scan clock, which they switch against,
+        # so that their setup to every scan flop, clock gate and reset mux is timed here. The tester holds
+        # both resets released while it shifts and while it moves the test pins, so they are held high.
+        set_case_analysis 1 [get_ports rst_n]
+        set_case_analysis 1 [get_ports ev_rst_n]
     }
     capture {
         # Capture mode pulses the functional clocks with scan_en low and test_mode high.
@@ -67,9 +70,10 @@ set_output_delay {*}$event -max 2500 [get_ports {event_done event_error}]
 set_output_delay {*}$event -min 0 [get_ports {event_done event_error}]
 
 # SCAN AND TEST PINS ON CLK
-# Chains shift at 100 MHz with 3 ns on each side. In the other modes the scan pins only reach
-# scan inputs, and a fifth of the period each side leaves the rest to the long return wire.
-# Chain 0 ends in the event-clock flops, so scan_out[0] is timed on ev_clk.
+# Chains shift at 100 MHz with 3 ns on each side, and scan_en and test_mode take the tester's 3 ns
+# too. In the other modes the scan pins only reach scan inputs, and a fifth of the period each side
+# leaves the rest to the long return wire. Chain 0 ends in the event-clock flops, so scan_out[0] is
+# timed on ev_clk.
 set scan_delay [expr {$mode eq "shift" ? 3000.0 : 0.2 * $core_period}]
 set core_scan_outputs {}
 for {set chain 1} {$chain < 32} {incr chain} { lappend core_scan_outputs [get_ports "scan_out\[$chain\]"] }
@@ -80,13 +84,15 @@ set_output_delay {*}$core -min 0 $core_scan_outputs
 set_output_delay {*}$event -max $scan_delay [get_ports {scan_out[0]}]
 set_output_delay {*}$event -min 0 [get_ports {scan_out[0]}]
 # scan_en and test_mode fan out to all sixteen tiles, which take them at 60% of the period.
-set_input_delay {*}$core -max [expr {0.2 * $core_period}] [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max $scan_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 if {$mode eq ""} {
-    # With no mode named, scan_en and test_mode are left free only so that shift paths get
-    # hold repair. They switch only while the clock is stopped or slow, and their setup is
-    # timed in shift mode at 10 ns, so the flow drops it here.
-    set_false_path -setup -from [get_ports {scan_en test_mode}]
+    # The flow takes the setup of scan_en and test_mode over nine core cycles (10 ns, the scan clock), so
+    # that repair does not size the scan-enable network and the reset muxes for 1.111 ns. The views keep
+    # true setup arcs, since write_timing_model takes them from the path delays and not from the cycle count.
+    set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
+    # Hold stays at the launch edge.
+    set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
 }
 
 # ASYNCHRONOUS RESETS
@@ -111,6 +117,7 @@ if {$mode ne "shift"} {
     # In shift mode the tester drives both pins from one scan clock, so paths across are timed as
     # synchronous, setup and hold. That covers chain 0's step from its lockup latch into the
     # event-clock flops. No chain steps from an event-clock flop into a clk flop, so every path that
-    # way ends on a D pin, which scan_en deselects, and its hold check is cut.
+    # way is a functional crossing into cgra_sync, live only while scan_en is low, and its hold check
+    # is cut.
     set_false_path -hold -from [get_clocks ev_clk] -to [get_clocks clk]
 }

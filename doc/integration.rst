@@ -284,12 +284,12 @@ of the period.
      - as ``scan_out[31:1]``
    * - ``scan_en``, ``test_mode``
      - ``clk``
-     - none, held constant in each
-     - 0 and 222 ps
+     - shift, held constant in func and capture
+     - 0 and 3 ns
      -
    * - ``rst_n``, ``ev_rst_n``
      - asynchronous
-     - every mode
+     - func, capture, held released in shift
      - at most 1.111 ns from the pin to the first register, no hold check
      -
 
@@ -327,7 +327,7 @@ Modes and scan
      - 0
      - ``clk`` 1.111 ns, ``ev_clk`` 5 ns
    * - shift
-     - 1
+     - 1, switches to 0 for capture
      - 1
      - both 10 ns, from one scan clock
    * - capture
@@ -337,8 +337,12 @@ Modes and scan
 
 ``scan_en`` drives the scan enable of every flop and the test enable of every clock gate, which it holds open.
 ``test_mode`` replaces each synchronized reset by its pin, so that the tester controls the resets in shift and
-capture, and the pins then act at the next clock edge. Both pins are static. The tester changes them only while
-the clocks are stopped or slow, and the SoC must hold them low in functional use.
+capture, and the pins then act at the next clock edge. The tester changes both pins only against the 10 ns scan
+clock or while the clocks are stopped, and the SoC must hold them low in functional use. Sign-off times them in
+shift mode, where both are left free and the tester has 3 ns from the scan clock's edge, while ``rst_n`` and
+``ev_rst_n`` are held released. In func and capture mode they are constants. The Liberty views carry setup
+and hold arcs for both pins, so the SoC can time them against its scan clock. The tile's view has them for
+``scan_en`` only, because ``test_mode`` reaches no register inside the tile.
 
 The block has 32 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, all on the west edge. Chain
 ``8r + j`` runs through chain ``j`` of tiles (r, 0) to (r, 3) and then through a share of the strip's flops.
