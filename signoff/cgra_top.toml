@@ -43,6 +43,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# The tester moves scan_en and test_mode against the scan clock, with the scan inputs' 3 ns.
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
 # SCAN PORTS OUTSIDE SHIFT
 # In func and capture the scan pins reach only scan inputs; each side has a fifth of the period.
 [[timing.port]]
