@@ -1277,6 +1277,97 @@ module cgra_tile_tb;
     random_jobs(16, style, 6, 24, 0, PAIR_ANY, 30, 100);
   endtask
 
+  // TEST: CONFIGURATION RIGHT BEHIND ARM
+  // The job is armed with ctrl_start already high and the column at one beat a cycle, so the write behind the ARM
+  // beat reaches the tile in the cycle in which the job starts. It must wait for the job's end and act on the next
+  // job. Variant 0 is a new program in slot 0, then a register-file entry, II, and ITER.
+  task automatic test_arm_config();
+    instr_t first;
+    instr_t second;
+    instr_t other;
+    logic [31:0] value;
+    logic [31:0] later;
+    logic [31:0] words [$];
+    string what;
+    int only;
+
+    // +arm_variant=N runs one variant alone
+    if (!$value$plusargs("arm_variant=%d", only)) only = -1;
+    for (int variant = 0; variant < 4; variant++) begin
+      if (only >= 0 && variant != only) continue;
+      set_rates(100, 100);
+      value = (variant == 0) ? 32'h175c_0d73 : random_word();
+      later = ~value;
+      first = '0;
+      first.mac_w = 4;
+      first = set_output(first, SOUTH, OUT_RP2);
+      second = '0;
+      second.mac_w = 4;
+      second = set_output(second, NORTH, OUT_RP2);
+      other = '0;
+      other.mac_w = 5;
+      other = set_output(other, EAST, OUT_RP2);
+
+      // job armed with the first program
+      stage_write(ADDR_MODE, 32'd0);
+      stage_write(ADDR_RF + 8'd5, later);
+      stage_write(ADDR_CTX + 8'd2, other[31:0]);
+      stage_write(ADDR_CTX + 8'd3, other[63:32]);
+      stage_write(ADDR_RF + 8'd4, value);
+      stage_write(ADDR_CTX + 8'd0, first[31:0]);
+      stage_write(ADDR_CTX + 8'd1, first[63:32]);
+      stage_write(ADDR_II, 32'd0);
+      stage_write(ADDR_ITER, 32'd1);
+      stage_arm();
+      expect_job();
+      what = $sformatf("write behind ARM, variant %0d, armed job", variant);
+      words = {value};
+      expect_words(SOUTH, words, what);
+      words = {};
+      for (int d = 0; d < 4; d++) if (d != SOUTH) expect_words(d, words, what);
+
+      // writes right behind ARM, for the next job
+      case (variant)
+        0: begin
+          stage_write(ADDR_CTX + 8'd1, second[63:32]);
+          stage_write(ADDR_CTX + 8'd0, second[31:0]);
+        end
+        1: stage_write(ADDR_RF + 8'd4, later);
+        2: stage_write(ADDR_II, 32'd1);
+        default: stage_write(ADDR_ITER, 32'd3);
+      endcase
+      start_level = 1;
+      launch(1, 2000);
+
+      // the next job runs with the writes
+      stage_arm();
+      expect_job();
+      what = $sformatf("write behind ARM, variant %0d, next job", variant);
+      case (variant)
+        0: begin
+          words = {value};
+          expect_words(NORTH, words, what);
+        end
+        1: begin
+          words = {later};
+          expect_words(SOUTH, words, what);
+        end
+        2: begin
+          words = {value};
+          expect_words(SOUTH, words, what);
+          words = {later};
+          expect_words(EAST, words, what);
+        end
+        default: begin
+          words = {value, value, value};
+          expect_words(SOUTH, words, what);
+        end
+      endcase
+      launch(1'($urandom_range(1)), 2000);
+      check_error(0, what);
+    end
+  endtask
+
   // TEST: LINK BACK-PRESSURE AND PASS-THROUGH
   task automatic test_links();
     instr_t schedule [$];
@@ -2923,7 +3014,11 @@ module cgra_tile_tb;
     case (test_name)
       "rf_timing": test_rf_timing();
       "alu": test_alu();
-      "dense": test_dense();
+      "dense": begin
+        test_dense();
+        test_arm_config();
+      end
+      "arm_config": test_arm_config();
       "links": test_links();
       "broadcast": test_broadcast();
       "sparse_rate": test_sparse_rate();
