@@ -2349,6 +2349,128 @@ module cgra_top_tb;
     run_job("errors: last good job");
   endtask
 
+  // JOBS AFTER AN ERROR
+  // A bad top register address with writes behind it, from DESC_ADDR 0 after a core reset. No write behind the bad
+  // one may act, so the next job, with an empty descriptor, reads its descriptor at 0 and nothing else.
+  task automatic bad_address_then_writes(input bit move_descriptor);
+    string name;
+    name = move_descriptor ? "after errors: DESC_ADDR behind a bad top address" : "after errors: counts behind a bad top address";
+    set_traffic(1, 4, 0, 100, 100);
+    core_reset_pulse(RESET_NS);
+    wait_ev(12);
+
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      put_desc(REG_BASE + 4 * k, 'h0400 + k * 'h0100);
+      put_desc(REG_COUNT_OUTER + 4 * k, 1);
+      put_desc(REG_COUNT_INNER + 4 * k, 0);
+    end
+    put_desc('h15, 'h0001);
+    if (move_descriptor)
+      put_desc(REG_DESC_ADDR, 'h0300);
+    for (int k = 0; k < 4; k++)
+      put_desc(REG_COUNT_INNER + 4 * k, k + 1);
+    error_job(name);
+    for (int k = 0; k < 4; k++)
+      if (read_index[k] != ((k == 0) ? descriptor_reads : 0))
+        fail($sformatf("%s: stream %0d made %0d reads, expected %0d", name, k, read_index[k], (k == 0) ? descriptor_reads : 0));
+
+    begin_job();
+    build_job();
+    if (expected_address[0][0] != 16'h0000 || expected_reads[0] != 1 || expected_reads[1] + expected_reads[2] + expected_reads[3] != 0)
+      fail($sformatf("%s: the model applied a write behind the bad address (bench fault)", name));
+    run_job({name, ", next job"});
+  endtask
+
+  // Tile (row, column) gets a bad register address in two jobs in a row, and starts no job in between. Each job
+  // must end with event_error and be aborted. In the front case the bad beat is the first payload beat of its
+  // stream, at the shortest read latency.
+  task automatic bad_tile_twice(input int row, input int column, input bit front);
+    string name;
+    string where;
+    bit aborted;
+    where = "";
+    set_traffic(1, 4, 0, 100, 100);
+    if (front) begin
+      where = ", front of the stream";
+      set_traffic(1, 1, 0, 100, 100);
+    end
+    for (int turn = 0; turn < 2; turn++) begin
+      name = $sformatf("after errors: tile (%0d, %0d) register 0x%0h, job %0d%s", row, column, 'h40 + turn, turn + 1, where);
+      begin_job();
+      if (front)
+        put_config(column, 1 << row, 'h40 + turn, 32'd1);
+      for (int k = 0; k < 4; k++)
+        if (k != column || row != 0)
+          single_column(k, 1 + (k + turn) % 3, 6 + k);
+      if (!front)
+        put_config(column, 1 << row, 'h40 + turn, 32'd1);
+      layout('h0000);
+      error_job(name);
+      aborted = 1'b0;
+      for (int k = 0; k < 4; k++)
+        if (read_index[k] < expected_reads[k])
+          aborted = 1'b1;
+      if (!aborted)
+        fail($sformatf("%s: every stream made all its reads, so the job was not aborted", name));
+    end
+  endtask
+
+  // Rows 1 to 3 of every column run a dense loop and send their sums south in every iteration, and the rows below
+  // pass them on, so link words are on the way all the time. A header of kind 7 part way through one column's
+  // operands aborts the job. The next job, with no reset, must give its own sums only.
+  task automatic relay_abort(input int abort_column, input int abort_beats);
+    string name;
+    name = $sformatf("after errors: relay aborted in column %0d after %0d operand beats", abort_column, abort_beats);
+    set_traffic(1, 4, 0, 100, 100);
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      chain_program(k, 4'b1110, 24, 1'b0);
+      chain_weights(k, 4'b1110);
+      if (k == abort_column) begin
+        put_config(k, 4'b1111, TILE_ARM, 1);
+        for (int i = 0; i < abort_beats; i++)
+          put_dense(k, 4'b1110, {random_word(), random_word()});
+        put_packet_end(k);
+        put_raw(k, header(7, 4'b1111, 0), CLASS_OTHER, 0);
+        put_padding(k, 20);
+      end else
+        chain_run(k, 4'b1110, 24);
+    end
+    layout('h0000);
+    error_job(name);
+
+    begin_job();
+    for (int k = 0; k < 4; k++) begin
+      chain_program(k, 4'b1110, 10, 1'b0);
+      chain_weights(k, 4'b1110);
+      chain_run(k, 4'b1110, 10);
+    end
+    layout('h0000);
+    build_job();
+    run_job({name, ", next job"});
+  endtask
+
+  // +part=tile, relay or descriptor runs one group alone. The descriptor group comes last, because a descriptor
+  // address moved by a failure there would shift every later job.
+  task automatic test_after_errors();
+    string part;
+    if (!$value$plusargs("part=%s", part))
+      part = "";
+    if (part == "" || part == "tile") begin
+      bad_tile_twice(2, 1, 1'b0);
+      bad_tile_twice(1, 3, 1'b1);
+      bad_tile_twice(0, 0, 1'b1);
+    end
+    if (part == "" || part == "relay")
+      for (int turn = 0; turn < 3; turn++)
+        relay_abort(turn + 1, 8 + 12 * turn);
+    if (part == "" || part == "descriptor") begin
+      bad_address_then_writes(1'b0);
+      bad_address_then_writes(1'b1);
+    end
+  endtask
+
   // One row of each column takes pairs slower than the column delivers them, so its pair queue fills and later
   // bitmaps wait. Column k uses row (k + turn) % 4, and the rows below it pass its sums south.
   task automatic sparse_backlog(input string name, input int turn);
@@ -3147,6 +3269,7 @@ module cgra_top_tb;
   initial begin : run_errors
     wait (selected_test == 10);
     test_errors();
+    test_after_errors();
     test_stale();
     test_finished = 1'b1;
   end
@@ -3160,6 +3283,12 @@ module cgra_top_tb;
   initial begin : run_mesh
     wait (selected_test == 12);
     test_mesh();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_after_errors
+    wait (selected_test == 13);
+    test_after_errors();
     test_finished = 1'b1;
   end
 
@@ -3188,6 +3317,8 @@ module cgra_top_tb;
       return 11;
     if (name == "mesh")
       return 12;
+    if (name == "after_errors")
+      return 13;
     return 0;
   endfunction
 
