@@ -2311,22 +2311,12 @@ module cgra_top_tb;
     layout('h0000);
     error_job("errors: bad tile register address");
 
-    // The same tile again, which has not started a job since, so its stat_error is still set and the strip sees no
-    // rise. The job runs to its end and nothing is reported.
+    // The same tile again, which has started no job since its first error, must report the second one too.
     begin_job();
     put_config(3, 4'b0100, 'h3f, 32'd1);
     single_column(0, 1, 5);
     layout('h0000);
-    build_job();
-    start_job();
-    wait_done();
-    wait_ev(8);
-    check_pulses("errors: second error in one tile", 1, 0);
-    if (lines_total != lines_expected)
-      fail($sformatf("errors: second error in one tile: %0d of %0d lines", lines_total, lines_expected));
-    $display("errors: second error in one tile: done after %0d cycles, %0d lines, no event_error",
-             cycle - job_open_cycle, lines_total);
-    close_job();
+    error_job("errors: second error in one tile");
 
     // unrequested read beat outside a job
     mark_events();
