@@ -362,14 +362,16 @@ has not given a result yet says so, and a fault that is still open is named as s
      - serious
      - Fixed. A configuration beat is held in the column receive buffer from the cycle in which the tile starts
        until the job ends.
-     - No test yet. No bench has run on the mended RTL.
+     - Tile bench ``arm_config`` (in the ``dense`` run): a write to ``CTX``, ``RF``, ``II`` or ``ITER`` right behind
+       ``ARM`` acts on the next job. ``MODE`` behind ``ARM`` is not tested.
    * - DR-38
      - A descriptor payload beat right behind a bad top register address is written, because the address
        error and the job's abort follow the bad beat by one and two cycles. A ``COUNT_INNER`` or ``DESC_ADDR``
        written there acts on the next job.
      - serious
      - Fixed. The configuration decoder writes nothing while the address error or the job's abort is high.
-     - No test yet. No bench has run on the mended RTL.
+     - Top bench ``after_errors`` (in the ``errors`` run): ``COUNT_INNER`` and ``DESC_ADDR`` written right behind
+       a bad address.
    * - DR-39
      - A tile's ``stat_error`` is held until its next start and the strip reports only its rise, so a further
        error in a tile that has started no job since its last error is not reported, and a job whose
@@ -377,8 +379,8 @@ has not given a result yet says so, and a fault that is still open is named as s
      - serious
      - Fixed. ``stat_error`` is also cleared at each rise of the tile's registered ``ctrl_start``, so every tile
        error in a job reaches ``event_error``.
-     - No test yet. No bench has run on the mended RTL, and the top bench's ``errors`` run still expects no
-       ``event_error`` for the second error in one tile.
+     - Top bench ``errors``: the second error in one tile, and ``after_errors``: a bad tile register address in
+       two jobs in a row, mid-stream and as the first beat at read latency 1.
    * - DR-40
      - A stop clears neither a tile's link receive buffers nor its link output registers, and a stopped tile
        still takes its neighbours' words, so words of an aborted job stay in the links and become the next
@@ -388,4 +390,5 @@ has not given a result yet says so, and a fault that is still open is named as s
        every word offered without keeping it and loads no new word into a link output register. A word already
        offered stays until its handshake. The top holds ``ctrl_stop`` until the aborted job ends, so the job
        leaves no word in any link and the core needs no reset after it.
-     - No test yet. No bench has run on the mended RTL.
+     - Top bench ``after_errors`` (in the ``errors`` run): a relay job aborted with words in the links, then a
+       clean job checked against the model. Column-only mode only, since the top model has no wide mode.
