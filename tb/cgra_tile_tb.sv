@@ -2803,6 +2803,261 @@ module cgra_tile_tb;
     dump_registers();
   endtask
 
+  // TEST: LINK FLUSH AT A STOP
+  // Raises ctrl_stop for the given cycles while the bench keeps offering words on every link and the stopped job's
+  // last column beats. Every word and beat offered must be taken by the time ctrl_stop falls.
+  task automatic flush_stop(int hold, int extra_words, string what, output longint stop_cycle);
+    start_level = 0;
+    stop_left = hold;
+    model.stop();
+    wait (ctrl_stop === 1'b1);
+    stop_cycle = cycle;
+    for (int d = 0; d < 4; d++) begin
+      link_rate[d] = 100;
+      for (int k = 0; k < extra_words; k++) link_queue[d].push_back($urandom);
+    end
+    release_col(stage.beats.size());
+    stage.beats = {};
+    wait (ctrl_stop === 1'b0);
+    for (int d = 0; d < 4; d++) begin
+      if (link_queue[d].size() != 0) begin
+        fail($sformatf("%s: %0d words offered on %s_in during the stop were not taken", what, link_queue[d].size(),
+                       direction_name[d]));
+      end
+      link_queue[d] = {};
+    end
+    if (col_queue.size() != 0) fail($sformatf("%s: %0d column beats offered during the stop were not taken", what, col_queue.size()));
+  endtask
+
+  // The stop is seen at the port at stop_cycle + 1 and acts from the next edge, so an output may still be loaded
+  // at that edge and shows valid at stop_cycle + 2 at the latest. With every output always ready, a word is taken
+  // in the cycle in which it shows, so the handshakes are checked as well.
+  task automatic check_no_load(longint stop_cycle, bit always_ready, string what);
+    for (int d = 0; d < 4; d++) begin
+      foreach (out_rise_cycles[d][i]) begin
+        if (out_rise_cycles[d][i] > stop_cycle + 2) begin
+          fail($sformatf("%s: %s_out loaded a word %0d cycles after ctrl_stop rose", what, direction_name[d],
+                         out_rise_cycles[d][i] - stop_cycle));
+        end
+      end
+      if (!always_ready) continue;
+      foreach (out_word_cycles[d][i]) begin
+        if (out_word_cycles[d][i] > stop_cycle + 2) begin
+          fail($sformatf("%s: %s_out gave a word %0d cycles after ctrl_stop rose, with the output always ready", what,
+                         direction_name[d], out_word_cycles[d][i] - stop_cycle));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int timeout, string what);
+    longint limit;
+    limit = cycle + timeout;
+    while ((stat_busy || out_valid[NORTH] || out_valid[EAST] || out_valid[SOUTH] || out_valid[WEST]) && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (stat_busy) fail($sformatf("%s: stat_busy still high %0d cycles after the stop", what, timeout));
+    repeat (10) begin
+      @(posedge clk);
+      for (int d = 0; d < 4; d++) if (out_valid[d]) fail($sformatf("%s: %s_out offers a word after the flush", what, direction_name[d]));
+    end
+  endtask
+
+  // Dense job on all four links, stopped with its outputs held (held = 1) or while words flow (held = 0)
+  task automatic flush_dense(bit held);
+    instr_t schedule [$];
+    instr_t instr;
+    int in_base [4];
+    int out_base [4];
+    longint stop_cycle;
+    string what;
+
+    what = held ? "link flush, outputs held" : "link flush, words flowing";
+    instr = '0;
+    instr.mac_op = MAC_DENSE;
+    instr.mac_clear = 1'b1;
+    instr.mac_acc = 2;
+    instr.mac_w = 1;
+    instr.in_src = link_source(WEST);
+    for (int d = 0; d < 4; d++) instr.take[take_bit(d)] = 1'b1;
+    instr = set_output(instr, NORTH, OUT_PASS);
+    instr = set_output(instr, SOUTH, OUT_PASS);
+    instr = set_output(instr, EAST, OUT_ACC);
+    instr = set_output(instr, WEST, OUT_RP2);
+    schedule = {};
+    schedule.push_back(instr);
+
+    // stopped job
+    stage_random_registers();
+    stage_program(schedule, 40, 0);
+    stage_arm();
+    for (int d = 0; d < 4; d++) begin
+      for (int k = 0; k < 40; k++) stage_link(d, random_word());
+    end
+    expect_job();
+    set_rates(held ? 100 : 30, held ? 100 : 70);
+    for (int d = 0; d < 4; d++) begin
+      out_rate[d] = held ? 0 : 100;
+      in_base[d] = link_in_count[d];
+      out_base[d] = link_out_count[d];
+      out_rise_cycles[d] = {};
+      out_word_cycles[d] = {};
+    end
+    start_job(1);
+    if (held) begin
+      wait (out_valid[NORTH] && out_valid[EAST] && out_valid[SOUTH] && out_valid[WEST]);
+      repeat (20) @(posedge clk);
+    end else begin
+      wait_words(EAST, out_base[EAST] + 6, 1000, what);
+    end
+    for (int d = 0; d < 4; d++) begin
+      if (link_queue[d].size() == 0) fail($sformatf("%s: no word left to offer on %s_in at the stop (bench fault)", what, direction_name[d]));
+    end
+    $display("%s: %0d/%0d/%0d/%0d words taken before the stop", what, link_in_count[0] - in_base[0],
+             link_in_count[1] - in_base[1], link_in_count[2] - in_base[2], link_in_count[3] - in_base[3]);
+    flush_stop(60, 6, what, stop_cycle);
+
+    // A held word stays until its handshake. The monitor sees each word go once and in the model's order, and the
+    // output may hold more than one word loaded before the stop.
+    if (held) begin
+      repeat (20) @(posedge clk);
+      for (int d = 0; d < 4; d++) begin
+        if (!out_valid[d]) fail($sformatf("%s: %s_out dropped its word before the handshake", what, direction_name[d]));
+        out_rate[d] = 100;
+      end
+    end
+    wait_quiet(200, what);
+    for (int d = 0; d < 4; d++) begin
+      if (held && link_out_count[d] == out_base[d]) fail($sformatf("%s: the held word on %s_out never went", what, direction_name[d]));
+    end
+    $display("%s: %0d/%0d/%0d/%0d words out in all", what, link_out_count[0] - out_base[0], link_out_count[1] - out_base[1],
+             link_out_count[2] - out_base[2], link_out_count[3] - out_base[3]);
+    check_no_load(stop_cycle, !held, what);
+    check_error(0, what);
+
+    // The next job with no reset sees only words sent after the flush.
+    for (int d = 0; d < 4; d++) begin
+      model.link_out[d] = {};
+      model.link_in[d] = {};
+    end
+    stage_random_registers();
+    set_rates(40, 100);
+    for (int d = 0; d < 4; d++) in_base[d] = link_in_count[d];
+    run_program(schedule, 12, 0, PAIR_ANY);
+    check_error(0, $sformatf("%s, next job", what));
+    $display("%s: the next job took %0d/%0d/%0d/%0d words, all sent after the flush", what, link_in_count[0] - in_base[0],
+             link_in_count[1] - in_base[1], link_in_count[2] - in_base[2], link_in_count[3] - in_base[3]);
+  endtask
+
+  task automatic test_link_flush();
+    flush_dense(1);
+    flush_dense(0);
+    dump_registers();
+  endtask
+
+  // Wide job stopped with the second pair's rounds in the link receive buffers and the rest still offered
+  task automatic test_link_flush_wide();
+    instr_t schedule [$];
+    int config_beats;
+    int in_base [4];
+    int north_base;
+    longint stop_cycle;
+    string what;
+
+    what = "link flush, wide";
+    schedule = {};
+    schedule.push_back(sparse_slot(4, NORTH));
+    set_rates(100, 100);
+    stage_program(schedule, 3, 1);
+    stage_arm();
+    config_beats = stage.beats.size();
+    for (int k = 0; k < 3; k++) stage_pair('1, '1, 1, own_rows());
+    expect_job();
+    for (int d = 0; d < 4; d++) begin
+      in_base[d] = link_in_count[d];
+      out_rise_cycles[d] = {};
+      out_word_cycles[d] = {};
+    end
+    north_base = link_out_count[NORTH];
+    release_col(config_beats + 4);
+    release_words(3 * 7);
+    start_level = 1;
+    wait_words(NORTH, north_base + 1, 1000, what);
+    repeat (20) @(posedge clk);
+
+    // Seven rounds make the first pair's tail, so a word past them waits for the second pair.
+    for (int d = 0; d < 4; d++) begin
+      if (link_in_count[d] - in_base[d] <= 7) begin
+        fail($sformatf("%s: %0d words taken on %s_in, expected a round of the second pair waiting", what,
+                       link_in_count[d] - in_base[d], direction_name[d]));
+      end
+    end
+    if (!stat_busy) fail($sformatf("%s: job ended before the stop", what));
+    $display("%s: %0d/%0d/%0d/%0d words taken before the stop", what, link_in_count[0] - in_base[0],
+             link_in_count[1] - in_base[1], link_in_count[2] - in_base[2], link_in_count[3] - in_base[3]);
+    flush_stop(40, 4, what, stop_cycle);
+    wait_quiet(200, what);
+    check_no_load(stop_cycle, 1, what);
+    check_error(0, what);
+
+    // The next wide job takes its own rounds only.
+    for (int d = 0; d < 4; d++) begin
+      model.link_out[d] = {};
+      model.link_in[d] = {};
+    end
+    set_rates(40, 100);
+    run_program(schedule, 3, 1, PAIR_MANY);
+    check_error(0, $sformatf("%s, next job", what));
+    dump_registers();
+  endtask
+
+  // TEST: ERROR CLEARED BY A RISE OF CTRL_START
+  // The model has no ctrl_start, so its error flag is cleared here at each rise.
+  task automatic error_beat(string what);
+    bit was_low;
+    longint limit;
+    was_low = !stat_error;
+    stage_col(KIND_CONFIG, own_rows(), config_data(8'($urandom_range(8'h34, 8'hFF)), tile_col, $urandom));
+    release_all();
+    limit = cycle + 200;
+    while (!stat_error && cycle < limit) @(posedge clk);
+    if (!was_low || !stat_error) fail($sformatf("%s: no rising edge of stat_error", what));
+    wait_idle(4);
+    check_error(1, what);
+  endtask
+
+  task automatic test_error_rise();
+    set_rates(100, 100);
+    for (int variant = 0; variant < 2; variant++) begin
+      start_level = variant == 0;
+      repeat (6) @(posedge clk);
+      check_error(0, "before the first bad beat");
+      error_beat($sformatf("first bad beat, ctrl_start %0d", variant == 0));
+      if (variant == 0) begin
+        start_level = 0;
+        repeat (8) @(posedge clk);
+        check_error(1, "ctrl_start lowered with no start");
+      end
+      start_level = 1;
+      model.error = 0;
+      repeat (6) @(posedge clk);
+      check_error(0, "ctrl_start raised with no start");
+      if (stat_busy) fail("ctrl_start raised with no start: stat_busy high");
+      error_beat("second bad beat after the rise");
+      start_level = 0;
+      repeat (6) @(posedge clk);
+      start_level = 1;
+      model.error = 0;
+      repeat (6) @(posedge clk);
+      check_error(0, "ctrl_start raised after the second bad beat");
+    end
+
+    // a job still runs after it
+    start_level = 0;
+    dump_registers();
+    check_error(0, "job after the rises");
+  endtask
+
   // TEST: RESET IN MID-TRAFFIC
   task automatic stage_pass_job(int iterations);
     instr_t schedule [$];
@@ -3026,7 +3281,15 @@ module cgra_tile_tb;
       "sparse_latency": test_sparse_latency();
       "sparse_issue": test_sparse_issue();
       "sparse_mixed": test_sparse_mixed();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        test_error_rise();
+        test_link_flush();
+        test_link_flush_wide();
+      end
+      "error_rise": test_error_rise();
+      "link_flush": test_link_flush();
+      "link_flush_wide": test_link_flush_wide();
       "reset_traffic": test_reset_traffic();
       "reset_random": test_reset_random();
       default: fail($sformatf("unknown test %s", test_name));
