@@ -93,6 +93,9 @@ if {$mode eq ""} {
     set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
     # Hold stays at the launch edge.
     set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
+    # Their paths into event-clock flops fall under the crossing bound below, which outranks a cycle
+    # count, so they get the same nine core cycles as a bound of their own.
+    set_max_delay -ignore_clock_latency [expr {9 * $core_period}] -from [get_ports {scan_en test_mode}] -to [get_clocks ev_clk]
 }
 
 # ASYNCHRONOUS RESETS

@@ -15,8 +15,7 @@ set regfile [regfile_instance]
 if {$regfile ne ""} { report_db_counts "$regfile (tile_regfile) scan-swapped" $regfile/ }
 
 # OUTLINE
-# The level's own script sizes the die from the scan-swapped area and places pins and blocks.
-set utilization $::env(UTILIZATION)
+# The level's own script sets the die and places pins and blocks.
 source flow/floorplan_$level.tcl
 initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
 source $platform_dir/openRoad/make_tracks.tcl

@@ -1,10 +1,10 @@
 # TILE OUTLINE
-# A square core at the target utilization of the scan-swapped cells, in whole pairs of rows and
-# groups of four sites. The top places every copy on a 0.432 by 2.16 um grid, where sites, rows and
-# the M4 and M5 tracks of all copies line up.
-set side [expr {sqrt($netlist_area / $utilization)}]
-set core_x [expr {0.216 * round($side / 0.216)}]
-set core_y [expr {0.54 * round($side / 0.54)}]
+# The core is the one set at RTL freeze, where the scan-swapped cells filled 52% of it, in whole pairs of
+# rows and groups of four sites; the die area that it gives is a limit of the specification. Release 1.1's
+# logic starts at a higher share of it. The top places every copy on a 0.432 by 2.16 um grid, where sites,
+# rows and the M4 and M5 tracks of all copies line up.
+set core_x 91.584
+set core_y 91.800
 set margin_x 1.296
 set margin_y 1.08
 set die_area [list 0 0 [expr {$core_x + 2 * $margin_x}] [expr {$core_y + 2 * $margin_y}]]
