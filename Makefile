@@ -70,7 +70,7 @@ cts: place
 
 route: cts
 	$(STAGE) $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.log \
-	    "flow/route.tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/5_cts.odb" \
+	    "flow/route.tcl flow/route_$(LEVEL).tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/5_cts.odb" \
 	    "" \
 	    $(OPENROAD) flow/route.tcl
 

@@ -17,42 +17,43 @@ set overflow [congestion_markers $congestion_report]
 estimate_parasitics -global_routing
 report_corners $build_dir/6_route_global_timing.rpt
 
-# FIRST REPAIR ON PLACEMENT WIRES (TILE)
-# The tile's global routes read about 43 ps slower than its placement estimate, and the incremental router
-# failed on the first move of a repair of that size (GRT-0228, an edge usage of 65535, which is an underflow).
-# So the tile is first repaired on placement wires with that gap as margin and routed again in full, and the
-# incremental repair below has only the rest to do.
+# REPAIR ON PLACEMENT WIRES
+# The router's incremental mode failed at the first move of a repair on global routes at both levels
+# (GRT-0228, an edge usage of 65535, which is an underflow; run r21). So each level is first repaired on
+# placement wires, with a margin for what global routes lose against them, and routed again in full.
+source flow/route_$level.tcl
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use_cells
 set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
-if {$level eq "cgra_tile"} {
-    estimate_parasitics -placement
-    repair_design
-    repair_timing -setup -setup_margin 45 -repair_tns 100 -max_utilization $repair_ceiling
-    allow_hold_cells
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_ceiling
-    unset_dont_use {*_ASAP7_75t_SL}
-    set_dont_use $dont_use_cells
-    set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
-    detailed_placement
-    global_route -congestion_iterations 50 -congestion_report_file $congestion_report
-    set overflow [congestion_markers $congestion_report]
-    estimate_parasitics -global_routing
-    report_corners $build_dir/6_route_global_timing_2.rpt
-}
-
-# REPAIR ON GLOBAL ROUTES
-# Cells that repair moves or adds are routed again incrementally.
-global_route -start_incremental
-set wire_repair [expr {$level eq "cgra_top" ? {-max_wire_length 60 -slew_margin 20 -cap_margin 20} : {}}]
+estimate_parasitics -placement
 repair_design {*}$wire_repair
-repair_timing -setup -repair_tns 100 -max_utilization $repair_ceiling
+repair_timing -setup -setup_margin $placement_margin -repair_tns 100 -max_utilization $repair_ceiling
 allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_ceiling
 set_dont_use $dont_use_cells
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report
 set overflow [congestion_markers $congestion_report]
+estimate_parasitics -global_routing
+report_corners $build_dir/6_route_global_timing_2.rpt
+
+# REPAIR ON GLOBAL ROUTES
+# Where the level allows the router's incremental mode, cells that repair moves or adds are routed again
+# incrementally. Otherwise the rest waits for the timing ECO on extracted wires.
+if {$incremental_repair} {
+    unset_dont_use {*_ASAP7_75t_SL}
+    set_dont_use $dont_use_cells
+    set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+    global_route -start_incremental
+    repair_design {*}$wire_repair
+    repair_timing -setup -repair_tns 100 -max_utilization $repair_ceiling
+    allow_hold_cells
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_ceiling
+    set_dont_use $dont_use_cells
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_report
+    set overflow [congestion_markers $congestion_report]
+}
 global_connect
 check_placement -verbose
 estimate_parasitics -global_routing
