@@ -68,11 +68,15 @@ cts: place
 	    "" \
 	    $(OPENROAD) flow/cts.tcl
 
+# The top's route runs in attempts, since the router's incremental mode can fail there (see its settings).
+ROUTE_ATTEMPTS := $(if $(filter cgra_top,$(LEVEL)),flow/route_attempts.sh)
+ROUTE_COMMAND = $(if $(ROUTE_ATTEMPTS),sh flow/route_attempts.sh $(THREADS),$(OPENROAD) flow/route.tcl)
+
 route: cts
 	$(STAGE) $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.log \
-	    "flow/route.tcl flow/route_$(LEVEL).tcl $(STAGE_SCRIPTS) $(BUILD_DIR)/5_cts.odb" \
+	    "flow/route.tcl flow/route_$(LEVEL).tcl $(ROUTE_ATTEMPTS) $(STAGE_SCRIPTS) $(BUILD_DIR)/5_cts.odb" \
 	    "" \
-	    $(OPENROAD) flow/route.tcl
+	    $(ROUTE_COMMAND)
 
 # The ECO's edits, its detailed route in a session of its own, then Vt swaps on the routed database.
 eco: route
