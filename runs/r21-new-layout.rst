@@ -10,19 +10,20 @@ reach sign-off; what it showed was mended before run r22.
 Tile
 ----
 
-Synthesis gave 35,947 cells (34,701 at v1.0). The route stage's repair on global routes failed at its first
+Synthesis gave 35,947 cells (34,701 at v1.0). A working build of c60a978 (before the scan constraints
+changed), run just before r21, had shown the route stage's repair on global routes failing at its first
 move::
 
-    timing: setup SS WNS -46.4 ps TNS -10121.3 ps, hold SS WNS 35.8 ps TNS 0.0 ps, hold FF WNS 12.0 ps TNS 0.0 ps
+    timing: setup SS WNS -41.3 ps TNS -6505.3 ps, hold SS WNS 35.0 ps TNS 0.0 ps, hold FF WNS 8.9 ps TNS 0.0 ps
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (62, 109) usage=65535 limit=3300
 
 A usage of 65535 is an underflow of the router's edge usage while repair_timing restores guides in the
-incremental mode; v1.0's netlist never met it. On the same clock-tree database (trial at 4 threads), a first
-repair on placement wires with a 45 ps margin and a full global route gave -9.7 ps, and the incremental
-repair after it ran through to +1.0 ps. The route stage took that form (9ddaa37) and the clean tile then
-gave, after the global route, the placement-wire repair and the incremental repair::
+incremental mode; v1.0's netlist never met it. On that build's clock-tree database (trials at 4 threads), a
+first repair on placement wires with a 45 ps margin and a full global route gave -9.7 ps, and the
+incremental repair after it ran through to +1.0 ps. The route stage took that form (9ddaa37), and r21's
+tile gave, after the global route, the placement-wire repair and the incremental repair::
 
-    timing: setup SS WNS -46.4 ps TNS -10121.3 ps ...
+    timing: setup SS WNS -46.4 ps TNS -10121.3 ps, hold SS WNS 35.8 ps TNS 0.0 ps, hold FF WNS 12.0 ps TNS 0.0 ps
     timing: setup SS WNS -10.3 ps TNS -18.2 ps, hold SS WNS 26.0 ps TNS 0.0 ps, hold FF WNS 11.5 ps TNS 0.0 ps
     timing: setup SS WNS 2.6 ps TNS 0.0 ps, hold SS WNS 26.0 ps TNS 0.0 ps, hold FF WNS 15.0 ps TNS 0.0 ps
 
@@ -53,11 +54,20 @@ placement wires after the clock tree. Two kinds of path led:
   a 45 ps margin and the 60 um wire limit left -224.8 ps after a full global route (a probe on r21's
   clock-tree database, with the nine-cycle bound in), so at the top only a repair on global routes helps.
 
-On r21's tile clock-tree database the incremental repair that had failed ran through with
+On the working build's tile clock-tree database the incremental repair that had failed ran through with
 ``-skip_buffer_removal`` (setup -8.1 ps after it) and with pin swaps and cloning left out (-15.2 ps), so
 the failure depends on the sequence of moves and not on one kind of move. The top's route stage now runs
-in attempts (89f0b0b): on GRT-0228 it starts again from the clock-tree database with buffer removal left
-out of every repair, and at last without the incremental repair, leaving the rest to the timing ECO.
+in attempts (``flow/route_attempts.sh``, settings in ``flow/route_cgra_top.tcl``). A probe of it on r21's
+top clock-tree database (r21's tile views, the nine-cycle bound in) gave:
+
+- attempt with every move: GRT-0228 again at the first move of the incremental repair (usage 65534 at gcell
+  (159, 601)), after the placement-wire repair had left -226.9 ps;
+- attempt without buffer removal: ran through, -83.6 ps (TNS -2.5 ns) on global routes after the repair,
+  hold +15.2 ps (SS) and +15.0 ps (FF). The probe was stopped in detailed routing to free the cores for
+  run r22.
+
+So the top's first attempt now leaves buffer removal out (b5042a3); the second has every move, and the third
+leaves what the placement-wire repair misses to the timing ECO on extracted wires.
 
 Not run
 -------
