@@ -24,10 +24,14 @@ foreach corner {SS FF} { read_spef -corner $corner $build_dir/6_route.spef }
 set block [ord::get_db_block]
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses [sta::endpoint_violation_count min]
-puts "eco: $setup_misses setup and $hold_misses hold endpoints short before repair"
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: $setup_misses setup and $hold_misses hold endpoints, $slew_misses slew and $cap_misses capacitance pins short before repair"
 file delete -force $build_dir/6_eco_congestion.rpt
 
-if {$level eq "cgra_top" || $setup_misses || $hold_misses} {
+# A slew or capacitance miss needs the ECO too: in run r22 a 90-pin net of the tile read 426 ps at its far
+# loads once routed, where its global route had shown none.
+if {$level eq "cgra_top" || $setup_misses || $hold_misses || $slew_misses || $cap_misses} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
