@@ -250,7 +250,18 @@ routing.
      - 0
      - 4,935.24
      - 39,782
-
+   * - r21
+     - 9ddaa37, clean clone
+     - both levels laid out anew (release 1.1 with DR-37 to DR-40)
+     - tile signed off but for the die area (grown outline); top stopped at its route repair (GRT-0228)
+     - +15.5 (tile)
+     - 0.0
+     - 26.0 / 12.2
+     - 0
+     - 0
+     - 4,945.99
+     - 39,870
+@@R22@@
 Records: r01 first synthesis and the register-file depth, r02 placed tile timing, r03 both levels placed,
 r04 the tile to GDS on an earlier RTL, r05 the top's clock tree, r06 the tile to GDS on 47f0ea7, r07 the tile's
 whole sign-off, r08 the top's first route and sign-off, r09 the top's clock ECO, r10 the release build of both
@@ -259,5 +270,6 @@ new grid, scan wiring and long-wire repair (runs/r12-r13-top-closure.rst), r14 a
 hold at the scratchpad ports and the scan_out[0] crossing (runs/r14-r15-top-eco.rst), r16 the release build of
 both levels from a clean checkout, with the third attempt at an incremental ECO route (runs/r16-release.rst), r17 the first pass of release 1.1's functional ECO on the routed tile
 (runs/r17-eco-tile.rst), r18 the proved ECO patch and the sign-off of release 1.1
-(runs/r18-eco-signoff.rst), r19 the clean build of 0b40384 (runs/r19-clean-1.1.rst), and r20 the chunk-skip rule
-as a tile ECO (runs/r20-chunk-skip.rst).
+(runs/r18-eco-signoff.rst), r19 the clean build of 0b40384 (runs/r19-clean-1.1.rst), r20 the chunk-skip rule
+as a tile ECO (runs/r20-chunk-skip.rst), r21 the first new layout of release 1.1 (runs/r21-new-layout.rst),
+and r22 the clean build of release 1.1 (runs/r22-release-1.1.rst).
