@@ -261,7 +261,7 @@ routing.
      - 0
      - 4,945.99
      - 39,870
-@@R22@@
+
 Records: r01 first synthesis and the register-file depth, r02 placed tile timing, r03 both levels placed,
 r04 the tile to GDS on an earlier RTL, r05 the top's clock tree, r06 the tile to GDS on 47f0ea7, r07 the tile's
 whole sign-off, r08 the top's first route and sign-off, r09 the top's clock ECO, r10 the release build of both
@@ -271,5 +271,4 @@ hold at the scratchpad ports and the scan_out[0] crossing (runs/r14-r15-top-eco.
 both levels from a clean checkout, with the third attempt at an incremental ECO route (runs/r16-release.rst), r17 the first pass of release 1.1's functional ECO on the routed tile
 (runs/r17-eco-tile.rst), r18 the proved ECO patch and the sign-off of release 1.1
 (runs/r18-eco-signoff.rst), r19 the clean build of 0b40384 (runs/r19-clean-1.1.rst), r20 the chunk-skip rule
-as a tile ECO (runs/r20-chunk-skip.rst), r21 the first new layout of release 1.1 (runs/r21-new-layout.rst),
-and r22 the clean build of release 1.1 (runs/r22-release-1.1.rst).
+as a tile ECO (runs/r20-chunk-skip.rst), and r21 the first new layout of release 1.1 (runs/r21-new-layout.rst).
