@@ -396,16 +396,11 @@ because the two levels' drops add.
 Release 1.1
 -----------
 
-Release 1.1 changes the tile's sparse issue rule, as a functional ECO of v1.0's routed tile. The top's own
-layout is unchanged: its database, netlist, parasitics, outline, pin map and floorplan are v1.0's. Only the
-tile's views change (netlist, parasitics, timing models and layout). Of the top's views, those that hold the
-tile are made again with the new tile's: the GDS, which is streamed again with the new tile layout, and the
-timing models. The ECO starts from the routed v1.0 tile, so the tile keeps its outline and pins, and every
-port and register of both levels is as in v1.0 (interface note).
-
-Both levels of release 1.1 give SIGNOFF PASS with their ECO configurations in run r18, a working run in an
-earlier build folder, not yet a clean build; no v1.1 tag exists. The figures in the tables of this note are
-v1.0's until the 1.1 views have been read back in a release build.
+Release 1.1 changes the tile's sparse issue rule, corrects four faults seen at the ports (design review
+DR-37 to DR-40) and times ``scan_en`` and ``test_mode`` in shift mode. Both levels are laid out anew in the
+outlines of RTL freeze, with v1.0's pin map and floorplan, and every port and register of both levels is as in
+v1.0 (interface note). The figures in the tables of this note are v1.0's until the views of release 1.1 have
+been read back in its release build (run r22).
 
 The SoC's software and the schedule compiler must take care of the following:
 
@@ -432,8 +427,9 @@ Both levels pass sign-off in run r16, the release build, but some of the block's
   match lies in its first 16 stream bytes, with its values right behind the bitmaps, and, with the chunk-skip
   rule, in wide mode for a pair whose first match lies in its second or third 16 bytes while those rounds
   wait (5 and 6 cycles without it). Where a needed value has not arrived, the bound runs from that value
-  (specification, Sparse, Latency). The chunk-skip state is signed off at the tile only so far (run r20).
+  (specification, Sparse, Latency).
 - The tile's Liberty models carry no derates. Read with sign-off's drivers and derates, they are optimistic
   by up to 34 ps in hold at the tile's inputs, and the top's model by up to 42 ps at its inputs (table above).
   Where the SoC's margin is smaller, time those pins flat with the netlist and SPEF views.
-- The top's ECO routes every signal net again, not only what it changed (see the README's known weaknesses).
+- The top's timing ECO routes every signal net again, not only what it changed (see the README's known
+  weaknesses).

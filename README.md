@@ -25,7 +25,7 @@ the ports (DR-37 to DR-40): a configuration beat right behind `ARM` now waits fo
 beat after a bad top register address acts, every tile error in a job reaches `event_error`, and a stop
 flushes the tiles' links, so that an aborted job leaves no word for the next one. `scan_en` and `test_mode`
 are timed in shift mode at both levels, and their setup arcs are in the Liberty views (integration note,
-Scan). Both levels are laid out anew from the tree, in the outlines of RTL freeze.
+Modes and scan). Both levels are laid out anew from the tree, in the outlines of RTL freeze.
 
 Runs r17 to r20 built an earlier state of 1.1 as a functional ECO on v1.0's routed tile. Their scripts and
 patches (`eco/`) and sign-off configurations (`signoff/cgra_tile_eco.toml`, `signoff/cgra_top_eco.toml`)
