@@ -1,18 +1,18 @@
 name,figure,value
-cgra_tile,bench_sparse_cycle_ratio,0.9758
+cgra_tile,bench_sparse_cycle_ratio,0.9748
 cgra_tile,bench_sparse_latency_cycles,4
-cgra_tile,cell_area_um2,4745.35
+cgra_tile,cell_area_um2,4952.02
 cgra_tile,core_area_um2,8407.41
 cgra_tile,die_area_um2,8848.78
 cgra_tile,excepted_endpoints,0
-cgra_tile,exceptions,6
-cgra_tile,hold_slack_ns,0.012135
+cgra_tile,exceptions,4
+cgra_tile,hold_slack_ns,0.012954
 cgra_tile,period_ns,1.111
-cgra_tile,power_mw,8.99598
-cgra_tile,setup_slack_ns,0.005826
-cgra_tile,synth_cells,34701
-cgra_tile,timed_endpoints,24294
-cgra_tile,wire_length_um,179858
+cgra_tile,power_mw,9.22363
+cgra_tile,setup_slack_ns,0.020712
+cgra_tile,synth_cells,35947
+cgra_tile,timed_endpoints,28295
+cgra_tile,wire_length_um,192779
 cgra_tile_eco,bench_sparse_cycle_ratio,0.9748
 cgra_tile_eco,bench_sparse_latency_cycles,4
 cgra_tile_eco,cell_area_um2,4935.24
