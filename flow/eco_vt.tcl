@@ -25,7 +25,9 @@ proc repair_setup_by_vt {margin hold_margin} {
             }
         }
         if {$end eq ""} break
-        set endpoint [get_full_name [$end pin]]
+        # The pin object serves flops and ports alike, where get_pins finds no port.
+        set endpoint_pin [$end pin]
+        set endpoint [get_full_name $endpoint_pin]
         set before [sta::time_sta_ui [$end slack]]
         set insts {}
         foreach pin [[$end path] pins] {
@@ -42,7 +44,7 @@ proc repair_setup_by_vt {margin hold_margin} {
             set faster [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
             if {$faster eq ""} continue
             replace_cell $inst $faster
-            set after [get_property [get_pins $endpoint] slack_max]
+            set after [get_property $endpoint_pin slack_max]
             set hold [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_min]
             if {$after <= $before || $hold < $hold_margin} {
                 replace_cell $inst [get_lib_cells $cell]
