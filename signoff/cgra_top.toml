@@ -65,6 +65,12 @@ modes = ["capture"]
 reason = "in capture mode test_mode bypasses the reset synchronizers and the tester holds each reset pin steady around the capture pulse"
 
 [[crossing]]
+scheme = "other"
+from = ["test_mode"]
+modes = ["shift"]
+reason = "in shift mode test_mode is left free so that its setup is timed at the scan clock, which drives clk and ev_clk alike; the tester holds it steady while the chains shift, and it reaches the event side only at the reset synchronizer's bypass"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "ev_rst_n"]
 modes = ["func"]
