@@ -418,7 +418,12 @@ The SoC's software and the schedule compiler must take care of the following:
 Not signed off
 --------------
 
-Both levels pass sign-off in run r16, the release build, but some of the block's own targets are not met or not checked:
+Both levels pass sign-off in run r16, the release build of v1.0, but some of the block's own targets are not met
+or not checked:
+
+- Release 1.1 is not signed off at the top (run r22). In func and capture mode at SS its setup misses by
+  66.8 ps on the scan path from tile (3,3) across the array to the strip, by 52.4 ps at ``scan_out[30]``, and
+  by about 8 ps from ``sp_rd_data`` and ``sp_rd_valid`` into the stream ingress registers. The tile passes.
 
 - In v1.0 the sparse latency of 4 cycles holds only for pairs of at most 16 value bytes. By v1.0's own rule
   a longer pair reaches the multipliers up to 11 cycles after its bitmaps in column-only mode and 8 in wide

@@ -261,6 +261,17 @@ routing.
      - 0
      - 4,945.99
      - 39,870
+   * - r22
+     - ecc957c, clean clone, fast-forwarded to b3e770e (see record)
+     - both levels laid out anew (release 1.1 with DR-37 to DR-40)
+     - tile signed off; top fails setup (scan paths, -66.8 ps), own checks run
+     - +20.7 (tile), -66.8 (top)
+     - 0.0 (tile), -146.5 (top)
+     - 30.9 / 13.0 (tile), 22.5 / 10.9 (top)
+     - 0
+     - 0
+     - 4,952.02 (tile)
+     - 39,932 (tile), 23,439 (top)
 
 Records: r01 first synthesis and the register-file depth, r02 placed tile timing, r03 both levels placed,
 r04 the tile to GDS on an earlier RTL, r05 the top's clock tree, r06 the tile to GDS on 47f0ea7, r07 the tile's
@@ -271,4 +282,5 @@ hold at the scratchpad ports and the scan_out[0] crossing (runs/r14-r15-top-eco.
 both levels from a clean checkout, with the third attempt at an incremental ECO route (runs/r16-release.rst), r17 the first pass of release 1.1's functional ECO on the routed tile
 (runs/r17-eco-tile.rst), r18 the proved ECO patch and the sign-off of release 1.1
 (runs/r18-eco-signoff.rst), r19 the clean build of 0b40384 (runs/r19-clean-1.1.rst), r20 the chunk-skip rule
-as a tile ECO (runs/r20-chunk-skip.rst), and r21 the first new layout of release 1.1 (runs/r21-new-layout.rst).
+as a tile ECO (runs/r20-chunk-skip.rst), r21 the first new layout of release 1.1 (runs/r21-new-layout.rst),
+and r22 release 1.1 built anew in a clean clone (runs/r22-release-1.1.rst).

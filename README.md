@@ -10,9 +10,14 @@ over one 128-bit port, and exchanges start, done and error with the SoC on a 200
 
 ![Floorplan of the top: 16 tiles, the channels, the strip's units and the clock trunk](runs/cgra_top_plan.png)
 
-Release 1.1 is being built and signed off as run r22, a clean `make signoff` of both levels, laid out anew
-from the tree. Until it lands, no figure of release 1.1 below is signed off, and no v1.1 tag exists. Release
-1.0 is signed off (run r16, tag v1.0; see the end of Targets and measured results).
+Release 1.1 is run r22, both levels laid out anew in a clean clone with an empty `build/` (record
+`runs/r22-release-1.1.rst`). The tile gives SIGNOFF PASS (28 checks). The top does not: it misses setup by
+66.8 ps on a scan path across the array and by 52.4 ps at the port `scan_out[30]`, in func and capture mode
+(`signoff/pending` row `cgra_top:slack`), so release 1.1 is not signed off and no v1.1 tag exists. Release
+1.0 is signed off (run r16, tag v1.0 on 8c9c7cf; see the end of Targets and measured results).
+
+![Routed tile of release 1.1 (run r22)](runs/cgra_tile_r22.png)
+![Routed top of release 1.1 (run r22)](runs/cgra_top_r22.png)
 
 `signoff` is the project's sign-off tool and is required to judge the design; the other tools are listed
 under Tools.
@@ -47,14 +52,28 @@ below are those of RTL freeze and do not grow.
 
 | Target | Goal | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Tile sign-off, every check | SIGNOFF PASS | run r22 in progress | | open |
-| Top sign-off, every check | SIGNOFF PASS | run r22 in progress | | open |
-| Tile starting utilization | 52% | 53.5% of the core of RTL freeze (floorplan stage) | a926de9, r22 | open: `signoff/pending` row `tile_start_utilization` |
-| Function checks as CI runs them (lock, design, bench, mutants, coverage) | pass at both levels | pass; tile bench 15 of 15, top bench 16 of 16; survivors as listed under Known weaknesses | 4b9985f, CI | closed |
-| Sparse latency | at most 4 cycles | 4 (`bench_sparse_latency_cycles`, tile bench, RTL) | 4b9985f, CI tile function check | closed on RTL |
-| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9748 | 4b9985f, CI tile function check | closed on RTL |
-| Dense rate | at least 64 MACs a cycle | 64 (`bench_dense_macs_per_cycle`, top bench) | 8ed712d, top bench (`signoff --only design,bench`) | closed on RTL |
-| CI | `.ci/run` passes with an empty HOME, near 20 min | 9 passed, 0 failed, 11 min 6 s (14:21:00 to 14:32:06) from a fresh clone with an empty HOME | 4b9985f, fresh clone | closed |
+| Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record 16 of 16 | clone fast-forwarded to 8bc006b, r22 | closed |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL, 27 of 29 checks passed: slack (setup -66.805 ps; hold +10.852 ps) and crossings, whose 9 unlisted `test_mode` paths in shift mode are listed since b3e770e (`--only crossings` on the same build: 12 of 12); DRC, LVS, routing, IR, electrical, equiv, rtl, gatesim 24 of 24, bench 16 of 16 pass | clone at e0eaa4e, r22 | open: `signoff/pending` row `cgra_top:slack` |
+| Tile setup and hold (5% OCV) | 0 ps at SS; hold at SS, TT and FF | setup +20.712 ps, hold +12.954 ps | r22 | closed |
+| Top setup and hold, tiles from their views | 0 ps at SS; hold at SS, TT and FF | setup -66.8 ps in func and capture at SS (32 of 10,451 endpoints, 0.256 ns in all); hold met | r22 | open |
+| Tile electrical | slew at most 320 ps | 0 pins over, after the ECO buffered a 90-pin net that read 426 ps | r22 | closed |
+| Tile static IR drop | at most 1% | 0.23% (1.63 mV) | r22 | closed |
+| Tile routing, DRC, LVS | no violation | pass | r22 | closed |
+| Power at the workload (TT) | reported | tile 9.224 mW; top 156.43 mW | r22 | reported |
+| Flat timing (own check) | 0 ps setup at SS, 0 ps hold | setup -86.3 ps in func and capture at SS (the top's scan path across the array, flat); hold +10.9 ps (FF); shift met; 0 untimed registers; register-file write slack +22.1 ps and up in every copy | r22 | open, with the top's setup |
+| Scan shift (own check) | every chain flushed | tile 8 chains, 3,934 flops; top 32 chains, 66,664 flops | r22 | closed |
+| Hand-off views read back (own check) | within 2 ps of the routed levels | HANDOFF VIEWS PASS at both levels, SS, TT and FF, tolerance 2.0 ps | r22 | closed |
+| Target check (own check) | SLVT at most 28%, tile starting utilization 52% | TARGETS FAIL on the tile start alone: 53.5% of the core; SLVT tile 1.5%, top 5.4% | r22 | open: `signoff/pending` row `tile_start_utilization` |
+| Tile starting utilization | 52% | 53.5% of the core of RTL freeze (floorplan stage) | a926de9, r22 | open |
+| Sparse latency, input registers to multipliers | at most 4 cycles | 4 (`bench_sparse_latency_cycles`, tile bench on RTL and both netlists in sign-off) | r22 | closed |
+| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9748 | r22 | closed |
+| Dense rate | at least 64 MACs a cycle | 64 (`bench_dense_macs_per_cycle`, top bench) | r22 top sign-off, bench | closed |
+| Mutants | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 19 of 20; top passes (survivors under Known weaknesses) | r22 | closed |
+| Coverage | 90% of lines and branches at each level | tile 100%, 100%; top passes | r22 | closed |
+| Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 35,947 synthesized at `RF_ENTRIES` 8, 39,932 final | r22 | `RF_ENTRIES` = 8 |
+| Top cells of its own (plan 14,000) | estimate | 23,439 final | r22 | over the plan |
+| SLVT share | at most 28% at each level | tile 1.5%, top 5.4% (flow's final stage) | r22 | closed |
+| CI | `.ci/run` passes with an empty HOME, near 20 min | 9 passed, 0 failed, 11 min 6 s (14:21:00 to 14:32:06) from a fresh clone with an empty HOME | 4b9985f, fresh clone; later commits change the route, ECO and Vt stages, which CI does not run, and documents, sign-off configuration and the pending list | closed |
 
 Runs are recorded in `runs/` (table in `runs/index.rst`); `runs/signoff.csv` holds the figures that
 sign-off's `record` check compares.
