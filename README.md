@@ -73,7 +73,7 @@ below are those of RTL freeze and do not grow.
 | Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 35,947 synthesized at `RF_ENTRIES` 8, 39,932 final | r22 | `RF_ENTRIES` = 8 |
 | Top cells of its own (plan 14,000) | estimate | 23,439 final | r22 | over the plan |
 | SLVT share | at most 28% at each level | tile 1.5%, top 5.4% (flow's final stage) | r22 | closed |
-| CI | `.ci/run` passes with an empty HOME, near 20 min | 9 passed, 0 failed, 11 min 6 s (14:21:00 to 14:32:06) from a fresh clone with an empty HOME | 4b9985f, fresh clone; later commits change the route, ECO and Vt stages, which CI does not run, and documents, sign-off configuration and the pending list | closed |
+| CI | `.ci/run` passes with an empty HOME, near 20 min | 9 passed, 0 failed, 13 min 27 s (16:58:16 to 17:11:43) from a fresh clone with an empty HOME | ed3a4c3, fresh clone; later commits change only this row | closed |
 
 Runs are recorded in `runs/` (table in `runs/index.rst`); `runs/signoff.csv` holds the figures that
 sign-off's `record` check compares.
