@@ -70,7 +70,7 @@ cts: place
 
 # The top's route runs in attempts, since the router's incremental mode can fail there (see its settings).
 ROUTE_ATTEMPTS := $(if $(filter cgra_top,$(LEVEL)),flow/route_attempts.sh)
-ROUTE_COMMAND = $(if $(ROUTE_ATTEMPTS),sh flow/route_attempts.sh $(THREADS),$(OPENROAD) flow/route.tcl)
+ROUTE_COMMAND = $(if $(ROUTE_ATTEMPTS),sh flow/route_attempts.sh) $(OPENROAD) flow/route.tcl
 
 route: cts
 	$(STAGE) $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.log \

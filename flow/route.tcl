@@ -27,9 +27,9 @@ set_dont_use $dont_use_cells
 set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 estimate_parasitics -placement
 repair_design {*}$wire_repair
-repair_timing -setup -setup_margin $placement_margin -repair_tns 100 -max_utilization $repair_ceiling
+repair_timing -setup -setup_margin $placement_margin -repair_tns 100 -max_utilization $repair_ceiling {*}$repair_moves
 allow_hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_ceiling
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_ceiling {*}$repair_moves
 set_dont_use $dont_use_cells
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $congestion_report
@@ -46,9 +46,9 @@ if {$incremental_repair} {
     set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
     global_route -start_incremental
     repair_design {*}$wire_repair
-    repair_timing -setup -repair_tns 100 -max_utilization $repair_ceiling
+    repair_timing -setup -repair_tns 100 -max_utilization $repair_ceiling {*}$repair_moves
     allow_hold_cells
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_ceiling
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_ceiling {*}$repair_moves
     set_dont_use $dont_use_cells
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion_report

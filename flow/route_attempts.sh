@@ -1,10 +1,10 @@
 #!/bin/sh
 # The router's incremental mode can fail on an edge-usage underflow (GRT-0228). The stage then starts
-# again from the clock-tree database with the next attempt's settings in flow/route_cgra_top.tcl.
-threads=$1
+# again from the clock-tree database with the next attempt's settings in flow/route_cgra_top.tcl. The
+# arguments are the stage's command.
 for attempt in 1 2 3; do
     log=$BUILD_DIR/6_route_attempt$attempt.log
-    ROUTE_ATTEMPT=$attempt openroad -no_init -no_splash -exit -threads "$threads" flow/route.tcl > "$log" 2>&1
+    ROUTE_ATTEMPT=$attempt "$@" > "$log" 2>&1
     status=$?
     cat "$log"
     if [ $status -eq 0 ]; then
@@ -13,6 +13,6 @@ for attempt in 1 2 3; do
     if ! grep -q 'GRT-0228' "$log"; then
         exit $status
     fi
-    echo "route attempt $attempt: the incremental router failed (GRT-0228), starting attempt $((attempt + 1))"
+    echo "route attempt $attempt: the incremental router failed (GRT-0228)"
 done
 exit 1

@@ -4,3 +4,4 @@
 set placement_margin 45
 set incremental_repair 1
 set wire_repair {}
+set repair_moves {}

@@ -9,7 +9,4 @@ puts "route attempt $attempt"
 set placement_margin 45
 set incremental_repair [expr {$attempt < 3}]
 set wire_repair {-max_wire_length 60 -slew_margin 20 -cap_margin 20}
-if {$attempt == 1} {
-    rename repair_timing repair_timing_every_move
-    proc repair_timing {args} { repair_timing_every_move {*}$args -skip_buffer_removal }
-}
+set repair_moves [expr {$attempt == 1 ? {-skip_buffer_removal} : {}}]
