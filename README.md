@@ -54,25 +54,25 @@ below are those of RTL freeze and do not grow.
 |---|---|---|---|---|
 | Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record 16 of 16 | clone fast-forwarded to 8bc006b, r22 | closed |
 | Top sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL, 27 of 29 checks passed: slack (setup -66.805 ps; hold +10.852 ps) and crossings, whose 9 unlisted `test_mode` paths in shift mode are listed since b3e770e (`--only crossings` on the same build: 12 of 12); DRC, LVS, routing, IR, electrical, equiv, rtl, gatesim 24 of 24, bench 16 of 16 pass | clone at e0eaa4e, r22 | open: `signoff/pending` row `cgra_top:slack` |
-| Tile setup and hold (5% OCV) | 0 ps at SS; hold at SS, TT and FF | setup +20.712 ps, hold +12.954 ps | r22 | closed |
-| Top setup and hold, tiles from their views | 0 ps at SS; hold at SS, TT and FF | setup -66.8 ps in func and capture at SS (32 of 10,451 endpoints, 0.256 ns in all); hold met | r22 | open |
-| Tile electrical | slew at most 320 ps | 0 pins over, after the ECO buffered a 90-pin net that read 426 ps | r22 | closed |
-| Tile static IR drop | at most 1% | 0.23% (1.63 mV) | r22 | closed |
-| Tile routing, DRC, LVS | no violation | pass | r22 | closed |
-| Power at the workload (TT) | reported | tile 9.224 mW; top 156.43 mW | r22 | reported |
-| Flat timing (own check) | 0 ps setup at SS, 0 ps hold | setup -86.3 ps in func and capture at SS (the top's scan path across the array, flat); hold +10.9 ps (FF); shift met; 0 untimed registers; register-file write slack +22.1 ps and up in every copy | r22 | open, with the top's setup |
-| Scan shift (own check) | every chain flushed | tile 8 chains, 3,934 flops; top 32 chains, 66,664 flops | r22 | closed |
-| Hand-off views read back (own check) | within 2 ps of the routed levels | HANDOFF VIEWS PASS at both levels, SS, TT and FF, tolerance 2.0 ps | r22 | closed |
-| Target check (own check) | SLVT at most 28%, tile starting utilization 52% | TARGETS FAIL on the tile start alone: 53.5% of the core; SLVT tile 1.5%, top 5.4% | r22 | open: `signoff/pending` row `tile_start_utilization` |
+| Tile setup and hold (5% OCV) | 0 ps at SS; hold at SS, TT and FF | setup +20.712 ps, hold +12.954 ps | 8bc006b, r22 tile sign-off | closed |
+| Top setup and hold, tiles from their views | 0 ps at SS; hold at SS, TT and FF | setup -66.8 ps in func and capture at SS (32 of 10,451 endpoints, 0.256 ns in all); hold met | e0eaa4e, r22 top sign-off | open |
+| Tile electrical | slew at most 320 ps | 0 pins over, after the ECO buffered a 90-pin net that read 426 ps | 8bc006b, r22 tile sign-off | closed |
+| Tile static IR drop | at most 1% | 0.23% (1.63 mV) | 8bc006b, r22 tile sign-off | closed |
+| Tile routing, DRC, LVS | no violation | pass | 8bc006b, r22 tile sign-off | closed |
+| Power at the workload (TT) | reported | tile 9.224 mW; top 156.43 mW | 8bc006b and e0eaa4e, r22 sign-off of each level | reported |
+| Flat timing (own check) | 0 ps setup at SS, 0 ps hold | setup -86.3 ps in func and capture at SS (the top's scan path across the array, flat); hold +10.9 ps (FF); shift met; 0 untimed registers; register-file write slack +22.1 ps and up in every copy | e0eaa4e, r22 `make -o views checks` | open, with the top's setup |
+| Scan shift (own check) | every chain flushed | tile 8 chains, 3,934 flops; top 32 chains, 66,664 flops | e0eaa4e, r22 `make -o views checks` | closed |
+| Hand-off views read back (own check) | within 2 ps of the routed levels | HANDOFF VIEWS PASS at both levels, SS, TT and FF, tolerance 2.0 ps | e0eaa4e, r22 `make -o views checks` | closed |
+| Target check (own check) | SLVT at most 28%, tile starting utilization 52% | TARGETS FAIL on the tile start alone: 53.5% of the core; SLVT tile 1.5%, top 5.4% | e0eaa4e, r22 `make -o views checks` | open: `signoff/pending` row `tile_start_utilization` |
 | Tile starting utilization | 52% | 53.5% of the core of RTL freeze (floorplan stage) | a926de9, r22 | open |
-| Sparse latency, input registers to multipliers | at most 4 cycles | 4 (`bench_sparse_latency_cycles`, tile bench on RTL and both netlists in sign-off) | r22 | closed |
-| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9748 | r22 | closed |
-| Dense rate | at least 64 MACs a cycle | 64 (`bench_dense_macs_per_cycle`, top bench) | r22 top sign-off, bench | closed |
-| Mutants | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 19 of 20; top passes (survivors under Known weaknesses) | r22 | closed |
-| Coverage | 90% of lines and branches at each level | tile 100%, 100%; top passes | r22 | closed |
-| Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 35,947 synthesized at `RF_ENTRIES` 8, 39,932 final | r22 | `RF_ENTRIES` = 8 |
-| Top cells of its own (plan 14,000) | estimate | 23,439 final | r22 | over the plan |
-| SLVT share | at most 28% at each level | tile 1.5%, top 5.4% (flow's final stage) | r22 | closed |
+| Sparse latency, input registers to multipliers | at most 4 cycles | 4 (`bench_sparse_latency_cycles`, tile bench on RTL and both netlists in sign-off) | 8bc006b, r22 tile sign-off | closed |
+| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9748 | 8bc006b, r22 tile sign-off | closed |
+| Dense rate | at least 64 MACs a cycle | 64 (`bench_dense_macs_per_cycle`, top bench) | e0eaa4e, r22 top sign-off (bench) | closed |
+| Mutants | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 19 of 20; top passes (survivors under Known weaknesses) | 8bc006b and e0eaa4e, r22 sign-off of each level | closed |
+| Coverage | 90% of lines and branches at each level | tile 100%, 100%; top passes | 8bc006b and e0eaa4e, r22 sign-off of each level | closed |
+| Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 35,947 synthesized at `RF_ENTRIES` 8, 39,932 final | 4b9985f, r22 (synthesis and final stage) | `RF_ENTRIES` = 8 |
+| Top cells of its own (plan 14,000) | estimate | 23,439 final | e0eaa4e, r22 (final stage) | over the plan |
+| SLVT share | at most 28% at each level | tile 1.5%, top 5.4% (flow's final stage) | e0eaa4e, r22 (final stages) | closed |
 | CI | `.ci/run` passes with an empty HOME, near 20 min | 9 passed, 0 failed, 13 min 27 s (16:58:16 to 17:11:43) from a fresh clone with an empty HOME | ed3a4c3, fresh clone; later commits change only this row | closed |
 
 Runs are recorded in `runs/` (table in `runs/index.rst`); `runs/signoff.csv` holds the figures that
