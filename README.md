@@ -73,7 +73,7 @@ below are those of RTL freeze and do not grow.
 | Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 35,947 synthesized at `RF_ENTRIES` 8, 39,932 final | 4b9985f, r22 (synthesis and final stage) | `RF_ENTRIES` = 8 |
 | Top cells of its own (plan 14,000) | estimate | 23,439 final | e0eaa4e, r22 (final stage) | over the plan |
 | SLVT share | at most 28% at each level | tile 1.5%, top 5.4% (flow's final stage) | e0eaa4e, r22 (final stages) | closed |
-| CI | `.ci/run` passes with an empty HOME, near 20 min | 9 passed, 0 failed, 13 min 27 s (16:58:16 to 17:11:43) from a fresh clone with an empty HOME | ed3a4c3, fresh clone; later commits change only this row | closed |
+| CI | `.ci/run` passes with an empty HOME, near 20 min | 9 passed, 0 failed, 15 min 48 s (17:22:56 to 17:38:44) from a fresh clone with an empty HOME | 51ccd33, fresh clone; later commits change only this row | closed |
 
 Runs are recorded in `runs/` (table in `runs/index.rst`); `runs/signoff.csv` holds the figures that
 sign-off's `record` check compares.
