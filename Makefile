@@ -22,7 +22,7 @@ COMMON := flow/platform.tcl flow/cell_count.tcl flow/common.tcl
 SDC := constraints/$(LEVEL).sdc
 
 .PHONY: all tile top synth floorplan pdn place cts route eco final gds abstract block-views check-floorplan check-floorplan-fault regfile-report ci-flow early clean
-.PHONY: ci xcheck signoff power-sources pictures picture-files plan-picture scan-shift scan-shift-fault flat-timing flat-timing-fault check-targets check-targets-fault own-checks
+.PHONY: ci xcheck signoff power-sources pictures picture-files plan-picture scan-shift scan-shift-fault scan-enable scan-enable-fault flat-timing flat-timing-fault check-targets check-targets-fault own-checks
 
 all: top
 
@@ -203,6 +203,28 @@ scan-shift-fault:
 	    echo "scan shift check failed on the cut chain, as it must"; \
 	fi
 
+# The scan enable held low reaches every scan flop and tile in func and capture mode, the ground on which
+# the top's SDC cuts the chains' setup there. One level and mode a session.
+SCAN_ENABLE = env TILE_BUILD=$(TILE_BUILD) $(OPENROAD) flow/check_scan_enable.tcl
+
+scan-enable:
+	for mode in func capture; do \
+	    for level in cgra_tile cgra_top; do \
+	        build=$$(test $$level = cgra_tile && echo $(TILE_BUILD) || echo $(TOP_BUILD)); \
+	        log=$(CHECKS_DIR)/$$level/scan_enable_$$mode.log; \
+	        env LEVEL=$$level BUILD_DIR=$$build MODE=$$mode $(SCAN_ENABLE) > $$log 2>&1; code=$$?; \
+	        grep -v '^\[' $$log; test $$code -eq 0 || exit 1; \
+	    done; \
+	done
+
+# The enable check must fail on a tile with one scan flop's SE pin moved onto its D net.
+scan-enable-fault:
+	if env LEVEL=cgra_tile BUILD_DIR=$(TILE_BUILD) MODE=capture FAULT_SE=1 $(SCAN_ENABLE); then \
+	    echo "scan enable check passed a flop whose SE is not held"; exit 1; \
+	else \
+	    echo "scan enable check failed on the free SE pin, as it must"; \
+	fi
+
 # Flat timing of the top with the tiles' netlists and parasitics, one mode and corner a session.
 FLAT_DIR ?= $(CHECKS_DIR)/cgra_top/flat_timing
 TILE_SPEF ?= $(TILE_BUILD)/7_final.spef
@@ -252,7 +274,7 @@ check-targets-fault:
 	    echo "target check failed on the SLVT-heavy tile, as it must"; \
 	fi
 
-own-checks: scan-shift flat-timing check-targets
+own-checks: scan-shift scan-enable flat-timing check-targets
 
 # HAND-OFF VIEWS
 # The integrator's views of both levels, from the final databases that 'make top' leaves. Each Liberty
@@ -357,9 +379,10 @@ fault_case = { $(MAKE) $(1) > $(FAULT_LOGS)/$(1).log 2>&1; code=$$?; cat $(FAULT
 checks: views
 	mkdir -p $(FAULT_LOGS) $(CHECKS_DIR)/cgra_tile $(CHECKS_DIR)/cgra_top
 	status=0; \
-	$(MAKE) -k -j2 scan-shift flat-timing views-check || status=1; \
+	$(MAKE) -k -j2 scan-shift scan-enable flat-timing views-check || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(call fault_case,scan-shift-fault,SCAN SHIFT FAIL,FAIL chain) || status=1; \
+	$(call fault_case,scan-enable-fault,^SCAN ENABLE FAIL,is X in capture mode) || status=1; \
 	$(call fault_case,flat-timing-fault,^FLAT TIMING FAIL) || status=1; \
 	$(call fault_case,check-targets-fault,^FAIL cgra_tile has .* SLVT cells) || status=1; \
 	$(call fault_case,views-check-fault,pin north_in\[5\] of the database is not in the LEF,cgra_tile_ff.lib is characterised at) \

@@ -71,9 +71,9 @@ set_output_delay {*}$event -min 0 [get_ports {event_done event_error}]
 
 # SCAN AND TEST PINS ON CLK
 # Chains shift at 100 MHz with 3 ns on each side, and scan_en and test_mode take the tester's 3 ns
-# too. In the other modes the scan pins only reach scan inputs, and a fifth of the period each side
-# leaves the rest to the long return wire. Chain 0 ends in the event-clock flops, so scan_out[0] is
-# timed on ev_clk.
+# too. In the other modes the scan pins only reach scan inputs, a fifth of the period on each side
+# stands for their hold and the views, and their setup is cut below. Chain 0 ends in the event-clock
+# flops, so scan_out[0] is timed on ev_clk.
 set scan_delay [expr {$mode eq "shift" ? 3000.0 : 0.2 * $core_period}]
 set core_scan_outputs {}
 for {set chain 1} {$chain < 32} {incr chain} { lappend core_scan_outputs [get_ports "scan_out\[$chain\]"] }
@@ -96,6 +96,38 @@ if {$mode eq ""} {
     # Their paths into event-clock flops fall under the crossing bound below, which outranks a cycle
     # count, so they get the same nine core cycles as a bound of their own.
     set_max_delay -ignore_clock_latency [expr {9 * $core_period}] -from [get_ports {scan_en test_mode}] -to [get_clocks ev_clk]
+}
+
+# SCAN PATHS OUTSIDE SHIFT
+# With scan_en held low in func and capture, no scan flop or tile takes its scan input and scan_out
+# carries no data, so the chains' setup is cut there and timed in shift mode alone. Their hold stays.
+# The flow times them over nine core cycles, like scan_en. The event-clock flops at the end of chain 0
+# keep the crossing bound, so only clk registers are listed.
+set scan_stages [get_pins -quiet -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == SI"]
+if {[llength $scan_stages]} {
+    # Flat timing reads the tiles as modules, whose own SI pins are listed above.
+    set tiles {}
+    foreach cell [get_cells -quiet -filter "ref_name == cgra_tile"] {
+        if {![get_property $cell is_hierarchical]} { lappend tiles $cell }
+    }
+    if {[llength $tiles]} {
+        set scan_stages [concat $scan_stages [get_pins -of_objects $tiles -filter "direction == input && lib_pin_name =~ scan_in*"]]
+    }
+    if {$mode eq ""} {
+        # Scan inputs take the scan clock's 10 ns in the flow.
+        set_multicycle_path -setup 9 -to $scan_stages
+        # Their hold stays at the launch edge.
+        set_multicycle_path -hold 8 -to $scan_stages
+        # The scan outputs take 10 ns too.
+        set_multicycle_path -setup 9 -to $core_scan_outputs
+        # Their hold stays at the launch edge.
+        set_multicycle_path -hold 8 -to $core_scan_outputs
+    } elseif {$mode ne "shift"} {
+        # No scan input is taken while scan_en is low.
+        set_false_path -setup -to $scan_stages
+        # scan_out is read only while the chains shift.
+        set_false_path -setup -to $core_scan_outputs
+    }
 }
 
 # ASYNCHRONOUS RESETS

@@ -12,9 +12,14 @@ proc destroy_wires {nets} {
 
 open_stage 6_route {SS FF}
 set ::clock_tree_built 1
+set_placement_rc
+# The SDC counts port budgets from the register nearest the mean clock arrival, which it picks as it is
+# read, so the extracted wires come first, as in sign-off. Read after them, the SDC's port loads are
+# timed only once the SPEF is read again. On run r22's final database the SDC read first put two
+# scratchpad input paths at +11.6 ps, where sign-off's order gives -7.7 and -8.0 ps.
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/6_route.spef }
 read_constraints
 set_propagated_clock [all_clocks]
-set_placement_rc
 foreach corner {SS FF} { read_spef -corner $corner $build_dir/6_route.spef }
 
 # TIMING ECO

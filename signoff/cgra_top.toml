@@ -50,7 +50,8 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 
 # SCAN PORTS OUTSIDE SHIFT
-# In func and capture the scan pins reach only scan inputs; each side has a fifth of the period.
+# In func and capture the scan pins reach only scan inputs, and the SDC cuts their setup there. Each
+# side keeps a fifth of the period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture"]
