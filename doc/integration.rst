@@ -276,8 +276,8 @@ of the period.
    * - ``scan_in[31:0]``, ``scan_out[31:1]``
      - ``clk``
      - func, capture
-     - 0 and 222 ps
-     - 0 and 222 ps
+     - 0 and 222 ps, hold only
+     - 0 and 222 ps, hold only
    * - ``scan_out[0]``
      - ``ev_clk``
      - as ``scan_out[31:1]``
@@ -351,6 +351,13 @@ In the placement of run r13 the chains hold 2,075 to 2,093 flops, 66,552 in all.
 ``SDFHx1_ASAP7_75t_L``, which has only an inverted output, so each flop inverts the shifted data
 and a chain of odd length returns its pattern inverted. Chains shift at up to 100 MHz with 3 ns for the
 tester on each side.
+
+Outside shift mode the chains carry no data. With ``scan_en`` low no flop or tile takes its scan input, and
+``scan_out[k]`` shows the output of the chain's last flop, which the SoC must not read. Sign-off therefore
+checks the chains' setup in shift mode only, and their hold in every mode. The SDC views cut the setup of
+every ``clk`` scan input and of ``scan_out[31:1]`` in func and capture mode. ``make scan-enable`` checks, on
+both levels' final netlists, that in those modes every scan enable is the constant 0 and that a tile's
+scan inputs reach only scan flops.
 
 Chain 0 ends in the event-clock flops. A lockup latch (``scan_lockup_ev_clk``, ``DLLx1_ASAP7_75t_L``), open while
 ``clk`` is low, stands between the last ``clk`` flop and the first ``ev_clk`` flop, and ``scan_out[0]`` is timed
