@@ -123,10 +123,16 @@ if {[llength $scan_stages]} {
         # Their hold stays at the launch edge.
         set_multicycle_path -hold 8 -to $core_scan_outputs
     } elseif {$mode ne "shift"} {
-        # No scan input is taken while scan_en is low.
-        set_false_path -setup -to $scan_stages
+        # scan_in reaches only scan inputs, and none is taken while scan_en is low.
+        set_false_path -setup -from [get_ports scan_in]
         # scan_out is read only while the chains shift.
         set_false_path -setup -to $core_scan_outputs
+        # The hand-off SDC views name ports alone, which the SoC's model has, so they keep the two cuts
+        # above and leave this one out.
+        if {![info exists ::hand_off_sdc] || !$::hand_off_sdc} {
+            # No scan input is taken while scan_en is low.
+            set_false_path -setup -to $scan_stages
+        }
     }
 }
 

@@ -354,10 +354,10 @@ tester on each side.
 
 Outside shift mode the chains carry no data. With ``scan_en`` low no flop or tile takes its scan input, and
 ``scan_out[k]`` shows the output of the chain's last flop, which the SoC must not read. Sign-off therefore
-checks the chains' setup in shift mode only, and their hold in every mode. The SDC views cut the setup of
-every ``clk`` scan input and of ``scan_out[31:1]`` in func and capture mode. ``make scan-enable`` checks, on
-both levels' final netlists, that in those modes every scan enable is the constant 0 and that a tile's
-scan inputs reach only scan flops.
+checks the chains' setup in shift mode only, and their hold in every mode. The SDC views cut the setup
+from ``scan_in`` and to ``scan_out[31:1]`` in func and capture mode. ``make scan-enable`` checks, on both
+levels' final netlists, that in those modes every scan enable is the constant 0 and that the ``scan_in``
+ports reach only scan flops and the tiles' scan inputs.
 
 Chain 0 ends in the event-clock flops. A lockup latch (``scan_lockup_ev_clk``, ``DLLx1_ASAP7_75t_L``), open while
 ``clk`` is low, stands between the last ``clk`` flop and the first ``ev_clk`` flop, and ``scan_out[0]`` is timed

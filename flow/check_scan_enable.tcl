@@ -2,8 +2,8 @@ source flow/common.tcl
 
 # The top's SDC cuts the setup of every clk scan input and tile scan input in func and capture mode.
 # That holds only if scan_en, held low there, reaches every scan flop's SE pin and every tile's
-# scan_en pin as a constant 0, if the scan flop then ignores SI, and if a tile's scan inputs drive
-# nothing but scan inputs. This session checks one level in one mode.
+# scan_en pin as a constant 0, if the scan flop then ignores SI, and if the scan_in ports of either
+# level drive nothing but scan inputs. This session checks one level in one mode.
 set mode $::env(MODE)
 set ::SIGNOFF_MODE $mode
 load_libraries SS [dict create cgra_tile $::env(TILE_BUILD)]
@@ -89,8 +89,9 @@ dict for {master -} $masters {
     puts "function: $master \"$expression\""
 }
 
-# TILE SCAN INPUTS
-# From each scan_in port, through buffers and inverters, every load is a scan flop's SI.
+# SCAN INPUT PORTS
+# From each scan_in port, through buffers and inverters, every load is a scan flop's SI or, at the
+# top, a tile's scan input.
 proc scan_loads {net depth} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -99,6 +100,7 @@ proc scan_loads {net depth} {
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "SI"} continue
+        if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} continue
         if {$depth < 64 && ([cell_class $master] eq "buffer" || [string match INV* $master])} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -112,16 +114,14 @@ proc scan_loads {net depth} {
     return $loads
 }
 
-if {$level eq "cgra_tile"} {
-    set inputs 0
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || ![string match scan_in* [$bterm getName]]} continue
-        incr inputs
-        foreach load [scan_loads [$bterm getNet] 0] { fault "[$bterm getName] reaches $load" }
-    }
-    if {!$inputs} { fault "no scan_in ports" }
-    puts "scan inputs: $inputs ports reach scan flops' SI alone"
+set inputs 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match scan_in* [$bterm getName]]} continue
+    incr inputs
+    foreach load [scan_loads [$bterm getNet] 0] { fault "[$bterm getName] reaches $load" }
 }
+if {!$inputs} { fault "no scan_in ports" }
+puts "scan inputs: $inputs ports reach scan inputs alone"
 
 if {$faults} {
     puts "SCAN ENABLE FAIL $level $mode: $faults faults"

@@ -75,6 +75,7 @@ if {$view eq "lib"} {
 if {$view eq "sdc"} {
     set mode $::env(MODE)
     set ::SIGNOFF_MODE $mode
+    set ::hand_off_sdc 1
     read_constraints
     set_propagated_clock [all_clocks]
     set path $out/${level}_$mode.sdc

@@ -167,7 +167,7 @@ of its own, each with a case on which it must fail:
 |---|---|---|
 | `make check-floorplan` | utilization, pin sides, chain count and length | `check-floorplan-fault` |
 | `make scan-shift` | a pattern flushed through every chain of each level's final netlist | `scan-shift-fault` |
-| `make scan-enable` | in func and capture, every scan enable of both levels' final netlists is the constant 0, the scan flop's next state then ignores SI, and each tile scan input reaches only scan flops: the ground on which the top's SDC cuts the chains' setup outside shift | `scan-enable-fault` |
+| `make scan-enable` | in func and capture, every scan enable of both levels' final netlists is the constant 0, the scan flop's next state then ignores SI, and each `scan_in` port reaches only scan inputs: the ground on which the top's SDC cuts the chains' setup outside shift | `scan-enable-fault` |
 | `make flat-timing` | both levels' final netlists with each tile copy's parasitics, every mode at SS and FF, paths across tile pins, clock arrival at every register, each copy's register file | `flat-timing-fault` |
 | `make check-targets` | SLVT share, utilization, the tile's starting utilization, the top's clock from flat timing | `check-targets-fault` |
 | `make xcheck` | no control output unknown after reset (four-state) | `XCHECK_ARGS=+skip_reset` |
