@@ -3,8 +3,6 @@ source flow/scan.tcl
 source flow/report_regfile.tcl
 open_stage 6_eco {SS FF}
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 # FILL
 # Filler cells only: after routing a decap's own M1 can break spacing to a signal wire. Each Vt
@@ -42,6 +40,11 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/7_final.v
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/7_final.spef
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/7_final.spef }
+# The SDC follows the extracted wires, as in sign-off, so that its port budgets count from the same
+# reference registers, and the SPEF is read again for the SDC's port loads.
+read_constraints
+set_propagated_clock [all_clocks]
 foreach corner {SS FF} { read_spef -corner $corner $build_dir/7_final.spef }
 set overflow [congestion_markers $build_dir/6_route_congestion.rpt]
 report_stage 7_final $overflow $drc_count
