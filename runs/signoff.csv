@@ -31,19 +31,19 @@ cgra_top,bench_cycles,2181
 cgra_top,bench_dense_macs_per_cycle,64
 cgra_top,bench_dense_window_end_ns,1840.9
 cgra_top,bench_dense_window_start_ns,506.5
-cgra_top,cell_area_um2,3270.98
+cgra_top,cell_area_um2,3403.34
 cgra_top,core_area_um2,178297
 cgra_top,die_area_um2,185671
-cgra_top,excepted_endpoints,5298
-cgra_top,exceptions,13
-cgra_top,hold_slack_ns,0.011901
+cgra_top,excepted_endpoints,10544
+cgra_top,exceptions,16
+cgra_top,hold_slack_ns,0.010909
 cgra_top,max_delays_ns,1.111
 cgra_top,period_ns,1.111
-cgra_top,power_mw,152.571
-cgra_top,setup_slack_ns,0.003682
-cgra_top,synth_cells,16339
-cgra_top,timed_endpoints,32102
-cgra_top,wire_length_um,255110
+cgra_top,power_mw,156.335
+cgra_top,setup_slack_ns,0.005221
+cgra_top,synth_cells,16708
+cgra_top,timed_endpoints,28146
+cgra_top,wire_length_um,258520
 cgra_top_eco,bench_cycles,2181
 cgra_top_eco,bench_dense_macs_per_cycle,64
 cgra_top_eco,bench_dense_window_end_ns,1840.9
