@@ -72,6 +72,12 @@ modes = ["shift"]
 reason = "in shift mode test_mode is left free so that its setup is timed at the scan clock, which drives clk and ev_clk alike; the tester holds it steady while the chains shift, and it reaches the event side only at the reset synchronizer's bypass"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func", "capture"]
+reason = "in func and capture scan_in reaches only the tiles' scan inputs and scan flops' SI, none of which is taken while scan_en is low, so the SDC cuts its setup there; make scan-enable checks that ground on the final netlists of both levels"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "ev_rst_n"]
 modes = ["func"]
