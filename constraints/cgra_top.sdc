@@ -106,12 +106,12 @@ if {$mode eq ""} {
 set scan_stages [get_pins -quiet -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == SI"]
 if {[llength $scan_stages]} {
     # Flat timing reads the tiles as modules, whose own SI pins are listed above.
-    set tiles {}
-    foreach cell [get_cells -quiet -filter "ref_name == cgra_tile"] {
-        if {![get_property $cell is_hierarchical]} { lappend tiles $cell }
+    set scan_tiles {}
+    foreach scan_tile [get_cells -quiet -filter "ref_name == cgra_tile"] {
+        if {![get_property $scan_tile is_hierarchical]} { lappend scan_tiles $scan_tile }
     }
-    if {[llength $tiles]} {
-        set scan_stages [concat $scan_stages [get_pins -of_objects $tiles -filter "direction == input && lib_pin_name =~ scan_in*"]]
+    if {[llength $scan_tiles]} {
+        set scan_stages [concat $scan_stages [get_pins -of_objects $scan_tiles -filter "direction == input && lib_pin_name =~ scan_in*"]]
     }
     if {$mode eq ""} {
         # Scan inputs take the scan clock's 10 ns in the flow.
