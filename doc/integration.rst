@@ -388,17 +388,17 @@ because the two levels' drops add.
      - Value
      - Source
    * - Static drop inside the tile, worse rail
-     - 0.30% (2.09 mV)
-     - sign-off of ``cgra_tile``, run r16 (as r12)
+     - 0.23% (1.63 mV)
+     - sign-off of ``cgra_tile``, run r24
    * - Tile power at its bench's activity, TT
-     - 8.996 mW
-     - sign-off of ``cgra_tile``, run r16 (as r12)
+     - 9.224 mW
+     - sign-off of ``cgra_tile``, run r24
    * - Static drop in the top, ``VDD`` and ``VSS``
-     - 0.69% (4.85 mV) and 0.89% (6.22 mV)
-     - sign-off of ``cgra_top``, run r16 (as r15)
+     - 0.71% (4.97 mV) and 0.91% (6.38 mV)
+     - sign-off of ``cgra_top``, run r24
    * - Power at the workload (TT, top bench ``test=workload``)
-     - 152.57 mW, each tile counted at 8.996 mW
-     - sign-off of ``cgra_top``, run r16 (as r15)
+     - 156.34 mW, each tile counted at 9.224 mW
+     - sign-off of ``cgra_top``, run r24
 
 Release 1.1
 -----------
@@ -406,8 +406,8 @@ Release 1.1
 Release 1.1 changes the tile's sparse issue rule, corrects four faults seen at the ports (design review
 DR-37 to DR-40) and times ``scan_en`` and ``test_mode`` in shift mode. Both levels are laid out anew in the
 outlines of RTL freeze, with v1.0's pin map and floorplan, and every port and register of both levels is as in
-v1.0 (interface note). The figures in the tables of this note are v1.0's until the views of release 1.1 have
-been read back in its release build (run r22).
+v1.0 (interface note). Where a table of this note names run r16 or earlier, its figures are v1.0's. The
+views of release 1.1 were read back in its release build, run r24.
 
 The SoC's software and the schedule compiler must take care of the following:
 
@@ -422,16 +422,14 @@ The SoC's software and the schedule compiler must take care of the following:
 - The lines that an aborted job (``event_error`` with its ``event_done``) writes are not results. The job
   leaves no word in the tiles' links, in both value modes, so the next job needs no core reset.
 
-Not signed off
---------------
+Targets not met or not checked
+------------------------------
 
-Both levels pass sign-off in run r16, the release build of v1.0, but some of the block's own targets are not met
-or not checked:
+Both levels pass sign-off in run r24, the release build of 1.1, as they did in run r16 for v1.0, but some of
+the block's own targets are not met or not checked:
 
-- Release 1.1 is not signed off at the top (run r22). In func and capture mode at SS its setup misses by
-  66.8 ps on the scan path from tile (3,3) across the array to the strip, by 52.4 ps at ``scan_out[30]``, and
-  by about 8 ps from ``sp_rd_data`` and ``sp_rd_valid`` into the stream ingress registers. The tile passes.
-
+- The tile's logic starts at 53.5% of its core, against the specification's 52%, because the die area limit
+  holds the outline of RTL freeze.
 - In v1.0 the sparse latency of 4 cycles holds only for pairs of at most 16 value bytes. By v1.0's own rule
   a longer pair reaches the multipliers up to 11 cycles after its bitmaps in column-only mode and 8 in wide
   mode (14 and 11 at the ports). The 6 cycles (9 at the ports) given before were only the largest count that a

@@ -283,6 +283,17 @@ routing.
      - 0
      - 3,403.34 (top, sign-off)
      - 23,406 (top)
+   * - r24
+     - 1ef2b29, clean clone, one ``make signoff``
+     - both levels (release 1.1)
+     - both levels SIGNOFF PASS; own checks pass but the tile's starting utilization
+     - +20.7 (tile), +5.2 (top)
+     - 0.0 (tile), 0.0 (top)
+     - 32.6 / 13.0 (tile), 30.8 / 10.8 (top)
+     - 0
+     - 0
+     - 4,952.02 (tile), 3,403.34 (top, sign-off)
+     - 39,932 (tile), 23,406 (top)
 
 Records: r01 first synthesis and the register-file depth, r02 placed tile timing, r03 both levels placed,
 r04 the tile to GDS on an earlier RTL, r05 the top's clock tree, r06 the tile to GDS on 47f0ea7, r07 the tile's
@@ -294,5 +305,5 @@ both levels from a clean checkout, with the third attempt at an incremental ECO 
 (runs/r17-eco-tile.rst), r18 the proved ECO patch and the sign-off of release 1.1
 (runs/r18-eco-signoff.rst), r19 the clean build of 0b40384 (runs/r19-clean-1.1.rst), r20 the chunk-skip rule
 as a tile ECO (runs/r20-chunk-skip.rst), r21 the first new layout of release 1.1 (runs/r21-new-layout.rst),
-r22 release 1.1 built anew in a clean clone (runs/r22-release-1.1.rst), and r23 the top's scan paths cut
-outside shift (runs/r23-top-scan-cut.rst).
+r22 release 1.1 built anew in a clean clone (runs/r22-release-1.1.rst), r23 the top's scan paths cut
+outside shift (runs/r23-top-scan-cut.rst), and r24 the release build of 1.1 (runs/r24-release-1.1.rst).

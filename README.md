@@ -10,14 +10,15 @@ over one 128-bit port, and exchanges start, done and error with the SoC on a 200
 
 ![Floorplan of the top: 16 tiles, the channels, the strip's units and the clock trunk](runs/cgra_top_plan.png)
 
-Release 1.1 is run r22, both levels laid out anew in a clean clone with an empty `build/` (record
-`runs/r22-release-1.1.rst`). The tile gives SIGNOFF PASS (28 checks). The top does not: it misses setup by
-66.8 ps on a scan path across the array and by 52.4 ps at the port `scan_out[30]`, in func and capture mode
-(`signoff/pending` row `cgra_top:slack`), so release 1.1 is not signed off and no v1.1 tag exists. Release
-1.0 is signed off (run r16, tag v1.0 on 8c9c7cf; see the end of Targets and measured results).
+Release 1.1 is run r24: a clean clone of 1ef2b29 with an empty `build/`, built and signed off by one
+`make signoff` (record `runs/r24-release-1.1.rst`). Both levels give SIGNOFF PASS, and every own check
+and fault case passes but the target check, which fails on the tile's starting utilization (53.5% against
+52%; `signoff/pending` row `tile_start_utilization`), so the command ends with an error. The tag v1.1 is on
+1ef2b29. Release 1.0 is signed off too (run r16, tag v1.0 on
+8c9c7cf; see the end of Targets and measured results).
 
-![Routed tile of release 1.1 (run r22)](runs/cgra_tile_r22.png)
-![Routed top of release 1.1 (run r22)](runs/cgra_top_r22.png)
+![Routed tile of release 1.1 (run r24)](runs/cgra_tile_r24.png)
+![Routed top of release 1.1 (run r24)](runs/cgra_top_r24.png)
 
 `signoff` is the project's sign-off tool and is required to judge the design; the other tools are listed
 under Tools.
@@ -30,7 +31,9 @@ the ports (DR-37 to DR-40): a configuration beat right behind `ARM` now waits fo
 beat after a bad top register address acts, every tile error in a job reaches `event_error`, and a stop
 flushes the tiles' links, so that an aborted job leaves no word for the next one. `scan_en` and `test_mode`
 are timed in shift mode at both levels, and their setup arcs are in the Liberty views (integration note,
-Modes and scan). Both levels are laid out anew from the tree, in the outlines of RTL freeze.
+Modes and scan). Outside shift the chains carry no data, so the top's SDC cuts their setup in func and
+capture mode; `make scan-enable` checks the ground of that cut. Both levels are laid out anew from the tree,
+in the outlines of RTL freeze.
 
 Runs r17 to r20 built an earlier state of 1.1 as a functional ECO on v1.0's routed tile. Their scripts and
 patches (`eco/`) and sign-off configurations (`signoff/cgra_tile_eco.toml`, `signoff/cgra_top_eco.toml`)
@@ -52,28 +55,30 @@ below are those of RTL freeze and do not grow.
 
 | Target | Goal | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record 16 of 16 | clone fast-forwarded to 8bc006b, r22 | closed |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL, 27 of 29 checks passed: slack (setup -66.805 ps; hold +10.852 ps) and crossings, whose 9 unlisted `test_mode` paths in shift mode are listed since b3e770e (`--only crossings` on the same build: 12 of 12); DRC, LVS, routing, IR, electrical, equiv, rtl, gatesim 24 of 24, bench 16 of 16 pass | clone at e0eaa4e, r22 | open: `signoff/pending` row `cgra_top:slack` |
-| Tile setup and hold (5% OCV) | 0 ps at SS; hold at SS, TT and FF | setup +20.712 ps, hold +12.954 ps | 8bc006b, r22 tile sign-off | closed |
-| Top setup and hold, tiles from their views | 0 ps at SS; hold at SS, TT and FF | setup -66.8 ps in func and capture at SS (32 of 10,451 endpoints, 0.256 ns in all); hold met | e0eaa4e, r22 top sign-off | open |
-| Tile electrical | slew at most 320 ps | 0 pins over, after the ECO buffered a 90-pin net that read 426 ps | 8bc006b, r22 tile sign-off | closed |
-| Tile static IR drop | at most 1% | 0.23% (1.63 mV) | 8bc006b, r22 tile sign-off | closed |
-| Tile routing, DRC, LVS | no violation | pass | 8bc006b, r22 tile sign-off | closed |
-| Power at the workload (TT) | reported | tile 9.224 mW; top 156.43 mW | 8bc006b and e0eaa4e, r22 sign-off of each level | reported |
-| Flat timing (own check) | 0 ps setup at SS, 0 ps hold | setup -86.3 ps in func and capture at SS (the top's scan path across the array, flat); hold +10.9 ps (FF); shift met; 0 untimed registers; register-file write slack +22.1 ps and up in every copy | e0eaa4e, r22 `make -o views checks` | open, with the top's setup |
-| Scan shift (own check) | every chain flushed | tile 8 chains, 3,934 flops; top 32 chains, 66,664 flops | e0eaa4e, r22 `make -o views checks` | closed |
-| Hand-off views read back (own check) | within 2 ps of the routed levels | HANDOFF VIEWS PASS at both levels, SS, TT and FF, tolerance 2.0 ps | e0eaa4e, r22 `make -o views checks` | closed |
-| Target check (own check) | SLVT at most 28%, tile starting utilization 52% | TARGETS FAIL on the tile start alone: 53.5% of the core; SLVT tile 1.5%, top 5.4% | e0eaa4e, r22 `make -o views checks` | open: `signoff/pending` row `tile_start_utilization` |
-| Tile starting utilization | 52% | 53.5% of the core of RTL freeze (floorplan stage) | a926de9, r22 | open |
-| Sparse latency, input registers to multipliers | at most 4 cycles | 4 (`bench_sparse_latency_cycles`, tile bench on RTL and both netlists in sign-off) | 8bc006b, r22 tile sign-off | closed |
-| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9748 | 8bc006b, r22 tile sign-off | closed |
-| Dense rate | at least 64 MACs a cycle | 64 (`bench_dense_macs_per_cycle`, top bench) | e0eaa4e, r22 top sign-off (bench) | closed |
-| Mutants | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 19 of 20; top passes (survivors under Known weaknesses) | 8bc006b and e0eaa4e, r22 sign-off of each level | closed |
-| Coverage | 90% of lines and branches at each level | tile 100%, 100%; top passes | 8bc006b and e0eaa4e, r22 sign-off of each level | closed |
-| Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 35,947 synthesized at `RF_ENTRIES` 8, 39,932 final | 4b9985f, r22 (synthesis and final stage) | `RF_ENTRIES` = 8 |
-| Top cells of its own (plan 14,000) | estimate | 23,439 final | e0eaa4e, r22 (final stage) | over the plan |
-| SLVT share | at most 28% at each level | tile 1.5%, top 5.4% (flow's final stage) | e0eaa4e, r22 (final stages) | closed |
-| CI | `.ci/run` passes with an empty HOME, near 20 min | 9 passed, 0 failed, 15 min 48 s (17:22:56 to 17:38:44) from a fresh clone with an empty HOME | 51ccd33, fresh clone; later commits change only this row | closed |
+| Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record 16 of 16 | 1ef2b29, r24 `make signoff` | closed |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record 19 of 19 | 1ef2b29, r24 `make signoff` | closed |
+| Tile setup and hold (5% OCV) | 0 ps at SS; hold at SS, TT and FF | setup +20.712 ps, hold +12.954 ps | 1ef2b29, r24 tile sign-off | closed |
+| Top setup and hold, tiles from their views | 0 ps at SS; hold at SS, TT and FF | setup +5.221 ps, hold +10.909 ps | 1ef2b29, r24 top sign-off | closed |
+| Tile electrical | slew at most 320 ps | 0 pins over, after the ECO buffered a 90-pin net that read 426 ps (r22) | 1ef2b29, r24 tile sign-off | closed |
+| Tile static IR drop | at most 1% | 0.23% | 1ef2b29, r24 tile sign-off | closed |
+| Top static IR drop | at most 2% | 0.91% (6.38 mV) on the worse rail | 1ef2b29, r24 top sign-off | closed |
+| Routing, DRC, LVS | no violation | pass at both levels | 1ef2b29, r24 sign-off of each level | closed |
+| Power at the workload (TT) | reported | tile 9.224 mW; top 156.34 mW | 1ef2b29, r24 sign-off of each level | reported |
+| Flat timing (own check) | 0 ps setup at SS, 0 ps hold | setup +5.2 ps in func and capture at SS; hold +10.3 ps (FF); shift met; 0 untimed registers; register-file write slack +22.0 ps and up in every copy | 1ef2b29, r24 `make signoff` (checks) | closed |
+| Scan shift (own check) | every chain flushed | tile 8 chains, 3,934 flops; top 32 chains, 66,664 flops | 1ef2b29, r24 `make signoff` (checks) | closed |
+| Scan enable (own check) | every scan enable 0 in func and capture, scan_in reaching only scan inputs | SCAN ENABLE PASS at both levels in func and capture (tile 3,934 and top 3,720 scan flops, 8 and 32 `scan_in` ports) | 1ef2b29, r24 `make signoff` (checks) | closed |
+| Hand-off views read back (own check) | within 2 ps of the routed levels | HANDOFF VIEWS PASS at both levels, SS, TT and FF, tolerance 2.0 ps | 1ef2b29, r24 `make signoff` (checks) | closed |
+| Target check (own check) | SLVT at most 28%, tile starting utilization 52% | TARGETS FAIL on the tile start alone: 53.5% of the core; SLVT tile 1.5%, top 3.6% | 1ef2b29, r24 `make signoff` (checks) | open: `signoff/pending` row `tile_start_utilization` |
+| Tile starting utilization | 52% | 53.5% of the core of RTL freeze (floorplan stage) | 1ef2b29, r24 | open |
+| Sparse latency, input registers to multipliers | at most 4 cycles | 4 (`bench_sparse_latency_cycles`, tile bench on RTL and both netlists in sign-off) | 1ef2b29, r24 tile sign-off | closed |
+| Sparse rate | `sparse_cycle_ratio` at most 1.0 | 0.9748 | 1ef2b29, r24 tile sign-off | closed |
+| Dense rate | at least 64 MACs a cycle | 64 (`bench_dense_macs_per_cycle`, top bench) | 1ef2b29, r24 top sign-off (bench) | closed |
+| Mutants | 85% of 30 and 70% of 20 at each level | tile 29 of 30, 19 of 20; top 29 of 30, 20 of 20 (survivors under Known weaknesses) | 1ef2b29, r24 sign-off of each level | closed |
+| Coverage | 90% of lines and branches at each level | tile 100%, 100%; top 99.6% of lines, 98.7% of branches | 1ef2b29, r24 sign-off of each level | closed |
+| Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 35,947 synthesized at `RF_ENTRIES` 8, 39,932 final | 1ef2b29, r24 (synthesis and final stage) | `RF_ENTRIES` = 8 |
+| Top cells of its own (plan 14,000) | estimate | 23,406 final | 1ef2b29, r24 (final stage) | over the plan |
+| SLVT share | at most 28% at each level | tile 1.5%, top 3.6% (flow's final stage) | 1ef2b29, r24 (final stages) | closed |
+| CI | `.ci/run` passes with an empty HOME, near 20 min | 9 passed, 0 failed, 8 min 14 s (23:40:41 to 23:48:55) from a fresh clone with an empty HOME | b12a3af, fresh clone; later commits change only documents, run records and pictures | closed |
 
 Runs are recorded in `runs/` (table in `runs/index.rst`); `runs/signoff.csv` holds the figures that
 sign-off's `record` check compares.
@@ -93,6 +98,11 @@ v1.0 the sparse latency bound held only for pairs of up to 16 value bytes.
   repaired on placement wires with a 45 ps margin and routed again in full, after which its incremental
   repair runs through; the top's route runs in attempts, the first with buffer removal left out of the
   repairs (`flow/route_cgra_top.tcl`). Which sequence of moves sets off the underflow is not known.
+- The route stage reads the SDC on placement wires, so its repairs count the scratchpad budgets from
+  reference registers picked on estimated clock arrivals. The ECO, Vt and final stages read the extracted
+  wires first, as sign-off does (run r23), and repair what the route stage leaves.
+- The top's scan cut in func and capture mode rests on `make scan-enable`. Sign-off takes the matching
+  `scan_in` crossing (scheme `other`) on its reason alone and does not verify it.
 - In the flow's unnamed mode `scan_en` and `test_mode` take their setup over nine core cycles, and their
   paths into event-clock flops a nine-cycle bound. Both rest on the tester changing the pins only against the
   10 ns scan clock, which nothing in the project proves or asserts; sign-off times the pins in shift mode at
