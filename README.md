@@ -99,8 +99,10 @@ v1.0 the sparse latency bound held only for pairs of up to 16 value bytes.
   repair runs through; the top's route runs in attempts, the first with buffer removal left out of the
   repairs (`flow/route_cgra_top.tcl`). Which sequence of moves sets off the underflow is not known.
 - The route stage reads the SDC on placement wires, so its repairs count the scratchpad budgets from
-  reference registers picked on estimated clock arrivals. The ECO, Vt and final stages read the extracted
-  wires first, as sign-off does (run r23), and repair what the route stage leaves.
+  reference registers picked on estimated clock arrivals. The ECO and Vt stages read the extracted wires
+  first, as sign-off does (run r23), and repair what the route stage leaves; the final stage reports in the
+  same order. The SDC's variables are global wherever it is sourced, so a script that sources it must not
+  keep names the SDC sets (flat timing lost its list of tile copies that way in run r23).
 - The top's scan cut in func and capture mode rests on `make scan-enable`. Sign-off takes the matching
   `scan_in` crossing (scheme `other`) on its reason alone and does not verify it.
 - In the flow's unnamed mode `scan_en` and `test_mode` take their setup over nine core cycles, and their
