@@ -399,9 +399,10 @@ with ``ITER`` = 0 ends at once. At the end of a job the column operand register 
 cleared.
 
 ``ctrl_stop`` aborts: no slot issues after the cycle in which it is seen, and ``ARM``, the column operand
-register and the sparse state are cleared. After ``ctrl_stop`` the issues in flight complete without waiting
-for room at their outputs, and their output words are dropped. While ``ctrl_stop`` is high the tile still passes
-beats north, but discards its own copies of every kind.
+register and the sparse state are cleared. After ``ctrl_stop`` the issues in flight end without waiting
+for room at their outputs. Their output words are dropped, and the register-file entries that they write are
+undefined. While ``ctrl_stop`` is high the tile still passes beats north, but discards its own copies of every
+kind.
 
 The tile flushes its links while ``ctrl_stop`` is high and, in a tile that runs a job, until the stopped job has
 ended. It empties its four link receive buffers, takes every word offered without keeping it, and loads no new
@@ -556,9 +557,8 @@ takes the matches already filtered in, so the split depends on when the values a
 matches left after the issue, the slot issues again, in the same iteration, and only the MAC acts on these
 repeated issues. The issue that takes the pair's last matches, or the only issue of a pair with no match,
 retires the pair and carries all the instruction's other fields. So one iteration of a schedule with one
-sparse slot is one pair. A pair cut by a stop ends with the issue then in stage R, which carries the
-instruction's other fields with the products taken so far. Its output words are dropped, like every word after
-a stop.
+sparse slot is one pair. A pair cut by a stop puts out no word, and the entries that its instruction
+writes are undefined.
 
 The tile accepts one pair every ``max(4, ceil(m / 4))`` cycles for a pair with ``m`` matches, with its inputs
 at full rate in wide mode. With bitmap B in the tile's column receive register in cycle 0 and every value

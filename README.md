@@ -117,8 +117,6 @@ v1.0 the sparse latency bound held only for pairs of up to 16 value bytes.
   tile after the rise of its `ctrl_start` has cleared `stat_error`, about four cycles apart by count of
   register stages; the top bench tests the bad beat first in its stream at read latency 1, and nothing proves
   the ordering.
-- An aborted job leaves what its issues in flight wrote in the register files; the next job sees those entries
-  unless it loads them.
 - Mutant survivors: `tile_sparse_compress.sv` line 62 and `tile_context.sv` line 385 in the tile bench, and
   `tile_sparse_compress.sv` line 56 (`present[22]` stuck at 1 in tile (3,0)) in the top bench; their
   equivalence proofs did not decide.
