@@ -14,8 +14,8 @@ Release 1.1 is run r24: a clean clone of 1ef2b29 with an empty `build/`, built a
 `make signoff` (record `runs/r24-release-1.1.rst`). Both levels give SIGNOFF PASS, and every own check
 and fault case passes but the target check, which fails on the tile's starting utilization (53.5% against
 52%; `signoff/pending` row `tile_start_utilization`), so the command ends with an error. The tag v1.1 is on
-1ef2b29. Release 1.0 is signed off too (run r16, tag v1.0 on
-8c9c7cf; see the end of Targets and measured results).
+1ef2b29. Release 1.0 is signed off too (run r16, tag v1.0 on 8c9c7cf; see the end of Targets and measured
+results).
 
 ![Routed tile of release 1.1 (run r24)](runs/cgra_tile_r24.png)
 ![Routed top of release 1.1 (run r24)](runs/cgra_top_r24.png)
@@ -78,7 +78,7 @@ below are those of RTL freeze and do not grow.
 | Tile cells (plan 26,000) | set `RF_ENTRIES` from the first synthesis | 35,947 synthesized at `RF_ENTRIES` 8, 39,932 final | 1ef2b29, r24 (synthesis and final stage) | `RF_ENTRIES` = 8 |
 | Top cells of its own (plan 14,000) | estimate | 23,406 final | 1ef2b29, r24 (final stage) | over the plan |
 | SLVT share | at most 28% at each level | tile 1.5%, top 3.6% (flow's final stage) | 1ef2b29, r24 (final stages) | closed |
-| CI | `.ci/run` passes with an empty HOME, near 20 min | 9 passed, 0 failed, 8 min 14 s (23:40:41 to 23:48:55) from a fresh clone with an empty HOME | b12a3af, fresh clone; later commits change only documents, run records and pictures | closed |
+| CI | `.ci/run` passes with an empty HOME, near 20 min | 9 passed, 0 failed, 9 min 28 s from a fresh clone with an empty HOME | 838cc5c, fresh clone; later commits change only the README | closed |
 
 Runs are recorded in `runs/` (table in `runs/index.rst`); `runs/signoff.csv` holds the figures that
 sign-off's `record` check compares.
